@@ -215,6 +215,12 @@ register's value at output step ``c``.
      - partition velocity register
      - ``v[c+1] = VS[c]``, ``all_drop[c+1] = ZS[c]``
 
+The accumulators of this loop are the 16 track phases ``phi``, which take
+``v`` at stage 7 plus their own proportional term from stage 1 directly. The
+learned offsets see the velocity one register later, through the
+compensated neighbor phase, and are slow averages outside the loop, so the
+8-cycle limit is judged on ``phi`` alone.
+
 Both scalings round half up (``h`` is ``2^(KI_SHIFT-1)``, or 0 when
 ``KI_SHIFT`` is 0). A floor in either place would bias the velocity by half
 an LSB, which the proportional path then makes up in every track's phase but
@@ -466,7 +472,9 @@ needed. The partition has 8 chains and the top 12, declared in the RTL
 (``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``). The clock switch's
 enable flops run on the pad clocks ahead of the test mux and cannot shift,
 so they are the only flops left out of scan. The scan shift simulation holds
-``clk_fast`` and ``clk_slow`` low.
+``clk_fast`` and ``clk_slow`` low. In scan mode each reset synchronizer
+passes its port reset straight to its domain, so the tester controls the
+resets directly and the synchronizer flops shift like any other.
 
 Floorplan
 ---------

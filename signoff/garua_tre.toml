@@ -56,9 +56,54 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "tre_partition"
-lef = "build/tre_partition/results/ihp-sg13g2/tre_partition/base/tre_partition.lef"
-gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/base/6_final.gds"
-lib = { slow = "build/tre_partition/results/ihp-sg13g2/tre_partition/base/tre_partition_slow.lib", typical = "build/tre_partition/results/ihp-sg13g2/tre_partition/base/tre_partition_typ.lib", fast = "build/tre_partition/results/ihp-sg13g2/tre_partition/base/tre_partition_fast.lib" }
+lef = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco/tre_partition.lef"
+gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco/6_final.gds"
+lib = { slow = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco/tre_partition_slow.lib", typical = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco/tre_partition_typ.lib", fast = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco/tre_partition_fast.lib" }
+
+# Clock-domain crossings
+# In scan mode every reset synchronizer hands its port reset straight to the
+# domain, so the entry for scan_shift comes first and the reset entry covers
+# the functional modes.
+[[crossing]]
+scheme = "other"
+modes = ["scan_shift"]
+from = ["core_rst_n", "cap_rst_n", "ring_rst_n"]
+reason = "In scan mode the reset synchronizers pass the port resets straight to their domains, so that the tester holds every register in reset directly and the synchronizer flops shift like any other (specification, Scan)"
+
+[[crossing]]
+scheme = "reset"
+modes = ["full_speed", "speed_matched"]
+from = ["core_rst_n", "cap_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_capture_reset_sync.stage1", "u_capture_reset_sync.stage2", "u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2", "u_capture.u_held0_sync.stage1", "u_capture.u_held0_sync.q", "u_capture.u_held1_sync.stage1", "u_capture.u_held1_sync.q"]
+reason = "Each port reset asserts at once and is released through two flops of its own domain. The capture port reset also clears capture's two held synchronizers, so that a capture reset never leaves a stale held level."
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.rate_slow", "u_clock_switch.fast_enable", "u_clock_switch.slow_enable"]
+to = ["u_clock_switch.fast_meta", "u_clock_switch.slow_meta"]
+reason = "Glitch-free clock switch: each side's first enable stage takes the rate select and the other side's enable, so that a side enables only after the other has stopped. Two stages on the falling edge of each clock; the rate-switch test checks it with 20 switches under traffic (design review R9)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.full", "u_capture.overrun_toggle", "u_capture.alive", "u_sequencer.held", "u_register_core.acknowledge", "u_register_core.alive", "u_ring_node.hold", "u_ring_node.request", "u_clock_switch.slow_enable"]
+reason = "Levels and a toggle that change at most once per handshake, each through a two-flop synchronizer: buffer full and held (the level handshake of the sample buffers), the overrun toggle, the domains' alive flags, the ring request and acknowledge toggles, HOLD and the clock switch's slow enable for STATUS"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.register_select", "u_ring_node.path_address", "u_ring_node.path_select", "u_register_core.read_data"]
+reason = "Two-phase toggle handshake: the ring node holds select and address from its request toggle until the synchronized acknowledge toggle, and the register core holds read data from its acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.slice_th", "u_ring_node.drop_lo", "u_ring_node.drop_hi", "u_ring_node.kp_shift", "u_ring_node.ki_shift", "u_ring_node.off_shift"]
+reason = "Configuration registers 0x008 to 0x00B may be written only while no window is replayed and no full buffer waits, and the core uses them directly (interface, Registers)"
+
+[[crossing]]
+scheme = "other"
+modes = ["full_speed", "speed_matched"]
+from = ["u_part*.scan_out", "u_capture.smp_data", "u_ring_node.response"]
+to = ["scan_out"]
+reason = "Outside shift, scan_out shows the last flop of each chain, which has no function there; the chains are timed on scan_clk in scan_shift"
 
 # Scan
 [[inserted]]

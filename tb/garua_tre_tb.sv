@@ -645,6 +645,19 @@ module garua_tre_tb;
     det_fall = $realtime;
   end
 
+  // A switch may lengthen det_clk's low time, but every high pulse must be a
+  // whole high phase of one source clock; a clipped pulse can stay above the
+  // minimum width and still break the detector's timing.
+  always @(negedge det_clk) begin
+    if (min_pulse > 0.0 && det_rise >= 0.0) begin
+      realtime width;
+      width = $realtime - det_rise;
+      if (!((width > fast_half - clock_tolerance_ns && width < fast_half + clock_tolerance_ns) ||
+            (width > slow_half - clock_tolerance_ns && width < slow_half + clock_tolerance_ns)))
+        fail($sformatf("det_clk high pulse of %0.3f ns is no whole clk_fast or clk_slow pulse", width));
+    end
+  end
+
   // Ring
   typedef struct {
     longint at;
