@@ -222,6 +222,71 @@ partition-final: $(PARTITION_RESULTS)/6_final.gds
 
 partition-views: $(PARTITION_VIEWS)
 
+# ECO: two rounds on the routed block (flow/tre_partition/eco.tcl), each
+# repairing against the extracted parasitics at the corners' capacitance,
+# with new guides for the nets it touched and detailed routing from the
+# start. Round one reads base and writes variant eco; round two reads eco,
+# whose routing now holds the first round's cells, and writes eco2, whose
+# GDS and views are the partition's final ones.
+PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
+PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/eco2
+PARTITION_ECO_LOGS = $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/eco2
+PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08
+partition_eco_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PARTITION_FLOW)/route.mk WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(1) NUM_CORES=4 \
+  ECO_BASE_RESULTS=$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2) $(PARTITION_ECO_SETTINGS)
+PARTITION_ECO = $(call partition_eco_make,eco2,eco)
+PARTITION_ECO_VIEWS = $(PARTITION_ECO_RESULTS)/tre_partition.lef \
+  $(foreach corner,slow typ fast,$(PARTITION_ECO_RESULTS)/tre_partition_$(corner).lib)
+
+# One round: $(1) target variant, $(2) source variant
+define partition_eco_round
+$(PARTITION_WORK)/stamps/$(1)/eco: $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.gds FORCE
+	$$(call content_stamp,$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.odb \
+	  $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.spef \
+	  flow/tre_partition/eco.tcl flow/common/fastroute.tcl $$(PARTITION_ROUTE_SETTINGS),$(PARTITION_ECO_SETTINGS))
+
+$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/6_final.gds: $(PARTITION_WORK)/stamps/$(1)/eco
+	flock $(PARTITION_WORK)/$(1).lock sh -c '[ $$@ -nt $$< ] || $$(MAKE) --no-print-directory partition-stage-$(1)'
+
+partition-stage-$(1):
+	mkdir -p $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1) $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(1)
+	rm -f $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/[4-5]_* \
+	  $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/6_1_* $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/eco_*.spef
+	$$(call partition_eco_make,$(1),$(2)) run RUN_SCRIPT=$(PARTITION_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_1_eco > /dev/null 2>&1; \
+	  grep -h "^partition eco" $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(1)/5_1_eco.log; \
+	  grep -q "^partition eco: done" $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(1)/5_1_eco.log
+	$$(call partition_eco_make,$(1),$(2)) NUM_CORES=8 do-5_2_route
+	$$(call partition_eco_make,$(1),$(2)) do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call partition_eco_make,$(1),$(2)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: partition-stage-$(1)
+endef
+$(eval $(call partition_eco_round,eco,base))
+$(eval $(call partition_eco_round,eco2,eco))
+
+$(PARTITION_ECO_VIEWS) &: $(PARTITION_ECO_RESULTS)/6_final.gds flow/tre_partition/views.tcl
+	for corner in slow typ fast; do \
+	  $(PARTITION_ECO) CORNERS=$$corner run RUN_SCRIPT=$(PARTITION_FLOW)/views.tcl \
+	    RUN_LOG_NAME_STEM=7_views_$$corner > /dev/null 2>&1 || exit 1; \
+	  grep -h "^partition view" $(PARTITION_ECO_LOGS)/7_views_$$corner.log; \
+	done
+	test -s $(PARTITION_ECO_RESULTS)/tre_partition.lef
+	for corner in slow typ fast; do grep -q "library (tre_partition_$$corner)" $(PARTITION_ECO_RESULTS)/tre_partition_$$corner.lib || exit 1; done
+
+.PHONY: partition-eco partition-eco-views
+partition-eco: $(PARTITION_ECO_RESULTS)/6_final.gds
+	grep -h "Number of violations\|antenna violations" $(PARTITION_ECO_LOGS)/5_2_route.log | tail -3
+	for corner in slow fast; do \
+	  PARTITION_ODB=6_final.odb $(PARTITION_ECO) CORNERS=$$corner run RUN_SCRIPT=$(PARTITION_FLOW)/report_clock.tcl \
+	    RUN_LOG_NAME_STEM=6_final_clock_$$corner > /dev/null 2>&1; grep -h "^partition " $(PARTITION_ECO_LOGS)/6_final_clock_$$corner.log; \
+	done
+	PARTITION_ODB=6_final.odb QT_QPA_PLATFORM=offscreen $(PARTITION_ECO) run \
+	  RUN_SCRIPT=$(PARTITION_FLOW)/picture.tcl RUN_LOG_NAME_STEM=6_final_picture > /dev/null 2>&1
+	test -s $(PARTITION_WORK)/reports/ihp-sg13g2/tre_partition/eco2/6_final.png
+
+partition-eco-views: $(PARTITION_ECO_VIEWS)
+
 # Interpolator size trial: synthesis only, from a patched copy of the package
 PARTITION_TAPS = 3 4 5 6
 .PHONY: partition-taps
@@ -246,3 +311,4 @@ partition-ci: $(PARTITION_RESULTS)/3_3_place_gp.odb
 
 # Continuous integration
 include flow/ci.mk
+include flow/signoff.mk

@@ -377,6 +377,12 @@ module garua_tre_tb;
   end
 
   // Detector side. Outputs are read through clocking blocks, which sample them just before the edge.
+  // First resets
+  bit core_reset_seen = 1'b0;
+  bit ring_reset_seen = 1'b0;
+  always @(negedge core_rst_n) core_reset_seen = 1'b1;
+  always @(negedge ring_rst_n) ring_reset_seen = 1'b1;
+
   clocking det_cb @(posedge det_clk);
     default input #1step;
     input det_valid, det_data, det_dropout, det_ready;
@@ -548,8 +554,13 @@ module garua_tre_tb;
     end
   endfunction
 
+  // Before the first core reset the outputs carry the flops' power-up state,
+  // which a gate-level run draws at random, so the detector side is judged
+  // only from then on.
+
   always @(det_cb) begin
-    if (!core_rst_n) begin
+    if (!core_reset_seen) begin
+    end else if (!core_rst_n) begin
       if (det_cb.det_valid) fail("det_valid high during core reset");
       if (det_open) windows_cut++;
       det_open = 1'b0;
@@ -604,6 +615,9 @@ module garua_tre_tb;
   end
 
   // det_clk pulse widths and rate switches
+  // The clock switch's enable flops have no reset and settle once the ring
+  // reset has set the rate select, so pulses count from the first ring reset.
+  wire clocks_settled = ring_reset_seen;
   realtime det_rise = -1.0;
   realtime det_fall = -1.0;
   realtime det_longest_low = 0.0;
@@ -615,7 +629,7 @@ module garua_tre_tb;
   int switches_done = 0;
 
   always @(posedge det_clk) begin
-    if (det_fall >= 0.0 && $realtime - det_fall < min_pulse)
+    if (clocks_settled && det_fall >= 0.0 && $realtime - det_fall < min_pulse)
       fail($sformatf("det_clk low pulse of %0.3f ns", $realtime - det_fall));
     if (switch_armed && switch_select >= 0.0 && det_fall >= 0.0 && $realtime - det_fall > det_longest_low)
       det_longest_low = $realtime - det_fall;
@@ -640,7 +654,7 @@ module garua_tre_tb;
   end
 
   always @(negedge det_clk) begin
-    if (det_rise >= 0.0 && $realtime - det_rise < min_pulse)
+    if (clocks_settled && det_rise >= 0.0 && $realtime - det_rise < min_pulse)
       fail($sformatf("det_clk high pulse of %0.3f ns", $realtime - det_rise));
     det_fall = $realtime;
   end
@@ -649,7 +663,7 @@ module garua_tre_tb;
   // whole high phase of one source clock; a clipped pulse can stay above the
   // minimum width and still break the detector's timing.
   always @(negedge det_clk) begin
-    if (min_pulse > 0.0 && det_rise >= 0.0) begin
+    if (clocks_settled && min_pulse > 0.0 && det_rise >= 0.0) begin
       realtime width;
       width = $realtime - det_rise;
       if (!((width > fast_half - clock_tolerance_ns && width < fast_half + clock_tolerance_ns) ||
@@ -675,8 +689,10 @@ module garua_tre_tb;
     input ring_out_valid, ring_out_data;
   endclocking
 
+  // Words before the first ring reset come from the flops' power-up state,
+  // which a gate-level run draws at random, so they are not collected.
   always @(ring_cb) begin
-    if (ring_cb.ring_out_valid === 1'b1) begin
+    if (ring_cb.ring_out_valid === 1'b1 && ring_reset_seen) begin
       ring_word_t w;
       w.at = ring_count;
       w.word = ring_cb.ring_out_data;

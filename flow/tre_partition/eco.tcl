@@ -1,13 +1,148 @@
-# Timing ECO on the routed tre_partition with extracted parasitics
+# Timing and electrical ECO on the routed tre_partition
+#
+# Reads the routed base database with its extracted parasitics, moves the
+# SRAM clock pins ahead of the flops, sizes drivers for slew, load and setup,
+# adds hold delay cells and legalizes only what changed. Only the touched
+# nets are routed globally again; detailed routing then starts afresh.
+#
+# Parasitics: the routed block's extraction (6_final.spef, the kit's OpenRCX
+# rules) at the typical interconnect, with wire capacitance scaled by 1.12
+# for the slow corner and 0.88 for the fast one. The flow's own report on the
+# unscaled extraction read setup 0.35 ns better than the sign-off run of the
+# same database, which is the 12% of wire capacitance at the slow corner.
+# Sizing keeps every net, so the extraction stays valid; buffers that the
+# repair would add have no wire here, so only hold delay cells, SRAM pin
+# buffers and resized drivers go in.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+set base $::env(ECO_BASE_RESULTS)
+read_db $base/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(GARUA_ROOT)/constraints/tre_partition/full_speed.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Corner parasitics
+proc scaled_spef {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  set done 0
+  while {[gets $in line] >= 0} {
+    if {!$done && [string match {\*C_UNIT *} $line]} {
+      if {![regexp {^\*C_UNIT\s+([0-9.]+)\s+(\S+)$} $line -> value unit]} {
+        error "partition eco: unreadable C_UNIT line: $line"
+      }
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set done 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$done} { error "partition eco: no C_UNIT line in $source" }
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  scaled_spef $base/6_final.spef $::env(RESULTS_DIR)/eco_$corner.spef $scale
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+}
+
+proc eco_report {label} {
+  puts "partition eco $label:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 2
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Routing guides
+# The base guides stay for every net the ECO leaves alone, and the touched
+# nets get new ones. A full reroute from fresh global routing detoured a
+# dozen interface nets by up to 1.6 mm through the gap between the north
+# SRAMs, and keeping the old wires blocked SRAM pins (DRT-1231).
+remove_fillers
+source $::env(GARUA_ROOT)/flow/common/fastroute.tcl
+global_route -start_incremental
+
+# SRAM clock lead
+# The tree builder balanced the SRAMs' core_clk pins to the flops through
+# delay buffers. The memories should be clocked about 0.3 ns ahead of the
+# mean flop arrival, which shortens their read paths, and their inputs get
+# delay cells for hold instead. Each pin moves up its delay chain to the net
+# whose arrival is nearest that target, and buffers left without a load go.
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival in {"" INF -INF}} { error "partition eco: no clock arrival at [get_full_name $pin]" }
+  return $arrival
+}
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+  lappend arrivals [clock_arrival $pin]
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set lead_target [expr {$flop_mean - $::env(ECO_SRAM_LEAD)}]
+puts "partition eco clock: [llength $arrivals] core_clk flops, mean arrival [format %.3f $flop_mean] ns, SRAM target [format %.3f $lead_target] ns"
+
+set block [ord::get_db_block]
+set moved_pins {}
+set clock_nets {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "direction==input"] {
+  set name [get_full_name $pin]
+  if {![regexp {/(A|B)_CLK$} $name]} { continue }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "core_clk"} { continue }
+  set start [clock_arrival $pin]
+  set best_net [get_nets -of_objects $pin]
+  set best [expr {abs($start - $lead_target)}]
+  set net $best_net
+  while {1} {
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} { break }
+    set cell [get_cells -of_objects $driver]
+    if {![string match delaybuf_* [get_full_name $cell]]} { break }
+    set input [get_pins -of_objects $cell -filter "direction==input"]
+    set net [get_nets -of_objects $input]
+    set arrival [clock_arrival [get_pins -of_objects $net -filter "direction==output"]]
+    if {abs($arrival - $lead_target) < $best} {
+      set best [expr {abs($arrival - $lead_target)}]
+      set best_net $net
+    }
+  }
+  set from [get_full_name [get_nets -of_objects $pin]]
+  set to [get_full_name $best_net]
+  if {$from ne $to} {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $best_net]
+    lappend moved_pins $name
+    lappend clock_nets [$iterm getNet]
+  }
+  puts "partition eco clock: $name from $from ([format %.3f $start] ns) to $to"
+}
+
+# Delay buffers left driving nothing
+set removed_buffers 1
+while {$removed_buffers} {
+  set removed_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} { continue }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} { continue }
+    puts "partition eco clock: [$inst getName] left without a load, removed"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed_buffers
+  }
+}
+if {[llength $moved_pins]} {
+  puts "partition eco clock: [llength $moved_pins] SRAM clock pins moved"
+}
+foreach pin $moved_pins {
+  puts "partition eco clock: $pin now [format %.3f [clock_arrival [get_pins $pin]]] ns"
+}
 
 # Cells before the repair
 set block [ord::get_db_block]
@@ -16,26 +151,123 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
-global_route -start_incremental
+eco_report before
+report_checks -path_delay max -group_path_count 3 -format end
 
-# Repair
-# Slew and load first: delay cells far from an SRAM pin and long SRAM
-# outputs broke the pins' limits after extraction. Then hold, with scan_en
-# freed as at the clock tree, then setup.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# Slew and load by sizing
+# Buffers that the repair would add have no extracted wire, so a fanout
+# buffer looks free here and comes out a buf_1 on 300 fF after routing. Each
+# driver of a slew or load miss is sized up instead; an SRAM output, which
+# cannot be sized, gets one buffer beside its pin.
+proc larger_cell {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { return "" }
+  set best ""
+  set best_size 1000
+  foreach cell [get_lib_cells */${stem}*] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} { set barred 1 }
+    }
+    if {!$barred && [regexp "^${stem}(\\d+)\$" $name -> other] && $other > $size && $other < $best_size} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+proc electrical_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} { continue }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "partition eco electrical: no pin $name"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1} { dict set drivers [get_full_name $driver] [get_full_name $net] }
+  }
+  return $drivers
+}
+
+set sized 0
+set pin_buffers 0
+set buffered {}
+foreach round {1 2 3} {
+  set drivers [electrical_drivers]
+  if {![dict size $drivers]} { break }
+  dict for {driver net_name} $drivers {
+    set pin [get_pins $driver]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match RM_* $master]} {
+      # The SRAM pin keeps the old net and its extracted wire, so the miss
+      # stays in view after the buffer goes in: one buffer a pin.
+      if {[dict exists $buffered $driver]} { continue }
+      dict set buffered $driver 1
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name eco_pin_buffer_$pin_buffers -net_name eco_pin_net_$pin_buffers
+      incr pin_buffers
+      continue
+    }
+    set larger [larger_cell $master]
+    if {$larger eq ""} {
+      puts "partition eco electrical: $driver ($master) has no larger size"
+      continue
+    }
+    replace_cell $cell $larger
+    incr sized
+  }
+}
+puts "partition eco electrical: $sized drivers sized up, $pin_buffers SRAM pin buffers"
+
+# Setup by sizing and pin swaps, hold with delay cells (scan_en freed as at
+# the clock tree, so that shift paths get hold repair too), then setup again
+# for what the hold cells cost
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+eco_report repaired
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+
+# Legalize only new and resized cells: everything else is locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets of every new, resized or moved cell lose their wires
+set changed 0
+set added 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+  } else {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -45,20 +277,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
+foreach net $clock_nets { dict set touched [$net getName] $net }
+puts "partition eco: $added cells added, $changed resized or moved"
+
+global_route -end_incremental
+puts "partition eco: [dict size $touched] nets with new guides"
+
+# Every signal wire goes, and detailed routing starts again from the guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "partition eco: [llength [dict keys $touched]] nets rerouted"
-global_route -end_incremental
+puts "partition eco: $cleared signal wires removed"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -or_seed 7 -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 source $::env(GARUA_ROOT)/flow/tre_partition/rename_scan.tcl
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 puts "partition eco: done"

@@ -1,0 +1,37 @@
+# Full build and sign-off of both levels
+#
+# make -k signoff rebuilds every level from the RTL to GDS (stages whose
+# inputs are unchanged are kept), runs the sign-off on each level and then
+# the project's own checks on the final layouts. With -k, a failing check
+# does not stop the others; the exit status is still nonzero.
+
+SIGNOFF_THREADS = 8
+PARTITION_SIGNOFF_OUT = build/signoff/tre_partition
+TOP_SIGNOFF_OUT = build/signoff/garua_tre
+
+.PHONY: signoff partition-build partition-signoff top-build top-signoff signoff-checks
+
+# Partition: base flow to GDS, ECO round, views one corner a session
+partition-build: partition-place partition-cts partition-grt partition-route partition-final \
+    partition-eco partition-eco-views
+
+partition-signoff: partition-build
+	signoff run signoff/tre_partition.toml -j $(SIGNOFF_THREADS) --out $(PARTITION_SIGNOFF_OUT)
+
+# Top on the partition's final views
+top-build: partition-eco-views
+	$(MAKE) --no-print-directory top-route
+
+top-signoff: top-build
+	signoff run signoff/garua_tre.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+
+signoff: partition-signoff top-signoff signoff-checks
+
+# Project checks on the final netlists and layouts
+.PHONY: scan-shift rate-switch-netlist
+scan-shift:
+	tests/scan_shift/run.sh $(PARTITION_ECO_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+
+# Zero-delay netlist run: function and the switch sequence, not timing
+rate-switch-netlist:
+	tests/rate_switch/run.sh --netlist $(PARTITION_ECO_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
