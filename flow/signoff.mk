@@ -20,12 +20,20 @@ partition-signoff: partition-build
 
 # Top on the partition's final views
 top-build: partition-eco-views
-	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory top-route top-eco
 
 top-signoff: top-build
 	signoff run signoff/garua_tre.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
 
 signoff: partition-signoff top-signoff signoff-checks
+
+# The flat, clock-tree and loop checks read both sign-off runs' netlists and
+# parasitics, so they follow them.
+signoff-checks: top-signoff scan-shift rate-switch-netlist
+	$(MAKE) --no-print-directory top-checks TOP_SIGNOFF=$(CURDIR)/$(TOP_SIGNOFF_OUT) \
+	  PARTITION_SIGNOFF=$(CURDIR)/$(PARTITION_SIGNOFF_OUT)
+	$(OPENROAD) -python -exit -threads 4 tests/check_floorplan.py --final --partition $(PARTITION_ECO_RESULTS)/6_final.odb \
+	  --top $(TOP_RESULTS)/6_final.odb
 
 # Project checks on the final netlists and layouts
 .PHONY: scan-shift rate-switch-netlist

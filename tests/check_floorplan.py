@@ -39,6 +39,7 @@ PARTITION = "tre_partition"
 SCAN_OUTPUTS = ("Q", "Q_N")
 
 results = {"PASS": 0, "FAIL": 0, "SKIP": 0}
+FINAL = False
 
 
 def report(verdict, name, detail):
@@ -309,8 +310,14 @@ def check_partition(path, config, lefs):
     blocked = union_area([clip(level.keep_out(inst), level.core) for inst in level.macros])
     free = (level.core[2] - level.core[0]) * (level.core[3] - level.core[1]) - blocked
     utilization = 100 * cell_area(level) / free
-    check("partition utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"{utilization:.1f}% of {free:.0f} um2, target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}%")
+    if FINAL:
+        # The clock tree and repairs add cells after placement, and the
+        # specification's figure is the starting one.
+        report("SKIP", "partition utilization", f"{utilization:.1f}% of {free:.0f} um2 on the final layout; "
+               f"the {UTILIZATION:.0f}% target applies at the start")
+    else:
+        check("partition utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+              f"{utilization:.1f}% of {free:.0f} um2, target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}%")
 
     check_halos("partition", level, PARTITION_SRAM_HALO)
 
@@ -449,9 +456,12 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--top-config", default=os.path.join(ROOT, "flow", "garua_tre", "config.mk"))
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--final", action="store_true", help="final layouts: report utilization without judging it")
     args = parser.parse_args(sys.argv[1:])
     if not (args.partition or args.top):
         parser.error("name --partition, --top or both")
+    global FINAL
+    FINAL = args.final
 
     for label, path, config, run in (("partition", args.partition, args.partition_config, check_partition),
                                      ("top", args.top, args.top_config, check_top)):

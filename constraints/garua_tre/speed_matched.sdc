@@ -129,7 +129,11 @@ set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_slow] -to [get_c
 # Rate switch: no hold between clk_slow and clk_fast
 set_false_path -hold -from [get_clocks clk_slow] -to [get_clocks clk_fast]
 
-# scan_out from each chain's functional clock to the tester's scan_clk
-set_max_delay 13.038 -ignore_clock_latency -from [get_clocks {clk_slow cap_clk ring_clk}] -to [get_ports scan_out*]
-# scan_out: no hold between the functional clocks and scan_clk
-set_false_path -hold -from [get_clocks {clk_slow cap_clk ring_clk}] -to [get_ports scan_out*]
+# scan_out from the capture and ring chains, which cross to clk_slow here.
+# The core chains are left out on purpose: they are on clk_slow itself, so
+# their port budget above applies, clock latency and hold check included.
+# With them in, this bound replaced that budget by one without the clock
+# latency, and u_part3's chains, 4.4 mm from their pins, missed it by 2 ns.
+set_max_delay 13.038 -ignore_clock_latency -from [get_clocks {cap_clk ring_clk}] -to [get_ports scan_out*]
+# scan_out: no hold between the capture and ring clocks and clk_slow
+set_false_path -hold -from [get_clocks {cap_clk ring_clk}] -to [get_ports scan_out*]

@@ -141,8 +141,9 @@ global_connect
 detailed_placement
 
 # Wide wires on the upper layers
-# The router took the trunk on Metal2 and Metal3 even with wide Metal5 and
-# TopMetal1 in the rule, so Metal3 and Metal4 are widened too.
+# The rule alone left the trunk on Metal2 and Metal3. The global router now
+# keeps every clock net that drives no register on Metal5 and TopMetal1
+# (pre_global_route.tcl), and Metal3 and Metal4 stay widened for the stubs.
 create_ndr -name clock_trunk -width {Metal3 0.4 Metal4 0.4 Metal5 0.4 TopMetal1 3.28} \
   -spacing {Metal3 0.46 Metal4 0.46 Metal5 0.46 TopMetal1 1.64}
 foreach net [concat [list $trunk_net] [lmap name $partitions {$block findNet "core_clk_trunk_${name}_$stages"}]] {
@@ -159,11 +160,11 @@ foreach name $partitions {
 # of the earliest branch, from the pin backwards, takes one drive step less
 # as long as its pin stays no later than the latest. Until the pins lie
 # within the tolerance.
-# The platform estimates clock wires at 2.5 ohm/um, and the routed trunk
-# on Metal3 has 1.5, so the long branches were balanced 0.24 ns too slow.
-# Metal3 values stand for the wire here only.
+# The platform estimates clock wires at 2.5 ohm/um, while the trunk is
+# routed on wide Metal5, so Metal5 values stand for clock wires from here to
+# the end of the clock-tree step.
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer Metal3
+set_wire_rc -clock -layer Metal5
 proc trunk_arrival {name} {
   return [get_property [get_pins $name/core_clk] arrival_max_rise]
 }
@@ -214,7 +215,6 @@ foreach name $partitions arrival $arrivals {
   puts [format "Clock trunk: %s/core_clk at %.3f ns" $name $arrival]
 }
 puts [format "Clock trunk: spread %.3f ns after %d rounds" [expr {$latest - $earliest}] $round]
-source $::env(PLATFORM_DIR)/setRC.tcl
 detailed_placement
 foreach name $partitions {
   foreach buffer [dict get $branch_buffers $name] {

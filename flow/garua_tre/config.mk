@@ -32,6 +32,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8696
 # floorplan.py derives the outline from the partition's LEF and writes it here.
 -include $(WORK_HOME)/floorplan_area.mk
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/post_pdn.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(GARUA_COMMON)/scan_swap.tcl
 
@@ -52,6 +53,7 @@ export SCAN_EXCLUDE = u_clock_switch.*
 # so the density target only sets how tightly each cluster packs. The chains
 # are stitched after global placement, by location.
 export PLACE_DENSITY = 0.45
+export PRE_RESIZE_TCL = $(TOP_FLOW)/free_scan_ports.tcl
 export SKIP_REPORT_METRICS = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
@@ -71,6 +73,9 @@ export TOP_SDC = $(SDC_FILE)
 export TOP_MAX_INSERTION = 5.1
 export TOP_INSERTION_MARGIN = 0.2
 export TOP_CLOCK_BALANCE_BUFFER = sg13g2_buf_4
+export TOP_SRAM_CLOCK_LEAD = 0.3
+export TOP_LEAF_SPAN = 200
+export TOP_LEAF_BUFFER = sg13g2_buf_8
 
 # Repair margins
 # Sign-off's extraction read 26 capacitance and 11 slew misses (diodes on

@@ -152,8 +152,11 @@ def geometry(block):
     g["arm_part"] = (g["part_x"][0], band_top)
     hub_x0 = g["part_x"][0] + part_width + PARTITION_HALO
     g["hub"] = (hub_x0, band_top, servo_x, die_height - MARGIN_Y)
+    # The root goes below u_part0's halo. Fixed cells in the band's top row
+    # keep the tapcell step from cutting that row under u_part0, and its
+    # Metal1 rail then runs 0.22 um into the partition's obstruction.
     root_x = snap(die_width / 2, SITE_WIDTH)
-    g["root"] = (root_x, band_top)
+    g["root"] = (root_x, band_top - PARTITION_HALO)
     g["sram"] = [(snap(root_x - TRUNK_GAP / 2 - sram_width, SITE_WIDTH), snap(band_top + HUB_LOGIC, TRACK_PITCH_Y)),
                  (snap(root_x + TRUNK_GAP / 2, SITE_WIDTH), snap(band_top + HUB_LOGIC, TRACK_PITCH_Y))]
 
@@ -352,7 +355,7 @@ def place(floorplan_odb, macro_odb):
         region.addInst(inst)
     print(f"floorplan: {len(fifo)} output FIFO cells ({area:.0f} um2) held to {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f}")
 
-    # Core clock root at the band's centre, just below the hub
+    # Core clock root at the band's centre, below the hub
     place_clock_root(block, clock_root(block), *g["root"])
 
     # Pins

@@ -9,6 +9,18 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Partition halos
+# pdngen keeps the core grid's vias a TopMetal1 spacing away from an instance
+# halo, so the first Metal1 rail above each base partition's halo got no via
+# and was fed only from the ends of its 5.3 mm run (VSS at 0.33 V in the
+# flow's IR report). The halos are lifted for pdngen and put back by
+# post_pdn.tcl. The placement blockages around the partitions stay.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "tre_partition" && [$inst getHalo] ne "NULL"} {
+    odb::dbBox_destroy [$inst getHalo]
+  }
+}
+
 # Core grid
 # TopMetal2 carries the supply pins. The cell rails on Metal1 reach it
 # through narrow TopMetal1 straps, which leave most of TopMetal1 to signals.

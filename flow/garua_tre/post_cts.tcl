@@ -3,6 +3,83 @@
 set block [ord::get_db_block]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 set_propagated_clock [all_clocks]
+
+# Every clock net that drives no register is routed on Metal5 and TopMetal1,
+# the trunk on a wide rule. With the platform's clock estimate of 2.5 ohm/um
+# the partition ports read 0.6 ns later than routed, and the registers were
+# balanced to that. Metal5 values stand for clock wires up to global routing.
+set_wire_rc -clock -layer Metal5
+estimate_parasitics -placement
+
+# Long leaf nets
+# Under 200 sinks the tree builder does not cluster, and the FIFO's tick
+# branch came out with leaves of six flops spread over 1.2 mm (333 ps of
+# clock slew at the typical corner). Where a tree net's pins spread wider
+# than TOP_LEAF_SPAN, its register sinks are split off: each group of nearby
+# registers gets a buffer of its own. That covers the tree's upper nets too,
+# where the builder hung a register beside the next level's buffers.
+set dbu [$block getDbUnitsPerMicron]
+set leaf_span [expr {$::env(TOP_LEAF_SPAN) * $dbu}]
+set leaf_master [[ord::get_db] findMaster $::env(TOP_LEAF_BUFFER)]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set sinks {}
+  set xs {}
+  set ys {}
+  set skip 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      set skip 1
+    } elseif {[$iterm isInputSignal] && ![string match sg13g2_buf_* [$master getName]]} {
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {$skip || ![llength $sinks]} {
+    continue
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread <= $leaf_span} {
+    continue
+  }
+  set groups {}
+  set group {}
+  foreach sink [lsort -real -index 0 $sinks] {
+    if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $leaf_span / 2} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_buffers]
+    set leaf [odb::dbNet_create $block clock_leaf_net_$leaf_buffers]
+    $leaf setSigType CLOCK
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+  puts [format "Leaf split: %s, %d sinks over %.0f um, %d groups" [$net getName] [llength $sinks] \
+    [expr {$spread / double($dbu)}] [llength $groups]]
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # Partition latency from its slow view
@@ -103,6 +180,9 @@ foreach pin [all_registers -clock_pins -clock [get_clocks clk_fast]] {
     lappend ungated $name
   }
 }
+# The SRAMs' clock pins are brought to TOP_SRAM_CLOCK_LEAD ahead of that
+# mean. Balanced to the mean itself, A_CLK sat 0.5 ns after the ram_wdata
+# flops, and A_DIN missed hold by 0.31 ns at the slow corner.
 set reference [mean_arrival $ungated]
 set padded 0
 foreach branch $branches {
@@ -110,10 +190,14 @@ foreach branch $branches {
   if {![llength $sinks] || [lsearch [lmap clock [get_property [get_pins $clock_pin] clocks] {get_property $clock name}] clk_fast] < 0} {
     continue
   }
+  set goal $reference
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects [get_pins $clock_pin]] ref_name]]} {
+    set goal [expr {$reference - $::env(TOP_SRAM_CLOCK_LEAD)}]
+  }
   set before [mean_arrival $sinks]
   foreach cell [list $balance_buffer sg13g2_buf_2] minimum {0.3 0.06} {
     set step 0.0
-    while {$reference - [mean_arrival $sinks] > max($step / 2, $minimum)} {
+    while {$goal - [mean_arrival $sinks] > max($step / 2, $minimum)} {
       set was [mean_arrival $sinks]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] -buffer_name clock_balance_$padded \
         -net_name clock_balance_net_$padded
@@ -123,7 +207,7 @@ foreach branch $branches {
     }
   }
   puts [format "Branch balance: %s, %d sinks, mean %.3f to %.3f ns against %.3f" \
-    $clock_pin [llength $sinks] $before [mean_arrival $sinks] $reference]
+    $clock_pin [llength $sinks] $before [mean_arrival $sinks] $goal]
 }
 
 set ports [lmap name $partitions {get_property [get_pins $name/core_clk] arrival_max_rise}]
@@ -194,6 +278,12 @@ foreach {mux clock} {u_capture_test_mux.u_cell cap_clk u_ring_test_mux.u_cell ri
 foreach name $partitions {
   puts [format "Clock trunk: %s/core_clk at %.3f ns after the tree" $name [get_property [get_pins $name/core_clk] arrival_max_rise]]
 }
+
+# Scan nets
+# The functional SDC holds scan_mode and the chain inputs constant, and
+# repair_design leaves a constant net alone, so they are freed for it here.
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+repair_design_helper
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

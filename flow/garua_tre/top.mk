@@ -10,9 +10,10 @@ TOP_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 TOP_PYTHON = openroad -python -exit -threads 4
 
 # Partition views
-# The partition flow's own abstract once it has written one. Until then we
-# write a provisional one from the partition's floorplan database.
-TOP_PARTITION_RESULTS ?= $(or $(PARTITION_RESULTS),$(TOP_ROOT)/build/tre_partition/results/ihp-sg13g2/tre_partition/base)
+# The views of the partition after its ECO, as sign-off reads them. Without
+# an abstract there we write a provisional one from the partition's
+# floorplan database.
+TOP_PARTITION_RESULTS ?= $(or $(PARTITION_ECO_RESULTS),$(TOP_ROOT)/build/tre_partition/results/ihp-sg13g2/tre_partition/eco)
 TOP_PARTITION_SOURCE ?= 3_3_place_gp
 TOP_PARTITION_VIEWS ?= $(if $(wildcard $(TOP_PARTITION_RESULTS)/tre_partition.lef),$(TOP_PARTITION_RESULTS),$(TOP_BUILD)/abstract)
 
@@ -48,7 +49,7 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 # Floorplan
 # floorplan.py sizes the outline from the partition's LEF before ORFS starts,
 # then places partitions, SRAMs, pins and blockages in place of the macro placer.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/pdn.tcl \
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_pdn.tcl \
     $(TOP_ROOT)/flow/common/make_tracks.tcl $(TOP_ROOT)/flow/common/fastroute.tcl
 	mkdir -p $(TOP_LOGS)
 	rm -f $(TOP_BUILD)/floorplan_area.mk $(TOP_RESULTS)/2_*
@@ -63,7 +64,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement
 # Pins are placed by floorplan.py, so the pin placer's step is a copy.
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/free_scan_ports.tcl
 	$(TOP_ORFS) do-3_1_place_gp_skip_io
 	cp $(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_RESULTS)/3_2_place_iop.odb
 	$(TOP_ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -99,6 +100,49 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: $(TOP_RESULTS)/6_final.gds
 
+# ECO
+# The routed top is repaired against its own extraction at the corners'
+# capacitance (eco.tcl, one mode a session) and routed again from global
+# routing as variant eco. The ECO reads base's 6_1_fill.odb, which the copy
+# leaves alone, and extracts it itself. Sign-off reads the base folder, so
+# the eco variant's final database, layout, netlist and parasitics are copied
+# over base's.
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/garua_tre/eco
+TOP_ECO_LOGS = $(TOP_BUILD)/logs/ihp-sg13g2/garua_tre/eco
+TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SPEF=$(TOP_ECO_RESULTS)/eco_typ.spef ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.15 ECO_OUTPUT_REACH=1000
+TOP_ECO_SESSION = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl
+
+$(TOP_RESULTS)/6_1_fill.odb: | $(TOP_RESULTS)/6_final.gds ;
+
+$(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	rm -f $(TOP_ECO_RESULTS)/* $(TOP_ECO_LOGS)/*
+	$(TOP_ECO_SESSION) ECO_MODE=full_speed ECO_SOURCE=$(TOP_RESULTS)/6_1_fill.odb \
+	  ECO_TARGET=$(TOP_ECO_RESULTS)/4_eco_1.odb RUN_LOG_NAME_STEM=4_eco_1 > /dev/null
+	grep -h "^top eco" $(TOP_ECO_LOGS)/4_eco_1.log; grep -q "^top eco full_speed: done" $(TOP_ECO_LOGS)/4_eco_1.log
+	$(TOP_ECO_SESSION) ECO_MODE=scan_shift ECO_SOURCE=$(TOP_ECO_RESULTS)/4_eco_1.odb \
+	  ECO_TARGET=$(TOP_ECO_RESULTS)/4_eco_2.odb RUN_LOG_NAME_STEM=4_eco_2 > /dev/null
+	grep -h "^top eco" $(TOP_ECO_LOGS)/4_eco_2.log; grep -q "^top eco scan_shift: done" $(TOP_ECO_LOGS)/4_eco_2.log
+	$(TOP_ECO_SESSION) ECO_MODE=full_speed ECO_SOURCE=$(TOP_ECO_RESULTS)/4_eco_2.odb ECO_CLEAR_WIRES=1 \
+	  ECO_TARGET=$(TOP_ECO_RESULTS)/4_cts.odb RUN_LOG_NAME_STEM=4_eco_3 > /dev/null
+	grep -h "^top eco" $(TOP_ECO_LOGS)/4_eco_3.log; grep -q "^top eco full_speed: done" $(TOP_ECO_LOGS)/4_eco_3.log
+
+# The estimate at global route reads setup 0.6 ns worse than the extraction
+# that the ECO closed on, so it repairs nothing there.
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/4_cts.odb
+	$(TOP_ECO) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
+	$(TOP_ECO) NUM_CORES=6 do-5_2_route
+	$(TOP_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ECO) do-gds $(TOP_GDS_EMPTY)
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+	grep -h "DRT-0198\|Number of violations\|antenna violations" $(TOP_ECO_LOGS)/5_2_route.log | tail -4
+	for file in 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
+	  cp $(TOP_ECO_RESULTS)/$$file $(TOP_RESULTS)/$$file || exit 1; \
+	done
+
+.PHONY: top-eco
+
 # Floorplan check
 # First on the bad case, which must fail every check that it names, then the
 # top's supply connections, then the placed partition (CI's global placement
@@ -110,7 +154,8 @@ TOP_BAD_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
   $(TOP_BAD_CASE)/tre_partition.lef
-TOP_CHECK_PARTITION ?= $(TOP_PARTITION_RESULTS)/3_3_place_gp.odb
+# The partition's check reads its global placement, which only its base run has.
+TOP_CHECK_PARTITION ?= $(or $(PARTITION_RESULTS),$(TOP_ROOT)/build/tre_partition/results/ihp-sg13g2/tre_partition/base)/3_3_place_gp.odb
 
 top-ci: $(TOP_RESULTS)/3_place.odb
 	mkdir -p $(TOP_REPORTS)
@@ -128,23 +173,50 @@ top-ci: $(TOP_RESULTS)/3_place.odb
 
 # Checks on the final layout
 # Each level's netlist and parasitics as sign-off writes them, the
-# partition's read once for each instance.
+# partition's read once for each instance. Each check first meets a bad case
+# that it must fail for the reason named, then runs on the layout.
 TOP_SIGNOFF ?= $(TOP_ROOT)/build/signoff/garua_tre
 PARTITION_SIGNOFF ?= $(TOP_ROOT)/build/signoff/tre_partition
-TOP_LEVEL_VIEWS = --top-netlist $(TOP_SIGNOFF)/layout/final.v --top-spef $(TOP_SIGNOFF)/parasitics/CORNER.spef \
-  --partition-netlist $(PARTITION_SIGNOFF)/layout/final.v --partition-spef $(PARTITION_SIGNOFF)/parasitics/CORNER.spef
+TOP_NETLISTS = --top-netlist $(TOP_SIGNOFF)/layout/final.v --partition-netlist $(PARTITION_SIGNOFF)/layout/final.v
+TOP_LEVEL_VIEWS = $(TOP_NETLISTS) --top-spef $(TOP_SIGNOFF)/parasitics/CORNER.spef \
+  --partition-spef $(PARTITION_SIGNOFF)/parasitics/CORNER.spef
+TOP_BAD = $(TOP_REPORTS)/bad_cases
 
-.PHONY: top-clock-tree top-flat-timing top-topmetal2 top-checks
+.PHONY: top-clock-tree top-flat-timing velocity-loop top-topmetal2 top-checks
 
 top-clock-tree:
-	mkdir -p $(TOP_REPORTS)
-	python3 $(TOP_ROOT)/tests/clock_tree/check_clock_tree.py $(TOP_LEVEL_VIEWS) > $(TOP_REPORTS)/clock_tree.txt; \
-	  status=$$?; cat $(TOP_REPORTS)/clock_tree.txt; exit $$status
+	mkdir -p $(TOP_BAD)
+	python3 $(TOP_ROOT)/tests/clock_tree/make_case.py $(PARTITION_SIGNOFF)/parasitics/CORNER.spef \
+	  $(TOP_ROOT)/constraints $(TOP_BAD)/clock_tree
+	if python3 $(TOP_ROOT)/tests/clock_tree/check_clock_tree.py $(TOP_NETLISTS) \
+	    --top-spef $(TOP_SIGNOFF)/parasitics/CORNER.spef --partition-spef $(TOP_BAD)/clock_tree/CORNER.spef \
+	    --sdc-dir $(TOP_BAD)/clock_tree/constraints --corners slow --modes full_speed > $(TOP_BAD)/clock_tree.txt; then \
+	  echo "check_clock_tree.py passed the bad case"; exit 1; fi
+	grep -q '^full_speed *slow *u_part0 .*0\.200  FAIL$$' $(TOP_BAD)/clock_tree.txt
+	python3 $(TOP_ROOT)/tests/clock_tree/check_clock_tree.py $(TOP_LEVEL_VIEWS) --reports $(TOP_REPORTS)/clock_tree \
+	  > $(TOP_REPORTS)/clock_tree.txt; status=$$?; cat $(TOP_REPORTS)/clock_tree.txt; exit $$status
 
 top-flat-timing:
-	mkdir -p $(TOP_REPORTS)
+	mkdir -p $(TOP_BAD)
+	python3 $(TOP_ROOT)/tests/flat_timing/make_case.py $(TOP_SIGNOFF)/layout/final.v \
+	  $(TOP_SIGNOFF)/parasitics/CORNER.spef $(TOP_BAD)/flat_timing
+	if python3 $(TOP_ROOT)/tests/flat_timing/check_flat_timing.py $(TOP_NETLISTS) \
+	    --top-spef $(TOP_BAD)/flat_timing/CORNER.spef --partition-spef $(PARTITION_SIGNOFF)/parasitics/CORNER.spef \
+	    --corners slow --modes full_speed > $(TOP_BAD)/flat_timing.txt; then \
+	  echo "check_flat_timing.py passed the bad case"; exit 1; fi
+	grep -q '^full_speed *slow *velocity *setup .*FAIL$$' $(TOP_BAD)/flat_timing.txt
 	python3 $(TOP_ROOT)/tests/flat_timing/check_flat_timing.py $(TOP_LEVEL_VIEWS) --reports $(TOP_REPORTS)/flat_timing \
 	  > $(TOP_REPORTS)/flat_timing.txt; status=$$?; cat $(TOP_REPORTS)/flat_timing.txt; exit $$status
+
+velocity-loop:
+	mkdir -p $(TOP_BAD)
+	python3 $(TOP_ROOT)/tests/velocity_loop/make_case.py $(TOP_SIGNOFF)/layout/final.v $(TOP_BAD)/velocity_loop.v
+	if python3 $(TOP_ROOT)/tests/velocity_loop/check_velocity_loop.py --top-netlist $(TOP_BAD)/velocity_loop.v \
+	    --partition-netlist $(PARTITION_SIGNOFF)/layout/final.v > $(TOP_BAD)/velocity_loop.txt; then \
+	  echo "check_velocity_loop.py passed the bad case"; exit 1; fi
+	grep -q '^phase, other partition .* 9  FAIL$$' $(TOP_BAD)/velocity_loop.txt
+	python3 $(TOP_ROOT)/tests/velocity_loop/check_velocity_loop.py $(TOP_NETLISTS) \
+	  > $(TOP_REPORTS)/velocity_loop.txt; status=$$?; cat $(TOP_REPORTS)/velocity_loop.txt; exit $$status
 
 # First on two small layouts, one of which must fail, then on the top's GDS.
 top-topmetal2: $(TOP_RESULTS)/6_final.gds
@@ -156,4 +228,4 @@ top-topmetal2: $(TOP_RESULTS)/6_final.gds
 	$(PYTHON_EXE) $(TOP_ROOT)/tests/topmetal2/check_topmetal2.py $< > $(TOP_REPORTS)/topmetal2.txt; \
 	  status=$$?; cat $(TOP_REPORTS)/topmetal2.txt; exit $$status
 
-top-checks: top-topmetal2 top-clock-tree top-flat-timing
+top-checks: top-topmetal2 top-clock-tree top-flat-timing velocity-loop
