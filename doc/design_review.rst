@@ -7,9 +7,9 @@ S6 from a second reading of the changed plan. Section names in parentheses are
 those of the Garua-TRE specification.
 
 Each row names the testbench run, project script or sign-off check that
-covers it, with its result. Testbench runs and scripts are from commit
-``d361f0a`` on the RTL at 3 taps; sign-off results are from the partition's
-first whole run. The top has no sign-off run yet.
+covers it, with its result. Testbench runs are on the frozen RTL (commit
+``fe38dd1``, 3 taps); scripts on the final netlists and layouts and the
+sign-off results are from the runs that the README's targets table names.
 
 .. list-table::
    :header-rows: 1
@@ -112,15 +112,16 @@ first whole run. The top has no sign-off run yet.
        ``RATE`` to slow, and sets ``RATE`` to fast before it speeds
        ``cap_clk`` up. A window caught in a mismatch is dropped by the
        overrun rule (Clocks and modes).
-     - rate-switch test in both orders (passes on RTL), ``speed_matched``
-       (passes)
+     - rate-switch test in both orders (passes on the RTL and on the final
+       netlists without delays), ``speed_matched`` (passes)
    * - R10
      - The clock switch's enable flops run on the pad clocks ahead of the
        test mux, so they never see ``scan_clk`` and cannot shift.
      - low
      - They are left out of scan, with the reason written down (Scan).
      - scan shift simulation with ``clk_fast`` and ``clk_slow`` held low
-       (not yet written)
+       (passes: 8 partition chains and 44 top chains, every length as
+       traced)
    * - R11
      - Two 512x64 macros side by side are 1,568.96 um wide, which left 31 um
        of a 1,600 um outline for halos. The 1,600 x 850 um outline left
@@ -142,8 +143,8 @@ first whole run. The top has no sign-off run yet.
        partition 2.5 ns, 4.9 ns in all. The core clock pins enter on the
        north edge next to the hub, and the trunk runs wide on Metal5 and
        TopMetal1.
-     - partition insertion 1.82 ns at sign-off; clock insertion and skew
-       script and flat timing (not yet run, top tree not built)
+     - clock insertion and skew script on the final layouts, flat timing
+       (see the README's targets table)
    * - R13
      - The SRAM ``A_DIN`` hold time is 0.99 to 1.03 ns at the slow corner
        against 0.35 to 0.38 ns of flop clock-to-output, about -0.71 ns of
@@ -152,8 +153,9 @@ first whole run. The top has no sign-off run yet.
      - The macro clock pins lead the mean flop arrival by about 0.3 ns,
        inside the 0.6 ns skew limit. One delay cell per SRAM input is
        budgeted beside the macros, about 260 a partition and 90 at the top.
-     - sign-off ``slack`` hold (fails in the partition, -0.076 ns at the
-       sample buffer inputs), clock insertion and skew script (not yet run)
+     - sign-off ``slack`` hold (passes in the partition after its ECO,
+       +0.057 ns; passes at the top), SRAM clock lead 0.30 ns in the
+       partition (flow report)
    * - S1
      - Under a steady speed offset each window still gives exactly 512
        beats, so samples are lost or repeated at the joins. At -1/256 sample
@@ -170,7 +172,9 @@ first whole run. The top has no sign-off run yet.
      - high
      - The switched core clock leaves the block on ``det_clk``, and the
        detector samples ``det_*`` on it (Clocks and modes).
-     - rate-switch test with a detector on ``det_clk`` (passes on RTL)
+     - rate-switch test with a detector on ``det_clk`` (passes on the RTL
+       and the final netlists; every ``det_clk`` high pulse is a whole
+       source pulse)
    * - S3
      - A slip removed per track at a window start broke the learned dropout
        offsets when neighbors slipped differently. The error was 0.5 sample,
@@ -206,5 +210,5 @@ first whole run. The top has no sign-off run yet.
      - high
      - No reset touches another domain's flops. Each side sees the other's
        reset through its own synchronizers of the level handshake (Resets).
-     - ``resets`` (passes), sign-off ``crossings`` (passes in the partition,
-       top not run)
+     - ``resets`` (passes), sign-off ``crossings`` (passes at both
+       levels)

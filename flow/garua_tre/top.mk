@@ -15,6 +15,9 @@ TOP_PYTHON = openroad -python -exit -threads 4
 # floorplan database.
 TOP_PARTITION_RESULTS ?= $(or $(PARTITION_ECO_RESULTS),$(TOP_ROOT)/build/tre_partition/results/ihp-sg13g2/tre_partition/eco)
 TOP_PARTITION_SOURCE ?= 3_3_place_gp
+# The provisional abstract comes from the partition's base run, the only one
+# with a placement database.
+TOP_PARTITION_PLACED ?= $(TOP_ROOT)/build/tre_partition/results/ihp-sg13g2/tre_partition/base
 TOP_PARTITION_VIEWS ?= $(if $(wildcard $(TOP_PARTITION_RESULTS)/tre_partition.lef),$(TOP_PARTITION_RESULTS),$(TOP_BUILD)/abstract)
 
 TOP_SOURCES ?= $(wildcard $(TOP_ROOT)/rtl/common/*.sv) $(wildcard $(TOP_ROOT)/rtl/top/*.sv)
@@ -26,12 +29,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW
 .PHONY: top-abstract top-synth top-floorplan top-place top-ci top-cts top-grt top-route top-final
 
 # Provisional abstract, one session a corner
-$(TOP_BUILD)/abstract/tre_partition.lef: $(wildcard $(TOP_PARTITION_RESULTS)/$(TOP_PARTITION_SOURCE).odb) $(TOP_FLOW)/abstract.tcl
-	test -s $(TOP_PARTITION_RESULTS)/$(TOP_PARTITION_SOURCE).odb || \
-	  { echo "no partition database $(TOP_PARTITION_RESULTS)/$(TOP_PARTITION_SOURCE).odb"; exit 1; }
+$(TOP_BUILD)/abstract/tre_partition.lef: $(wildcard $(TOP_PARTITION_PLACED)/$(TOP_PARTITION_SOURCE).odb) $(TOP_FLOW)/abstract.tcl
+	test -s $(TOP_PARTITION_PLACED)/$(TOP_PARTITION_SOURCE).odb || \
+	  { echo "no partition database $(TOP_PARTITION_PLACED)/$(TOP_PARTITION_SOURCE).odb"; exit 1; }
 	mkdir -p $(TOP_BUILD)/abstract
 	for corner in slow fast typ; do \
-	  PARTITION_RESULTS=$(TOP_PARTITION_RESULTS) PARTITION_SOURCE=$(TOP_PARTITION_SOURCE) \
+	  PARTITION_RESULTS=$(TOP_PARTITION_PLACED) PARTITION_SOURCE=$(TOP_PARTITION_SOURCE) \
 	  ABSTRACT_DIR=$(TOP_BUILD)/abstract CORNER=$$corner \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(TOP_BUILD)/abstract/$$corner.log 2>&1 || exit 1; \
 	done
@@ -219,13 +222,15 @@ velocity-loop:
 	  > $(TOP_REPORTS)/velocity_loop.txt; status=$$?; cat $(TOP_REPORTS)/velocity_loop.txt; exit $$status
 
 # First on two small layouts, one of which must fail, then on the top's GDS.
-top-topmetal2: $(TOP_RESULTS)/6_final.gds
+# The checks read the layout as it stands and never rebuild it.
+top-topmetal2:
+	test -s $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_REPORTS)/topmetal2
 	$(PYTHON_EXE) $(TOP_ROOT)/tests/topmetal2/make_case.py $(TOP_REPORTS)/topmetal2/bad.gds $(TOP_REPORTS)/topmetal2/good.gds
 	if $(PYTHON_EXE) $(TOP_ROOT)/tests/topmetal2/check_topmetal2.py $(TOP_REPORTS)/topmetal2/bad.gds; then \
 	  echo "check_topmetal2.py passed the bad case"; exit 1; fi
 	$(PYTHON_EXE) $(TOP_ROOT)/tests/topmetal2/check_topmetal2.py $(TOP_REPORTS)/topmetal2/good.gds
-	$(PYTHON_EXE) $(TOP_ROOT)/tests/topmetal2/check_topmetal2.py $< > $(TOP_REPORTS)/topmetal2.txt; \
+	$(PYTHON_EXE) $(TOP_ROOT)/tests/topmetal2/check_topmetal2.py $(TOP_RESULTS)/6_final.gds > $(TOP_REPORTS)/topmetal2.txt; \
 	  status=$$?; cat $(TOP_REPORTS)/topmetal2.txt; exit $$status
 
 top-checks: top-topmetal2 top-clock-tree top-flat-timing velocity-loop
