@@ -71,6 +71,35 @@ One line per run that decided something. Times are at the slow corner in
      - not run
      - die 5,322 x 2,525 um
 
+   * - ECO round 1
+     - partition, 904d744
+     - GDS, partial sign-off (timing)
+     - -0.411
+     - -15.0
+     - +0.024
+     - 0
+     - 0 router markers
+     - 92 cells added, 264 resized
+   * - ECO round 2
+     - partition, 5b0bc76
+     - GDS, whole sign-off run
+     - -0.349
+     - -7.6
+     - +0.057 fast
+     - 0
+     - see README
+     - 14 cells added, 77 resized
+   * - closure on the ECO views
+     - top, 5b0bc76
+     - GDS, whole sign-off run
+     - +0.196
+     - 0
+     - +0.022 fast
+     - 0
+     - see README
+     - die 5,322 x 2,525 um
+
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
-``partition_signoff.rst`` and ``top_route.rst``.
+``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst`` and
+``top_closure.rst``.
