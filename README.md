@@ -12,9 +12,12 @@ two more SRAMs at the top.
 ![Routed top level](runs/garua_tre_routed.png)
 
 The block is **not signed off**. Both levels are routed to GDS and have had
-a whole `signoff run` in all three modes. The top passes every check of its
-own; it stays open only because the partition has not passed (its GDS then
-counts as unverified in the top's LVS, and the levels check waits). The
+a whole `signoff run` in all three modes. The partition's run ends SIGNOFF
+OPEN. The top's run passed every check but two before it was stopped in DRC:
+its KLayout decks ran out of memory beside other jobs, and a DRC-only rerun
+had not finished when these figures were taken. Its LVS stays open because
+the partition has not passed (its GDS then counts as unverified), and so
+does the levels check. The
 partition misses setup by 0.349 ns at the slow corner on 81 endpoints of the
 phase loop's offset update, and one `cap_clk` flop sees 162 ps of clock slew
 against 150 ps; everything else in its run passes. The RTL is frozen at
@@ -42,9 +45,9 @@ those layouts, unless a row names another run. Run records are in `runs/`.
 | Four-state run | no unknown control output after reset | none | `tests/xprop/run.sh`, RTL |
 | Scan shift, `clk_fast` and `clk_slow` low | every chain shifts its own length | 8 partition chains (43 to 345 flops), 44 top chains | `tests/scan_shift/run.sh`, final netlists |
 | Partition size | about 17,000 cells | 34,669 logic cells, 3 taps | partition sign-off run |
-| Partition die (`die_area_um2`) | | 1,660.32 x 1,001.70 um, 1,663,143 um2 | partition sign-off run |
+| Partition die and core (`die_area_um2`, `core_area_um2`) | | 1,660.32 x 1,001.70 um, 1,663,100 and 1,605,700 um2 | partition sign-off run |
 | Partition starting utilization | 52% | 51.7% (59.9% on the final layout) | `make partition-place`, `tests/check_floorplan.py --final` |
-| Top die (`die_area_um2`) | | 5,321.76 x 2,525.04 um, 13,437,600 um2 | top sign-off run |
+| Top die and core (`die_area_um2`, `core_area_um2`) | | 5,321.76 x 2,525.04 um, 13,438,000 and 13,267,000 um2 | top sign-off run |
 | Partition setup, full speed | slack 0 at every corner | -0.349 ns slow, +1.370 typical, +2.066 fast | partition sign-off run |
 | Partition setup, speed-matched and scan shift | slack 0 | slow +1.729 ns and +7.706 ns | partition sign-off run |
 | Partition hold, every mode | slack 0 | +0.257 slow, +0.156 typical, +0.057 fast | partition sign-off run |
@@ -56,12 +59,12 @@ those layouts, unless a row names another run. Run records are in `runs/`.
 | Partition SRAM clock lead | about 0.3 ns ahead of the mean flop | 0.30 ns slow | partition flow report |
 | Partition clock ports | within 0.1 ns of each other | 0.06 ns (1.443 to 1.501 ns) | `tests/clock_tree` |
 | Clock-pin slew | 150 ps (sign-off) | partition 162 ps on one `cap_clk` flop; top pass | sign-off `clocks` |
-| DRC, LVS, antenna, routing | clean | FLAT_DRC_ROW | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Static IR drop | 1.5% a level | IR_ROW | sign-off `ir` |
+| DRC, LVS, antenna, routing | clean | partition: all four pass (0 DRC markers); top: antenna and routing pass, LVS open (partition not yet signed off), DRC not completed | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| Static IR drop | 1.5% a level | partition 0.06% on VDD and VSS; top 0.12% VDD, 0.19% VSS | sign-off `ir` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | pass | `tests/topmetal2` |
 | Velocity loop | at most 8 stages from every error register to every phase | 2 to 8 | `tests/velocity_loop` |
 | Flat timing across the partition edge | slack 0 | setup +0.763 ns (scan), +4.35 ns velocity, +4.59 ns neighbor exchange; hold +0.077 ns, in every mode at slow and fast | `tests/flat_timing` |
-| Sign-off, every level and mode | SIGNOFF PASS | partition VERDICT_P, top VERDICT_T | whole runs above |
+| Sign-off, every level and mode | SIGNOFF PASS | partition SIGNOFF OPEN (26 checks pass; slack and clocks open); top: every check but DRC and LVS passes, no verdict (run stopped in DRC) | whole runs above |
 
 ## Open items
 
@@ -77,7 +80,9 @@ those layouts, unless a row names another run. Run records are in `runs/`.
 - Block-wide clock skew is 0.895 ns at the slow corner against 0.8 ns: the
   top's own registers spread from 2.93 to 3.83 ns. Each partition is within
   0.43 ns.
-- The top's LVS and levels checks wait for a passing partition run.
+- The top's LVS and levels checks wait for a passing partition run, and
+  its DRC has not completed: the whole run's decks were killed for memory
+  beside other jobs, and the DRC-only rerun (`--only drc`) was still running.
 - A steady speed offset loses or repeats tape positions at window joins,
   because each window gives exactly 512 beats (`tests/check_window_join.py`
   fails). Fixing it changes the detector interface and the phase buffer depth.
