@@ -17,8 +17,7 @@ OPEN. The top's run passed every check but two before it was stopped in DRC:
 its KLayout decks ran out of memory beside other jobs, and a DRC-only rerun
 had not finished when these figures were taken. Its LVS stays open because
 the partition has not passed (its GDS then counts as unverified), and so
-does the levels check. The
-partition misses setup by 0.349 ns at the slow corner on 81 endpoints of the
+does the levels check. The partition misses setup by 0.349 ns at the slow corner on 81 endpoints of the
 phase loop's offset update, and one `cap_clk` flop sees 162 ps of clock slew
 against 150 ps; everything else in its run passes. The RTL is frozen at
 commit `fe38dd1`: after it, an RTL change needs a reason from a report, a
