@@ -101,5 +101,5 @@ One line per run that decided something. Times are at the slow corner in
 
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
-``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst`` and
+``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst`` and
 ``top_closure.rst``.
