@@ -222,29 +222,42 @@ partition-final: $(PARTITION_RESULTS)/6_final.gds
 
 partition-views: $(PARTITION_VIEWS)
 
-# ECO: two rounds on the routed block (flow/tre_partition/eco.tcl), each
+# ECO: six rounds on the routed block (flow/tre_partition/eco.tcl), each
 # repairing against the extracted parasitics at the corners' capacitance,
 # with new guides for the nets it touched and detailed routing from the
 # start. Round one reads base and writes variant eco; round two reads eco,
-# whose routing now holds the first round's cells, and writes eco2, whose
-# GDS and views are the partition's final ones.
+# whose routing now holds the first round's cells, and writes eco2. Round
+# three reads eco2, clocks the offset-update launch registers early and
+# splits long clock wires (flow/tre_partition/eco_clock.tcl), and writes
+# eco3. Round four reads eco3, delays the clock of the flops that still miss
+# setup by a buffer where their own paths allow it, and writes eco4. Round
+# five, a plain round again, was to buffer an SRAM output that the fourth
+# round's routing left 0.5 fF over its load limit, but its parasitics did not
+# show the miss, and its routing put another pin over. Round six buffers
+# every SRAM output above 90% of the limit and writes eco6, whose GDS and
+# views are the partition's final ones.
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
-PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/eco2
-PARTITION_ECO_LOGS = $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/eco2
+PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/eco6
+PARTITION_ECO_LOGS = $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/eco6
 PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08
+PARTITION_ECO3_SETTINGS = ECO_LAUNCH_REGISTERS=off_shift:velocity ECO_LAUNCH_LEAD=0.4 ECO_CLOCK_SPLIT_UM=500
+PARTITION_ECO4_SETTINGS = ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
+PARTITION_ECO6_SETTINGS = ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
 partition_eco_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PARTITION_FLOW)/route.mk WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(1) NUM_CORES=4 \
-  ECO_BASE_RESULTS=$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2) $(PARTITION_ECO_SETTINGS)
-PARTITION_ECO = $(call partition_eco_make,eco2,eco)
+  ECO_BASE_RESULTS=$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2) $(PARTITION_ECO_SETTINGS) $(3)
+PARTITION_ECO = $(call partition_eco_make,eco6,eco5,$(PARTITION_ECO6_SETTINGS))
 PARTITION_ECO_VIEWS = $(PARTITION_ECO_RESULTS)/tre_partition.lef \
   $(foreach corner,slow typ fast,$(PARTITION_ECO_RESULTS)/tre_partition_$(corner).lib)
 
-# One round: $(1) target variant, $(2) source variant
+# One round: $(1) target variant, $(2) source variant, $(3) settings of
+# this round alone
 define partition_eco_round
 $(PARTITION_WORK)/stamps/$(1)/eco: $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.gds FORCE
 	$$(call content_stamp,$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.odb \
 	  $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.spef \
-	  flow/tre_partition/eco.tcl flow/common/fastroute.tcl $$(PARTITION_ROUTE_SETTINGS),$(PARTITION_ECO_SETTINGS))
+	  flow/tre_partition/eco.tcl flow/common/fastroute.tcl $$(PARTITION_ROUTE_SETTINGS) \
+	  $(if $(3),flow/tre_partition/eco_clock.tcl),$(PARTITION_ECO_SETTINGS)$(if $(3), $(3)))
 
 $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/6_final.gds: $(PARTITION_WORK)/stamps/$(1)/eco
 	flock $(PARTITION_WORK)/$(1).lock sh -c '[ $$@ -nt $$< ] || $$(MAKE) --no-print-directory partition-stage-$(1)'
@@ -253,17 +266,21 @@ partition-stage-$(1):
 	mkdir -p $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1) $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(1)
 	rm -f $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/[4-5]_* \
 	  $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/6_1_* $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/eco_*.spef
-	$$(call partition_eco_make,$(1),$(2)) run RUN_SCRIPT=$(PARTITION_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_1_eco > /dev/null 2>&1; \
+	$$(call partition_eco_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(PARTITION_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_1_eco > /dev/null 2>&1; \
 	  grep -h "^partition eco" $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(1)/5_1_eco.log; \
 	  grep -q "^partition eco: done" $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(1)/5_1_eco.log
-	$$(call partition_eco_make,$(1),$(2)) NUM_CORES=8 do-5_2_route
-	$$(call partition_eco_make,$(1),$(2)) do-5_3_fillcell do-5_route do-5_route.sdc
-	$$(call partition_eco_make,$(1),$(2)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$$(call partition_eco_make,$(1),$(2),$(3)) NUM_CORES=8 do-5_2_route
+	$$(call partition_eco_make,$(1),$(2),$(3)) do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call partition_eco_make,$(1),$(2),$(3)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 .PHONY: partition-stage-$(1)
 endef
 $(eval $(call partition_eco_round,eco,base))
 $(eval $(call partition_eco_round,eco2,eco))
+$(eval $(call partition_eco_round,eco3,eco2,$(PARTITION_ECO3_SETTINGS)))
+$(eval $(call partition_eco_round,eco4,eco3,$(PARTITION_ECO4_SETTINGS)))
+$(eval $(call partition_eco_round,eco5,eco4))
+$(eval $(call partition_eco_round,eco6,eco5,$(PARTITION_ECO6_SETTINGS)))
 
 $(PARTITION_ECO_VIEWS) &: $(PARTITION_ECO_RESULTS)/6_final.gds flow/tre_partition/views.tcl
 	for corner in slow typ fast; do \
@@ -283,7 +300,7 @@ partition-eco: $(PARTITION_ECO_RESULTS)/6_final.gds
 	done
 	PARTITION_ODB=6_final.odb QT_QPA_PLATFORM=offscreen $(PARTITION_ECO) run \
 	  RUN_SCRIPT=$(PARTITION_FLOW)/picture.tcl RUN_LOG_NAME_STEM=6_final_picture > /dev/null 2>&1
-	test -s $(PARTITION_WORK)/reports/ihp-sg13g2/tre_partition/eco2/6_final.png
+	test -s $(PARTITION_WORK)/reports/ihp-sg13g2/tre_partition/eco6/6_final.png
 
 partition-eco-views: $(PARTITION_ECO_VIEWS)
 

@@ -77,9 +77,68 @@ two. The resized cells move
 when they are legalized, and the new routes differ from the old ones, so the
 estimate is optimistic; we have not separated the two effects.
 
-The remaining misses are the 81 offset-update endpoints of the phase loop,
-from the ``off_shift`` register through the variable shift, a 35-bit
-carry-save sum and its adder. Each round gains less (0.16 ns, then 0.06 ns),
-so we stopped after two. Closing them needs the offset step pipelined in the
-RTL (the difference registered one step ahead), which the specification
-would have to allow; it is listed as open.
+After round two the misses were 81 offset-update endpoints of the phase
+loop, from the ``off_shift`` register through the variable shift, a 35-bit
+carry-save sum and its adder. Each sizing round gained less (0.16 ns, then
+0.06 ns).
+
+Rounds three and four: useful skew
+----------------------------------
+
+The sign-off paths of round two (``probe``: every failing endpoint with its
+clock arrival and clock chain, slow corner, sign-off SPEF) showed three
+things:
+
+* Two start registers only: ``off_shift`` (-0.349 ns) and ``velocity``
+  (-0.153 ns), both partition-wide registers whose fanout trees and
+  shifters reach all four tracks. Both had over 1.7 ns of setup slack at
+  their own D pins (``off_shift`` +1.90, ``velocity`` +1.74).
+* 15 of the worst 16 endpoints were ``upper_offset`` of track 1, clocked at
+  1.92 ns, while the latest flop of the partition is clocked at 2.01 ns; the
+  other tracks missed by at most 0.08 ns.
+* The one clock-slew miss (``write_data[22]``, 162 ps) sat 888 um from its
+  driver ``clkbuf_3_3_0_cap_clk_regs``.
+
+So the remaining rounds move clock edges instead of sizing further
+(``flow/tre_partition/eco_clock.tcl``):
+
+3. ``eco3``: each group of at most eight ``off_shift`` or ``velocity`` flops
+   gets its own ``buf_16`` at the group's centroid, driven from the net two
+   or three levels up its tree whose arrival is 0.4 ns ahead less one
+   buffer (three buffers; the flops now arrive at 1.55 ns instead of 1.93).
+   The ``write_data[22]`` clock pin gets a buffer halfway along its wire.
+   The reset recovery of the moved flops lost the same 0.4 ns and was
+   repaired with the rest.
+4. ``eco4``: each flop whose D pin still had less than 0.05 ns of slack, and
+   whose own paths had at least 0.4 ns, moves behind one ``buf_4`` on its
+   clock net (seven buffers for 16 flops, +0.13 ns each; one ``phase`` flop
+   of track 3 with 0.39 ns on its own paths was left).
+
+.. list-table:: Sign-off timing, slow corner, full speed, rounds three and four
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS, ns
+     - Setup TNS, ns
+     - Hold WNS, ns (every corner)
+     - Clock slew, ps
+   * - ECO round 3 (``eco3``), ``--only timing,clocks``
+     - -0.059
+     - -0.35 (16 endpoints)
+     - +0.072
+     - pass
+   * - ECO round 4 (``eco4``), ``--only timing,clocks``
+     - +0.051
+     - 0
+     - +0.071
+     - pass
+
+The ECO session's estimate after its repair was +0.151 ns in round three and
++0.153 ns in round four; the routed results came out 0.21 and 0.10 ns worse,
+less than in the sizing rounds.
+
+Round four's routing left one SRAM output, ``g_phase_buffer[1]``
+``A_DOUT[27]``, at 64.49 fF against its Liberty limit of 64 fF (all three
+modes, slow corner). Round five is a plain round again, whose electrical
+step gives that pin a buffer beside it.
+

@@ -121,3 +121,25 @@ slow corner and ``full_speed`` unless noted:
 
 DRC, LVS, power, IR drop and the function checks were not run on this
 database, nor the project's clock-tree and flat-timing scripts.
+
+Late clock leaves
+-----------------
+
+The clock-tree script then read a block-wide skew of 0.895 ns at the slow
+corner against 0.8 ns (``clock_tree_check``). The spread was the top's own:
+its SRAM clock pins lead by design (2.93 ns, ``TOP_SRAM_CLOCK_LEAD``) and
+nine ``u_result.received_data`` registers arrived at 3.80 to 3.83 ns. Their
+leaf buffers (``clock_leaf_5``, ``_6``, ``_29``) sat 1.2 to 1.4 mm from the
+``u_result.tick_clk`` buffers that drove them, and the ramp at each leaf's
+input (0.34 ns) made the leaf itself 0.25 ns slow.
+
+The ECO's first session now takes every top register later than the
+earliest top clock pin plus 0.75 ns (``ECO_CLOCK_SKEW_GOAL``), moves the
+input of its leaf buffer one level up the tree where the fanout limit of 8
+allows, places the leaf halfway between its new driver and its registers,
+and removes a buffer left without a load. On the routed base it raised six
+leaves (``clock_leaf_5``, ``_6``, ``_29``, ``wire10054``, ``wire10055`` and
+``clkbuf_leaf_221_core_clk_registers_regs``) and removed two
+``tick_clk`` buffers; the hold that the earlier registers lost was repaired
+with the rest (the session read -0.264 ns before its repair and +0.150 ns
+after). The ECO was run on the partition's fourth-round views.

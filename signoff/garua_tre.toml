@@ -56,9 +56,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "tre_partition"
-lef = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco2/tre_partition.lef"
-gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco2/6_final.gds"
-lib = { slow = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco2/tre_partition_slow.lib", typical = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco2/tre_partition_typ.lib", fast = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco2/tre_partition_fast.lib" }
+lef = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/tre_partition.lef"
+gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/6_final.gds"
+lib = { slow = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/tre_partition_slow.lib", typical = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/tre_partition_typ.lib", fast = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/tre_partition_fast.lib" }
 
 # Clock-domain crossings
 # In scan mode every reset synchronizer hands its port reset straight to the

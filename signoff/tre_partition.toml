@@ -5,8 +5,8 @@ patience = 3
 [files]
 # Synthesis from the base flow; the layout after its two ECO rounds
 synth = "build/tre_partition/results/ihp-sg13g2/tre_partition/base/1_2_yosys.v"
-odb = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco2/6_final.odb"
-gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco2/6_final.gds"
+odb = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/6_final.odb"
+gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/6_final.gds"
 
 # Modes
 [[mode]]

@@ -72,6 +72,115 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# Late clock leaves
+# Block-wide skew stood at 0.895 ns at the slow corner against 0.8: nine
+# u_result registers arrived at 3.80 to 3.83 ns behind leaf buffers that sit
+# 1.2 to 1.4 mm from their drivers, where a slow ramp (0.34 ns) made each
+# leaf 0.25 ns late on top of the wire. With ECO_CLOCK_SKEW_GOAL set, every
+# top register later than the earliest top clock pin plus that goal has the
+# input of its leaf buffer moved one level up the tree, where the fanout
+# limit of 8 allows, which takes one buffer's delay off the branch. The
+# hold cost at those registers is repaired below with the rest.
+if {[info exists ::env(ECO_CLOCK_SKEW_GOAL)] && $::env(ECO_CLOCK_SKEW_GOAL) ne ""} {
+  set top_pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[string match u_part* $name] || [string match u_clock_switch.* $name]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival in {"" INF -INF}} {
+      error "top eco: no clock arrival at $name"
+    }
+    lappend top_pins [list $pin $arrival]
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap entry $top_pins {lindex $entry 1}]]
+  set goal [expr {$earliest + $::env(ECO_CLOCK_SKEW_GOAL)}]
+  puts [format "top eco clock: %d top clock pins, earliest %.3f ns, goal %.3f ns" [llength $top_pins] $earliest $goal]
+  set raised {}
+  foreach entry $top_pins {
+    lassign $entry pin arrival
+    if {$arrival <= $goal} {
+      continue
+    }
+    set leaf_net [[sta::sta_to_db_pin $pin] getNet]
+    set leaf ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+    }
+    if {$leaf eq "" || ![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+      puts [format "top eco clock: %s at %.3f ns has no leaf buffer, left" [get_full_name $pin] $arrival]
+      continue
+    }
+    if {[dict exists $raised [$leaf getName]]} {
+      continue
+    }
+    set upper_net [[$leaf findITerm A] getNet]
+    set upper ""
+    foreach iterm [$upper_net getITerms] {
+      if {[$iterm isOutputSignal]} { set upper [$iterm getInst] }
+    }
+    if {$upper eq "" || ![string match sg13g2_buf_* [[$upper getMaster] getName]]} {
+      puts [format "top eco clock: %s: %s has no buffer above it, left" [get_full_name $pin] [$leaf getName]]
+      continue
+    }
+    set target_net [[$upper findITerm A] getNet]
+    set loads 0
+    foreach iterm [$target_net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads + 1 > 8} {
+      puts [format "top eco clock: %s: %s already drives %d pins, left" [get_full_name $pin] [$target_net getName] $loads]
+      continue
+    }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $target_net
+    # The leaf moves halfway between its new driver and its registers, so
+    # that neither wire carries the whole distance.
+    set source ""
+    foreach iterm [$target_net getITerms] {
+      if {[$iterm isOutputSignal]} { set source $iterm }
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$source ne "" && [llength $xs]} {
+      lassign [$source getAvgXY] found sx sy
+      set x [expr {int(($sx + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2)}]
+      set y [expr {int(($sy + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2)}]
+      $leaf setLocation $x $y
+    }
+    dict set raised [$leaf getName] [list $pin $arrival [$upper_net getName] [$target_net getName]]
+    # A buffer above left without a load goes.
+    set left 0
+    foreach iterm [$upper_net getITerms] {
+      if {[$iterm isInputSignal]} { incr left }
+    }
+    if {!$left} {
+      puts "top eco clock: [$upper getName] left without a load, removed"
+      odb::dbInst_destroy $upper
+      odb::dbNet_destroy $upper_net
+    }
+  }
+  dict for {leaf info} $raised {
+    lassign $info pin arrival from to
+    puts [format "top eco clock: %s from %s to %s; %s %.3f to %.3f ns" $leaf $from $to [get_full_name $pin] $arrival \
+      [get_property $pin arrival_max_rise]]
+  }
+  puts "top eco clock: [dict size $raised] leaf buffers raised"
+  # The edits leave the resizer's parasitics behind the netlist (EST-0104):
+  # estimate again and read the extraction back over it.
+  estimate_parasitics -placement
+  read_corner_parasitics
+}
+
 eco_report before
 
 report_checks -path_delay max -group_path_count 5 -format end

@@ -120,7 +120,7 @@ $(TOP_RESULTS)/6_1_fill.odb: | $(TOP_RESULTS)/6_final.gds ;
 $(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	rm -f $(TOP_ECO_RESULTS)/* $(TOP_ECO_LOGS)/*
-	$(TOP_ECO_SESSION) ECO_MODE=full_speed ECO_SOURCE=$(TOP_RESULTS)/6_1_fill.odb \
+	$(TOP_ECO_SESSION) ECO_MODE=full_speed ECO_SOURCE=$(TOP_RESULTS)/6_1_fill.odb ECO_CLOCK_SKEW_GOAL=0.75 \
 	  ECO_TARGET=$(TOP_ECO_RESULTS)/4_eco_1.odb RUN_LOG_NAME_STEM=4_eco_1 > /dev/null
 	grep -h "^top eco" $(TOP_ECO_LOGS)/4_eco_1.log; grep -q "^top eco full_speed: done" $(TOP_ECO_LOGS)/4_eco_1.log
 	$(TOP_ECO_SESSION) ECO_MODE=scan_shift ECO_SOURCE=$(TOP_ECO_RESULTS)/4_eco_1.odb \

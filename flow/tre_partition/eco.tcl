@@ -151,6 +151,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Useful skew and clock wire splits (third and fourth rounds only)
+if {([info exists ::env(ECO_LAUNCH_REGISTERS)] && $::env(ECO_LAUNCH_REGISTERS) ne "")
+    || ([info exists ::env(ECO_CAPTURE_LAG_BELOW)] && $::env(ECO_CAPTURE_LAG_BELOW) ne "")} {
+  source $::env(GARUA_ROOT)/flow/tre_partition/eco_clock.tcl
+}
+
 eco_report before
 report_checks -path_delay max -group_path_count 3 -format end
 
@@ -199,6 +205,50 @@ proc electrical_drivers {} {
 set sized 0
 set pin_buffers 0
 set buffered {}
+
+# New cells and nets carry the round's name: an earlier round's
+# eco_pin_net_0 still exists.
+set eco_round [file tail $::env(RESULTS_DIR)]
+proc sram_pin_buffer {pin net} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name ${::eco_round}_pin_buffer_$::pin_buffers -net_name ${::eco_round}_pin_net_$::pin_buffers
+  incr ::pin_buffers
+}
+
+# SRAM outputs near their load limit
+# Each round's new routing moves an SRAM output's load by a few tenths of a
+# fF, and rounds four and five each left a different pin 0.45 to 0.5 fF over
+# the SRAM view's 64 fF, which this session's parasitics did not show as a
+# miss. With ECO_SRAM_CAP_MARGIN set, every SRAM output whose net holds more
+# than that fraction of ECO_SRAM_CAP_LIMIT (pF) gets its buffer now.
+if {[info exists ::env(ECO_SRAM_CAP_MARGIN)] && $::env(ECO_SRAM_CAP_MARGIN) ne ""} {
+  set cap_bound [expr {$::env(ECO_SRAM_CAP_MARGIN) * $::env(ECO_SRAM_CAP_LIMIT)}]
+  set near_limit {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    # An unconnected output gives NULL.
+    if {$net in {"" NULL}} { continue }
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load]} {
+      error "partition eco electrical: no capacitance for [get_full_name $net]"
+    }
+    if {$load <= $cap_bound} { continue }
+    puts "partition eco electrical: [get_full_name $pin] drives [format %.4f $load] pF, over [format %.4f $cap_bound]"
+    lappend near_limit [get_full_name $pin]
+  }
+  # Buffers go in once every load has been read, each pin found again by
+  # name, since a buffer insertion leaves older handles stale.
+  foreach name $near_limit {
+    dict set buffered $name 1
+    set pin [get_pins $name]
+    sram_pin_buffer $pin [get_nets -of_objects $pin]
+  }
+}
 foreach round {1 2 3} {
   set drivers [electrical_drivers]
   if {![dict size $drivers]} { break }
@@ -211,12 +261,7 @@ foreach round {1 2 3} {
       # stays in view after the buffer goes in: one buffer a pin.
       if {[dict exists $buffered $driver]} { continue }
       dict set buffered $driver 1
-      set iterm [sta::sta_to_db_pin $pin]
-      set box [$iterm getBBox]
-      insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_4 \
-        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name eco_pin_buffer_$pin_buffers -net_name eco_pin_net_$pin_buffers
-      incr pin_buffers
+      sram_pin_buffer $pin [get_nets $net_name]
       continue
     }
     set larger [larger_cell $master]
