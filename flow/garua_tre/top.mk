@@ -132,10 +132,13 @@ $(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl
 
 # The estimate at global route reads setup 0.6 ns worse than the extraction
 # that the ECO closed on, so it repairs nothing there.
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/4_cts.odb
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/4_cts.odb
 	$(TOP_ECO) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 	$(TOP_ECO) NUM_CORES=6 do-5_2_route
 	$(TOP_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The GDS is merged again whenever the partition's GDS changes.
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds)
 	$(TOP_ECO) do-gds $(TOP_GDS_EMPTY)
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
