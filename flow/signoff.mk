@@ -11,7 +11,7 @@ TOP_SIGNOFF_OUT = build/signoff/garua_tre
 
 .PHONY: signoff partition-build partition-signoff top-build top-signoff signoff-checks
 
-# Partition: base flow to GDS, ECO round, views one corner a session
+# Partition: base flow to GDS, ECO rounds, views one corner a session
 partition-build: partition-place partition-cts partition-grt partition-route partition-final \
     partition-eco partition-eco-views
 

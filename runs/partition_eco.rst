@@ -139,6 +139,29 @@ less than in the sizing rounds.
 
 Round four's routing left one SRAM output, ``g_phase_buffer[1]``
 ``A_DOUT[27]``, at 64.49 fF against its Liberty limit of 64 fF (all three
-modes, slow corner). Round five is a plain round again, whose electrical
-step gives that pin a buffer beside it.
+modes, slow corner). Round five, a plain round again, was meant to give that
+pin a buffer, but the session's parasitics (the flow's extraction, scaled)
+did not show the miss, so it added none, and its new routing left another
+pin, ``g_phase_buffer[0]`` ``A_DOUT[53]``, at 64.45 fF. Each round moves an
+SRAM output's load by a few tenths of a fF; six outputs stood between 57.9
+and 64.5 fF. Round six (``ECO_SRAM_CAP_MARGIN=0.9``) buffers every SRAM
+output above 90% of the limit (six buffers).
+
+.. list-table:: Sign-off timing, slow corner, full speed, rounds five and six
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS, ns
+     - Hold WNS, ns (every corner)
+     - Load misses
+   * - ECO round 5 (``eco5``), ``--only timing,clocks``
+     - +0.053
+     - +0.082
+     - 1 (``A_DOUT[53]``, 64.45 fF)
+   * - ECO round 6 (``eco6``), ``--only timing,clocks``
+     - +0.065
+     - +0.085
+     - 0
+
+``eco6`` is the partition's final layout.
 

@@ -99,6 +99,43 @@ One line per run that decided something. Times are at the slow corner in
      - see README
      - die 5,322 x 2,525 um
 
+   * - ECO round 3 (launch lead, clock wire split)
+     - partition, 6c39e5b
+     - GDS, partial sign-off (timing, clocks)
+     - -0.059
+     - -0.35
+     - +0.072 fast
+     - 0
+     - 0 router markers
+     - 15 cells added, 16 resized or moved
+   * - ECO round 4 (capture lag)
+     - partition, 6c39e5b
+     - GDS, partial sign-off (timing, clocks)
+     - +0.051
+     - 0
+     - +0.071 fast
+     - 0
+     - 0 router markers; one SRAM output 64.49 fF (64)
+     - 17 cells added, 3 resized or moved
+   * - ECO round 5
+     - partition, 6c39e5b
+     - GDS, partial sign-off (timing, clocks)
+     - +0.053
+     - 0
+     - +0.082 fast
+     - 0
+     - 0 router markers; one SRAM output 64.45 fF (64)
+     - 1 cell added, 6 resized or moved
+   * - ECO round 6 (SRAM outputs above 90% of their limit)
+     - partition, 6c39e5b
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +0.065
+     - 0
+     - +0.085 fast
+     - 0
+     - 0 DRC markers
+     - 6 cells added, 1 resized or moved
+
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst`` and
