@@ -153,8 +153,8 @@ sign-off results are from the runs that the README's targets table names.
      - The macro clock pins lead the mean flop arrival by about 0.3 ns,
        inside the 0.6 ns skew limit. One delay cell per SRAM input is
        budgeted beside the macros, about 260 a partition and 90 at the top.
-     - sign-off ``slack`` hold (passes in the partition after its ECO,
-       +0.057 ns; passes at the top), SRAM clock lead 0.30 ns in the
+     - sign-off ``slack`` hold (passes in the partition after its ECO
+       rounds, +0.085 ns; passes at the top), SRAM clock lead 0.30 ns in the
        partition (flow report)
    * - S1
      - Under a steady speed offset each window still gives exactly 512

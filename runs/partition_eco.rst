@@ -165,3 +165,7 @@ output above 90% of the limit (six buffers).
 
 ``eco6`` is the partition's final layout.
 
+
+The whole sign-off run on ``eco6`` ends SIGNOFF PASS (``signoff_whole.rst``):
+setup +0.065 ns slow, hold +0.085 ns fast, clock skew 0.54 ns, clock slew
+75 ps, DRC and LVS clean.

@@ -136,6 +136,16 @@ One line per run that decided something. Times are at the slow corner in
      - 0 DRC markers
      - 6 cells added, 1 resized or moved
 
+   * - clock ECO on the partition's final views
+     - top, eb6ec98
+     - GDS, whole sign-off run: SIGNOFF PASS
+     - +0.102
+     - 0
+     - +0.002 fast
+     - 0
+     - 0 DRC markers
+     - block-wide clock skew 0.741 ns slow
+
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst`` and

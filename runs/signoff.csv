@@ -1,4 +1,19 @@
 name,figure,value
+garua_tre,bench_window_cycles,1078
+garua_tre,bench_window_cycles_slow,1078
+garua_tre,cell_area_um2,319403
+garua_tre,core_area_um2,1.32665e+07
+garua_tre,die_area_um2,1.34377e+07
+garua_tre,excepted_endpoints,2230
+garua_tre,exceptions,57
+garua_tre,hold_slack_ns,0.001537
+garua_tre,max_delays_ns,61.734
+garua_tre,period_ns,8.696
+garua_tre,power_mw,211.569
+garua_tre,setup_slack_ns,0.102065
+garua_tre,synth_cells,9782
+garua_tre,timed_endpoints,21287
+garua_tre,wire_length_um,2.55505e+06
 tre_partition,bench_window_cycles,1078
 tre_partition,cell_area_um2,545427
 tre_partition,core_area_um2,1.60575e+06

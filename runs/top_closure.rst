@@ -143,3 +143,9 @@ leaves (``clock_leaf_5``, ``_6``, ``_29``, ``wire10054``, ``wire10055`` and
 ``tick_clk`` buffers; the hold that the earlier registers lost was repaired
 with the rest (the session read -0.264 ns before its repair and +0.150 ns
 after). The ECO was run on the partition's fourth-round views.
+
+On the final layout the clock-tree script reads a block-wide skew of 0.741
+ns at the slow corner (0.524 typical, 0.389 fast), the top's own registers
+spreading from 2.946 to 3.681 ns, and the whole sign-off run of the top on
+the partition's ``eco6`` views passes (``signoff_whole.rst``): setup +0.102
+ns, hold +0.002 ns at the fast corner.

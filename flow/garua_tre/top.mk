@@ -237,3 +237,10 @@ top-topmetal2:
 	  status=$$?; cat $(TOP_REPORTS)/topmetal2.txt; exit $$status
 
 top-checks: top-topmetal2 top-clock-tree top-flat-timing velocity-loop
+
+# Layout picture of the final top (runs/garua_tre_routed.png is a copy)
+.PHONY: top-picture
+top-picture:
+	test -s $(TOP_RESULTS)/6_final.odb
+	$(TOP_PYTHON) $(TOP_FLOW)/picture.py $(TOP_RESULTS)/6_final.odb $(TOP_REPORTS)/garua_tre_routed.png > /dev/null
+	test -s $(TOP_REPORTS)/garua_tre_routed.png
