@@ -69,8 +69,10 @@ the check lines of both runs are in `runs/signoff_whole.rst`.
 | Flat timing across the partition edge | slack 0 | setup +0.998 ns (scan), +3.85 ns velocity, +4.60 ns neighbor exchange; hold +0.059 ns (register read-back, fast), +0.286 ns velocity, +0.409 ns neighbor exchange, in every mode at slow and fast | `tests/flat_timing` |
 | Sign-off, every level and mode | SIGNOFF PASS | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (30 checks pass) | whole runs above |
 
-The top's hold at the fast corner (+0.002 ns) has almost no margin; flat
-timing reads the same crossing at +0.059 ns.
+The top's hold at the fast corner (+0.002 ns, from the input port
+`cap_data[66]` to `u_capture.beat_data[66]` against the port's minimum input
+delay) has almost no margin; the next capture inputs have +0.031 and
++0.038 ns.
 
 ## How the partition closed
 
