@@ -41,9 +41,29 @@ $(TOP_BUILD)/abstract/tre_partition.lef: $(wildcard $(TOP_PARTITION_PLACED)/$(TO
 
 top-abstract: $(TOP_PARTITION_VIEWS)/tre_partition.lef
 
+# Stages
+# Each stage has a stamp of the content of its inputs, rewritten only when
+# that content changes, so a stage reruns on new content and not on a new
+# date. The partition's abstract enters at synthesis and its timing views at
+# the ECO: a partition ECO that keeps the abstract reruns the top from its ECO.
+TOP_STAMPS = $(TOP_BUILD)/stamps
+TOP_PARTITION_LIBS = $(foreach corner,slow typ fast,$(wildcard $(TOP_PARTITION_VIEWS)/tre_partition_$(corner).lib))
+
+# Build $@ from its stamp $< by the phony stage $(1), under the top's lock
+define top_stage
+	@mkdir -p $(TOP_BUILD)
+	flock $(TOP_BUILD)/top.lock sh -c '[ $@ -nt $< ] || $(MAKE) --no-print-directory $(1)'
+endef
+
 # Synthesis
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SOURCES) $(TOP_ROOT)/constraints/garua_tre/full_speed.sdc $(TOP_SETTINGS) \
-    $(TOP_PARTITION_VIEWS)/tre_partition.lef
+$(TOP_STAMPS)/synth: $(TOP_PARTITION_VIEWS)/tre_partition.lef FORCE
+	$(call content_stamp,$(TOP_SOURCES) $(wildcard $(TOP_ROOT)/constraints/garua_tre/*.sdc) $(TOP_SETTINGS) \
+	  $(TOP_PARTITION_VIEWS)/tre_partition.lef,$(TOP_SOURCES))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
+	$(call top_stage,top-stage-synth)
+
+top-stage-synth:
 	rm -f $(TOP_RESULTS)/1_*
 	$(TOP_ORFS) synth
 
@@ -52,8 +72,15 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 # Floorplan
 # floorplan.py sizes the outline from the partition's LEF before ORFS starts,
 # then places partitions, SRAMs, pins and blockages in place of the macro placer.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/floorplan.py $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_pdn.tcl \
-    $(TOP_ROOT)/flow/common/make_tracks.tcl $(TOP_ROOT)/flow/common/fastroute.tcl
+$(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb FORCE
+	$(call content_stamp,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW)/floorplan.py \
+	  $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_pdn.tcl $(TOP_ROOT)/flow/common/make_tracks.tcl \
+	  $(TOP_ROOT)/flow/common/fastroute.tcl $(TOP_SETTINGS))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
+	$(call top_stage,top-stage-floorplan)
+
+top-stage-floorplan:
 	mkdir -p $(TOP_LOGS)
 	rm -f $(TOP_BUILD)/floorplan_area.mk $(TOP_RESULTS)/2_*
 	$(TOP_PYTHON) $(TOP_FLOW)/floorplan.py outline $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/floorplan_area.mk \
@@ -67,7 +94,14 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement
 # Pins are placed by floorplan.py, so the pin placer's step is a copy.
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/free_scan_ports.tcl
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	  $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/free_scan_ports.tcl $(TOP_SETTINGS))
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
+	$(call top_stage,top-stage-place)
+
+top-stage-place:
 	$(TOP_ORFS) do-3_1_place_gp_skip_io
 	cp $(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_RESULTS)/3_2_place_iop.odb
 	$(TOP_ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -82,13 +116,26 @@ $(TOP_REPORTS)/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/report_p
 top-place: $(TOP_REPORTS)/place_timing.txt
 
 # Clock tree
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/post_cts.tcl
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call content_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW)/clock_trunk.tcl \
+	  $(TOP_FLOW)/post_cts.tcl $(TOP_SETTINGS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
+	$(call top_stage,top-stage-cts)
+
+top-stage-cts:
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global route
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/pre_global_route.tcl
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW)/pre_global_route.tcl $(TOP_SETTINGS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
+	$(call top_stage,top-stage-grt)
+
+top-stage-grt:
 	$(TOP_ORFS) do-5_1_grt
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
@@ -98,7 +145,14 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 # command line can extend it, for the partition's cell while it has no GDS.
 TOP_SRAM_EMPTY = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 TOP_GDS_EMPTY = $(if $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds),,GDS_ALLOW_EMPTY='tre_partition|$(TOP_SRAM_EMPTY)')
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/route
+	$(call top_stage,top-stage-route)
+
+top-stage-route:
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds $(TOP_GDS_EMPTY)
 
 top-route: $(TOP_RESULTS)/6_final.gds
@@ -112,12 +166,19 @@ top-route: $(TOP_RESULTS)/6_final.gds
 # over base's.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/garua_tre/eco
 TOP_ECO_LOGS = $(TOP_BUILD)/logs/ihp-sg13g2/garua_tre/eco
-TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SPEF=$(TOP_ECO_RESULTS)/eco_typ.spef ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.15 ECO_OUTPUT_REACH=1000
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.15 ECO_OUTPUT_REACH=1000
+TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SPEF=$(TOP_ECO_RESULTS)/eco_typ.spef $(TOP_ECO_SETTINGS)
 TOP_ECO_SESSION = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl
 
 $(TOP_RESULTS)/6_1_fill.odb: | $(TOP_RESULTS)/6_final.gds ;
 
-$(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl $(TOP_PARTITION_LIBS) $(TOP_SETTINGS),$(TOP_ECO_SETTINGS))
+
+$(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_STAMPS)/eco
+	$(call top_stage,top-stage-eco)
+
+top-stage-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	rm -f $(TOP_ECO_RESULTS)/* $(TOP_ECO_LOGS)/*
 	$(TOP_ECO_SESSION) ECO_MODE=full_speed ECO_SOURCE=$(TOP_RESULTS)/6_1_fill.odb ECO_CLOCK_SKEW_GOAL=0.75 \
@@ -132,13 +193,25 @@ $(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl
 
 # The estimate at global route reads setup 0.6 ns worse than the extraction
 # that the ECO closed on, so it repairs nothing there.
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/4_cts.odb
+$(TOP_STAMPS)/eco_route: $(TOP_ECO_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(TOP_ECO_RESULTS)/4_cts.odb $(TOP_SETTINGS))
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_STAMPS)/eco_route
+	$(call top_stage,top-stage-eco-route)
+
+top-stage-eco-route:
 	$(TOP_ECO) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 	$(TOP_ECO) NUM_CORES=6 do-5_2_route
 	$(TOP_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # The GDS is merged again whenever the partition's GDS changes.
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds)
+$(TOP_STAMPS)/eco_gds: $(TOP_ECO_RESULTS)/6_final.odb FORCE
+	$(call content_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds))
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_gds
+	$(call top_stage,top-stage-eco-gds)
+
+top-stage-eco-gds:
 	$(TOP_ECO) do-gds $(TOP_GDS_EMPTY)
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
@@ -147,7 +220,8 @@ top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 	  cp $(TOP_ECO_RESULTS)/$$file $(TOP_RESULTS)/$$file || exit 1; \
 	done
 
-.PHONY: top-eco
+.PHONY: top-eco top-stage-synth top-stage-floorplan top-stage-place top-stage-cts top-stage-grt top-stage-route
+.PHONY: top-stage-eco top-stage-eco-route top-stage-eco-gds
 
 # Floorplan check
 # First on the bad case, which must fail every check that it names, then the

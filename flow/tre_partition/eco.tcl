@@ -151,9 +151,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Useful skew and clock wire splits (third and fourth rounds only)
-if {([info exists ::env(ECO_LAUNCH_REGISTERS)] && $::env(ECO_LAUNCH_REGISTERS) ne "")
-    || ([info exists ::env(ECO_CAPTURE_LAG_BELOW)] && $::env(ECO_CAPTURE_LAG_BELOW) ne "")} {
+# Useful skew and clock wire splits, in the rounds that ask for them
+set clock_steps {}
+foreach name {ECO_LAUNCH_LEAD ECO_CLOCK_SPLIT_UM ECO_CAPTURE_LAG_BELOW} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { lappend clock_steps $name }
+}
+if {[llength $clock_steps]} {
   source $::env(GARUA_ROOT)/flow/tre_partition/eco_clock.tcl
 }
 

@@ -1,20 +1,21 @@
 # Useful skew and clock wire splits for the third and fourth ECO rounds on
 # tre_partition
 #
-# Sourced by eco.tcl when ECO_LAUNCH_REGISTERS or ECO_CAPTURE_LAG_BELOW is
-# set, after the SRAM clock lead and before the repair. Each step runs only
-# with its own setting.
+# Sourced by eco.tcl when ECO_LAUNCH_LEAD or ECO_CAPTURE_LAG_BELOW is set,
+# after the SRAM clock lead and before the repair. Each step runs only with
+# its own setting, and each finds its registers from the paths of the
+# database it reads.
 #
-# Launch lead. The offset update of each track's phase loop starts at two
-# partition-wide registers, off_shift (the configured learning shift) and
-# velocity (velocity loop stage 7), whose fanout trees and shifters reach all
-# four tracks. Both registers have over 1.7 ns of setup slack at their own D
-# pins, so they are clocked earlier: each group of at most 8 of their flops
-# gets a clock buffer of its own, placed at the group's centroid and driven
-# from the net up its tree whose arrival is ECO_LAUNCH_LEAD ahead of the
-# flops less one buffer. The fanout limit of 8 holds on every net touched.
-# Earlier launch worsens hold only on paths from these flops, which the hold
-# repair after this step covers (scan shift included).
+# Launch lead. The registers that launch ECO_LAUNCH_PATHS or more of the
+# failing setup paths, and that keep ECO_LAUNCH_LEAD plus ECO_LAUNCH_MARGIN
+# of setup slack at their own D pins, are clocked earlier. In the first
+# layout these were two partition-wide registers of the phase loop's offset
+# update. Each group of at most 8 of their flops gets a clock buffer of its
+# own, placed at the group's centroid and driven from the net up its tree
+# whose arrival is ECO_LAUNCH_LEAD ahead of the flops less one buffer. The
+# fanout limit of 8 holds on every net touched. Earlier launch worsens hold
+# only on paths from these flops, which the hold repair after this step
+# covers (scan shift included).
 #
 # Clock wire split. A clock pin further than ECO_CLOCK_SPLIT_UM from its
 # driver gets a buffer halfway along, so that neither half of the wire sees
@@ -90,17 +91,35 @@ proc eco_setting {name} {
 
 # Launch lead
 set launch_groups [dict create]
-foreach stem [split [eco_setting ECO_LAUNCH_REGISTERS] :] {
-  # Bit names keep their brackets escaped in the database: match the stem,
-  # then an optional backslash and the bracket.
-  set pins {}
-  foreach pin [get_pins -quiet "${stem}*/CLK"] {
-    if {[regexp "^${stem}\\\\?\\\[" [get_full_name $pin]]} { lappend pins $pin }
+set launch_lead [eco_setting ECO_LAUNCH_LEAD]
+if {$launch_lead ne ""} {
+  # Paths first, then arrivals: a later arrival query leaves these path
+  # objects stale.
+  set starts [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    dict incr starts [get_full_name $start]
   }
-  if {![llength $pins]} { error "partition eco launch: no register $stem" }
+  set pins {}
+  dict for {name count} $starts {
+    if {$count < $::env(ECO_LAUNCH_PATHS)} { continue }
+    # The start is the register's clock or output pin, depending on the arc.
+    set cell [get_cells -quiet -of_objects [get_pins $name]]
+    if {![llength $cell]} { continue }
+    set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
+    set data [get_pins -quiet -of_objects $cell -filter "lib_pin_name==D"]
+    if {![llength $pin] || ![llength $data]} { continue }
+    set own [get_property $data slack_max]
+    if {$own eq "" || $own < $launch_lead + $::env(ECO_LAUNCH_MARGIN)} {
+      puts "partition eco launch: $name launches $count failing paths, own slack $own ns, left"
+      continue
+    }
+    puts "partition eco launch: $name launches $count failing paths, own slack [format %.3f $own] ns"
+    lappend pins $pin
+  }
   foreach pin $pins {
     set arrival [eco_clock_arrival $pin]
-    set target [expr {$arrival - $::env(ECO_LAUNCH_LEAD) - $eco_clock_buffer_delay}]
+    set target [expr {$arrival - $launch_lead - $eco_clock_buffer_delay}]
     set best ""
     set best_error 1e9
     foreach entry [eco_clock_chain $pin] {
