@@ -71,6 +71,12 @@ Top ports
      - core
      - south
      - dropout flag of each track for the beat
+   * - ``det_last``
+     - out
+     - 1
+     - core
+     - south
+     - the beat is the last of its window (its earliest tape position)
    * - ``det_valid``
      - out
      - 1
@@ -122,9 +128,18 @@ Top ports
        top
 
 A beat transfers on a rising edge of ``det_clk`` at which ``det_valid`` and
-``det_ready`` are both high. ``det_valid`` stays high and ``det_data`` and
-``det_dropout`` hold until the beat transfers. ``det_ready`` may change in
-any cycle.
+``det_ready`` are both high. ``det_valid`` stays high and ``det_data``,
+``det_dropout`` and ``det_last`` hold until the beat transfers.
+``det_ready`` may change in any cycle. The detector bus is timed against
+``det_clk`` at its own pin in ``full_speed`` and ``speed_matched``: the
+outputs are valid 40% of the period before the next ``det_clk`` edge, and
+``det_ready`` must arrive 40% of the period before it.
+
+A window is the beats up to and including one with ``det_last`` high. The
+count varies with the speed offset (510 to 515 within 1/256 sample per
+sample, about 8 for a flush window), so the detector frames windows by
+``det_last`` and never counts beats. The first 8 beats in tape order of a
+fresh window (its last 8 beats on the bus) are lead-in.
 
 A capture beat is taken on each rising edge of ``cap_clk`` at which
 ``cap_valid`` is high and the capture logic is out of reset. Beats are
@@ -182,7 +197,9 @@ Registers
      - ``CTRL``
      - read, write
      - 0
-     - bit 0 ``RATE`` (0 ``clk_fast``, 1 ``clk_slow``), bit 1 ``HOLD``
+     - bit 0 ``RATE`` (0 ``clk_fast``, 1 ``clk_slow``), bit 1 ``HOLD``,
+       bit 2 ``FLUSH`` (write 1 to request a flush window; reads 1 until the
+       flush window has started or the request is cleared)
    * - 0x002
      - ``STATUS``
      - read
@@ -210,6 +227,12 @@ Registers
      - read
      - 0
      - slip of the last forward pass, signed, in bits 3:0 and sign-extended
+   * - 0x007
+     - ``BEATS``
+     - read
+     - 0
+     - bits 9:0 beat count ``N`` of the window in the bank not in use (the
+       held window while ``HOLD`` is set)
    * - 0x008
      - ``SLICE_TH``
      - read, write
@@ -240,13 +263,14 @@ Registers
      - ``PATH_ADDR``
      - read, write
      - 0
-     - bits 8:0 sample address of the next path read
+     - bits 9:0 row of the next path read, 0 to 514
    * - 0x012
      - ``PATH_DATA``
      - read
      -
      - the path word at ``PATH_ADDR`` in the bank not in use; each read
-       increments ``PATH_ADDR`` modulo 512
+       increments ``PATH_ADDR`` modulo 1,024. Rows from ``N`` up return
+       whatever the row holds
 
 Other addresses read 0 and ignore writes. The configuration registers
 (0x008 to 0x00B) may be written only while no window is being replayed
@@ -285,12 +309,23 @@ Where requests meet
        the new rate.
    * - ``core_rst_n`` during a transfer
      - ``det_valid`` falls at once and the beats not yet taken are lost. The
-       next beat after release is sample 511 of a window.
+       next beat after release is the first beat of a fresh window.
    * - ``cap_rst_n`` during a window
      - The window is abandoned. A buffer in replay stays with the core until
        its replay ends.
    * - ``ring_rst_n`` during a frame
      - The frame is lost and no response is sent. ``RATE`` returns to fast.
+   * - ``FLUSH`` written during a window
+     - The request waits. Once the core is idle with no full buffer, the
+       flush window is replayed from the tail of the last window. A buffer
+       that fills first is replayed first, and the flush then follows it.
+   * - ``FLUSH`` with no tail held
+     - After a core reset or another flush nothing is replayed, and the bit
+       clears.
+   * - ``core_rst_n`` with both buffers full at release
+     - The older buffer is replayed first, fresh, and the other follows it
+       with the state carried. A window whose replay the reset cut short is
+       not replayed again, and its beats already sent have no ``det_last``.
    * - Beat or frame in the two cycles after a reset's release
      - Ignored.
 
@@ -369,7 +404,7 @@ other side, so every path between the levels runs from flop to flop.
      - static configuration
    * - ``reg_rd``, ``reg_bank``, ``reg_addr``, ``reg_track``
      - in
-     - 1, 1, 9, 2
+     - 1, 1, 10, 2
      - core
      - north
      - path read of one track's stored phase

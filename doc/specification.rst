@@ -27,8 +27,9 @@ Normal operation
    phase at every sample, and the phase path is stored in the phase buffer.
 4. The sequencer replays the window backward. The same loops run in reverse
    time, and each track's output interpolator samples the window at the mean
-   of the forward and backward phases. The 512 re-timed beats go to the
-   detector last sample first.
+   of the forward and backward phases. The window's ``N`` re-timed beats go
+   to the detector latest position first, and ``det_last`` marks the last
+   one.
 5. The buffer is released to capture.
 
 A window lasts 512 ``cap_clk`` cycles, which is 1,177 core cycles at both
@@ -83,38 +84,69 @@ specification) and have these reset values: ``SLICE_TH`` 24, ``DROP_LO`` 10,
 Passes and streams
 ------------------
 
-Each pass of a window sees the window as a stream ``s[p]``, ``p`` = 0 to
-511. The forward pass has ``s[p] = x[p]``, the backward pass
-``s[p] = x[511 - p]``. A position outside 0 to 511 reads the nearest edge
-sample of the same window: ``s[p] = s[0]`` for ``p < 0`` and ``s[511]`` for
-``p > 511``. The loop phase ``phi`` of a pass is measured in its own stream
-positions, so a backward phase is the negative of a forward phase at the same
-point in the tape.
+Each window covers its own span of the tape, and the spans of consecutive
+windows meet exactly. The forward stream of window ``n`` runs ``M`` = 8
+samples behind its buffer, ``s[p] = x_n[p - 8]``, so that the span can end
+inside the buffer by the largest tap reach. Positions before the buffer come
+from the tail, the last 13 samples of the previous replayed window held in
+the core domain (``tail[k] = x_{n-1}[499 + k]``):
 
-A pass has 518 read steps ``r`` = 0 to 517. Step ``r`` reads stream
-position ``min(r, 511)`` (buffer address ``min(r, 511)`` forward and
-``511 - min(r, 511)`` backward). Each track has a 13-sample delay line
-``L[0..12]``, ``L[0]`` being the newest. The first read of a pass fills all
-13 entries with ``s[0]``; every later read shifts the line by one and writes
-``L[0]``. After read ``r``, ``L[j] = s[clamp(r - j, 0, 511)]``.
+.. list-table::
+   :header-rows: 1
 
-Reads 6 to 517 are the output steps ``c = r - 6`` = 0 to 511. At output step
-``c`` the line holds stream positions ``c - 6`` to ``c + 6``, position
-``c + k`` being ``L[6 - k]``.
+   * - Stream position ``p``
+     - Normal window
+     - Fresh window
+     - Flush window
+   * - -6
+     - ``tail[0]``
+     - buffer address 0
+     - ``tail[0]``
+   * - -5 to 7
+     - ``tail[p + 5]``
+     - buffer address 0
+     - ``tail[p + 5]``
+   * - 8 to 519
+     - buffer address ``p - 8``
+     - buffer address ``p - 8``
+     - ``tail[12]``
+   * - 520, 521
+     - buffer address 511
+     - buffer address 511
+     - ``tail[12]``
+
+Each track has a 13-sample delay line ``L[0..12]``, ``L[0]`` being the
+newest. Tick 0 of the forward pass loads it in parallel, ``L[j] = s[-j]``
+for ``j`` = 0 to 5 and ``s[-5]`` above, and ticks 1 to 521 each read
+``s[r]`` and shift the line. Output step ``c = r - 6`` sees stream positions
+``c - 6`` to ``c + 6``, position ``c + k`` being ``L[6 - k]``. The line
+freezes after tick ``N + 6``, but buffer reads go on to tick 519 so that
+every read of addresses 499 to 511 is copied into the next tail. A normal
+forward pass copies that tail into place at its tick 0.
+
+The backward stream is ``s_b[q] = s[N - 1 - q]``. Tick 0 of the backward
+pass loads ``L[j]`` from the frozen forward line, ``L[j] = L_f[7 - j]``
+(which is ``s[N - 1 + j]``) for ``j`` = 0 to 7, and ``L[7]`` above. Ticks 1
+to ``N + 5`` read ``s_b[r]``, from the buffer or the tail by the table
+above, and the read of tick ``N + 5`` is never used.
+
+The loop phase ``phi`` of a pass is measured in its own stream positions, so
+a backward phase is the negative of a forward phase at the same point on the
+tape. Output step ``c`` of the forward pass lies at tape position
+``512 n - 8 + c + phi[c] / 4096``.
 
 Interpolator
 ------------
 
-The interpolator has ``N = INTERP_TAPS`` taps (3 to 6, set to 3 because that
-count comes nearest the planned 17,000 cells a partition; see the run record
-on interpolator taps). Tap ``m`` (0 to
-``N - 1``) sits at offset ``t_m = m - floor((N - 1) / 2)``, so 4 taps sit at
--1, 0, 1 and 2.
+The interpolator has ``T = INTERP_TAPS`` taps, set to 4 (the run record on
+interpolator taps gives the tracking at 3 and 4). Tap ``m`` (0 to ``T - 1``)
+sits at offset ``t_m = m - floor((T - 1) / 2)``, so the 4 taps sit at -1, 0,
+1 and 2 and reach stream positions ``c - 5`` to ``c + 5``.
 
 The coefficient table has 64 rows, one per 6-bit fraction ``mu``. With
 ``u = mu / 64``, the Lagrange coefficient of tap ``m`` is the product over
 ``j != m`` of ``(u - t_j) / (t_m - t_j)``. In integers, with
-``A = 1024 * prod(mu - 64 t_j)`` and ``B = prod(t_m - t_j) * 64^(N-1)``
+``A = 1024 * prod(mu - 64 t_j)`` and ``B = prod(t_m - t_j) * 64^(T-1)``
 (products over ``j != m``), ``C[mu][m] = floor((2A + B) / (2B))`` after both
 ``A`` and ``B`` are negated if ``B < 0``. This rounds half up. For 4 taps at
 ``mu = 32`` the row is -64, 576, 576, -64.
@@ -206,7 +238,8 @@ register's value at output step ``c``.
      - ``S[c+1] = sum_p R_p[c]``, ``K[c+1] = sum_p RC_p[c]``
    * - 5
      - velocity integrator
-     - ``V[c+1] = sat24(V[c] + ((S[c] + h) >> KI_SHIFT))``,
+     - ``V[c+1] = sat24(V[c] + ((S[c] + rest[c]) >> KI_SHIFT))``,
+       ``rest[c+1]`` the low ``KI_SHIFT`` bits of ``S[c] + rest[c]``,
        ``Z[c+1] = (K[c] == 0)``
    * - 6
      - top send register (``vel_`` port)
@@ -221,72 +254,108 @@ learned offsets see the velocity one register later, through the
 compensated neighbor phase, and are slow averages outside the loop, so the
 8-cycle limit is judged on ``phi`` alone.
 
-Both scalings round half up (``h`` is ``2^(KI_SHIFT-1)``, or 0 when
-``KI_SHIFT`` is 0). A floor in either place would bias the velocity by half
-an LSB, which the proportional path then makes up in every track's phase but
-not in ``Q``, so the slip would drift away from the tracks by about 0.06
-sample a window.
+The integrator carries the remainder of its scaling into the next step
+instead of rounding it. A rounded scaling adds 1/32 LSB to ``V`` a step on
+average, which the proportional path then cancels in every track's phase but
+not in ``Q``, so the track phases walk away from ``Q`` by about one sample
+in 250 windows. ``v`` is rounded half up, ``(V + 128) >> 8``, which moves
+``Q`` and the tracks alike.
 
-A pass is 538 ticks of the stall enable: 518 read ticks (``r`` = 0 to 517)
-and 20 drain ticks (``r`` = 518 to 537). Loop steps are the ticks with
+A pass is 538 ticks of the stall enable in the forward direction: 522 read
+ticks (``r`` = 0 to 521) and 16 drain ticks. Loop steps are the ticks with
 ``r >= 6``, so output step ``c = r - 6`` runs to 531. Stages 2 to 5 load
 their start values at tick 0 and advance only at loop steps: ``PS = 0``,
 ``PC = 4``, ``R = 0``, ``RC = 4``, ``S = 0``, ``K = 16``, ``V`` the start
-velocity and ``Z = 0``; stage 6 holds ``(V + 128) >> 8``. Stages 6 and 7 and the neighbor registers advance at
-every tick, so at output step 0 they already hold the start values. The
-error pipeline gives ``E[c] = e[c-4]`` for ``c`` = 4 to 515 and 0 outside,
-and ``u[c] = not dr_{c-4}`` with ``dr_k = dr_511`` for ``k > 511``.
-``phi`` and the offsets update only for ``c`` = 0 to 511. The end velocity
-``V[519]`` has integrated every error of the pass, and ``V`` does not change
-after it.
+velocity, ``rest = 0`` and ``Z = 0``. Stage 6 holds ``(V + 128) >> 8``.
+Stages 6 and 7 and the neighbor registers advance at every tick, so at
+output step 0 they already hold the start values.
 
-The common phase ``Q`` follows the velocity in the forward pass:
-``Q[c+1] = Q[c] + v[c]`` for ``c`` = 0 to 511.
+The common phase ``Q`` follows the velocity, ``Q[c+1] = Q[c] + v[c]``. The
+window's span and beat count ``N`` come from it (see "Window span"), and in
+the forward pass ``phi``, the offsets, ``env``, ``dr`` and the detector
+history update only for ``c`` = 0 to ``N - 1``. The error pipeline gives
+``E[c] = e[c-4]`` for ``c`` = 4 to ``N + 3`` and 0 outside, and
+``u[c] = not dr_{c-4}`` with ``dr_k = dr_{N-1}`` for ``k > N - 1``. The end
+velocity is ``V`` at the last tick of the pass, which equals ``V[N + 7]``
+because nothing is integrated after it.
+
+Window span
+-----------
+
+Step ``c`` lies inside the window's span while
+``4096 c + Q[c] < 4096 E - 2048``, with ``E`` = 512 for a normal window and
+8 for the flush window. ``N`` is the first step outside it, and at most 515.
+In buffer addresses every span is ``[-8.5, 503.5)`` shifted by the start
+phase, so the next window takes over exactly where this one stops. Every
+partition computes ``Q`` and the span test itself from its own stage 7 ``v``,
+and the top does the same for the sequencer, ``det_last`` and ``BEATS``.
+
+The loop tracks a speed offset of at least 1/256 sample per sample either
+way. A window then covers ``512 / (1 + v)`` positions: at exactly +1/256 the
+count is 510 or 511 (512 while the velocity is acquired) and at -1/256 it is
+514, with 513 and 515 where the start phase crosses half a sample, so the
+range is 510 to 515. The RTL must work for every ``N`` from 506 to 515.
+
+The first window after a core reset, after a window that capture dropped or
+after a capture reset, and the first after a flush, is fresh. It starts from
+the reset state, has slip 0 and no tail, and reads buffer address 0 in
+place of the tail. Its first 8 beats (in tape order) are lead-in, re-timed
+from copies of sample 0, and the detector discards them. The window next to
+a dropped window therefore carries nothing over the gap.
+
+The last window of a data set holds back the positions past its span
+(``x[504]`` to ``x[511]``). On ``CTRL.FLUSH`` the core, once idle with no
+full buffer, replays a flush window from the tail alone, with ``E`` = 8 and
+``tail[12]`` past the tail. It gives about 8 beats with ``det_last`` on the
+last, counts as a replayed window and uses a bank, and the window after it
+is fresh. A flush with no tail held (after a core reset or another flush)
+only clears the request.
 
 Start states and slips
 ----------------------
 
-The forward end state of window ``n`` is ``phi[512]`` and the offsets of each
-track, ``env_511``, ``dr_511`` and the history ``(y[511], d[511])`` of each
-track, ``V[519]`` and ``Q[512]``.
+The forward end state of window ``n`` is ``phi[N]`` and the offsets of each
+track after step ``N - 1``, ``env_{N-1}``, ``dr_{N-1}``, the history
+``(y[N-1], d[N-1])``, ``V_end`` and ``Q[N]``.
 
-The forward pass of window ``n`` starts from the saved forward end state of
-the last window replayed before it. The whole-sample part of the common phase
-is removed first and counted as the window's slip:
-``sigma = (Q_end + 2048) >> 12``, ``Q = Q_end - 4096 sigma``, and every track
-starts at ``phi[0] = sat16(phi_end - 4096 sigma)``. The same ``sigma`` is
-removed from all 16 tracks, so the learned offsets stay valid.
+The next window starts from the saved state less its slip
+``sigma = 512 - N`` (-3 to +2): ``Q = Q[N] - 4096 sigma`` and every track
+starts at ``phi[0] = sat16(phi_end - 4096 sigma)``. The slip comes from the
+count and not from rounding ``Q[N]``, because the steps are ``1 + v`` apart
+and a rounding interval is one sample wide. For example at +1/256 with the
+window starting at -0.496 sample, step 510 falls at 511.496 and step 511 at
+512.500, so ``N`` = 511, while the rounded end phase 1.500 would give a slip
+of 2 and send one position twice. The start phase lies in
+``[-2048, 2048 + |v|)``. The same ``sigma`` is removed from all 16 tracks,
+so the learned offsets stay valid. A fresh window starts from the reset
+state: ``phi``, offsets, history, ``V`` and ``Q`` zero, ``env`` 1024 (64.0),
+``dr`` 0.
 
 The backward pass of window ``n`` starts from its own forward pass:
-``phi[0] = sat16(-tau_f[511])`` where ``tau_f[511]`` is the stored forward
-phase of sample 511, ``V = V_end``, each offset
+``phi[0] = sat16(-tau_f[N-1])``, ``V = V_end``, each offset
 ``off_x = sat16(-off_x_end)``, ``env`` and ``dr`` as at the forward end, and
-the detector history ``(0, 0)``.
+the detector history ``(0, 0)``. It runs ``N`` output steps.
 
-The velocity keeps its sign: the backward phase is the negative of the
+The velocity keeps its sign. The backward phase is the negative of the
 forward phase, but the backward stream also runs the other way, so the
-backward phase grows by ``+v`` a step in its own positions, exactly as the
-forward one does. The offsets change sign with the phases.
-
-After a core reset the saved state is all zero except ``env = 1024`` (64.0).
-The first forward pass after a core reset has slip 0.
+backward phase grows by ``+v`` a step in its own positions, as the forward
+one does.
 
 Smoother and output
 -------------------
 
-The forward pass writes ``tau_f[c] = phi[c]`` of each track to the phase
-buffer at address ``c``, and the top writes ``{3'b0, K[c], V[c]}`` to the
-velocity buffer at address ``c``. At backward output step ``c'`` (sample
-``k = 511 - c'``), the smoothed phase is
-``phi_s[c'] = (phi[c'] - tau_f[511 - c']) >> 1`` and the output interpolator
-gives ``y_out[c']``. Beat ``c'`` of the window carries, for every track,
-``y_out[c']`` in ``det_data`` and the backward pass's ``dr_{c'}`` in
-``det_dropout``.
+The forward pass writes ``tau_f[c] = phi[c]`` of each track to row ``c`` of
+the phase path, and the top writes ``{3'b0, K[c], V[c]}`` to row ``c`` of the
+velocity path, for ``c`` = 0 to ``N - 1``. Rows 0 to 511 are the macros and
+rows 512 to 514 are flops beside them, held with the bank. At backward step
+``c'`` (forward step ``N - 1 - c'``) the smoothed phase is
+``phi_s[c'] = (phi_b[c'] - tau_f[N - 1 - c']) >> 1`` and the output
+interpolator gives ``y_out[c']``. Beat ``c'`` carries ``y_out[c']`` of every
+track in ``det_data`` and the backward pass's ``dr_{c'}`` in
+``det_dropout``, and ``det_last`` is high on beat ``N - 1`` only.
 
-Each window gives exactly 512 beats, sample 511 first and sample 0 last. The
-detector therefore receives each window in reverse time, and at each join
-between windows the samples are 1,023 apart. No marker bit is sent; the
-detector counts 512 beats a window from its own reset.
+The detector therefore receives each window in reverse time, latest position
+first, and takes its windows by ``det_last``. It does not count beats.
 
 Window timing and stall
 -----------------------
@@ -294,18 +363,18 @@ Window timing and stall
 .. list-table::
    :header-rows: 1
 
-   * - Window step
+   * - Window step, at 515 beats
      - Core cycles
    * - Window-full handshake into the core domain
      - 4
-   * - Forward pass, 518 reads and 20 drain ticks
+   * - Forward pass, 522 reads and 16 drain ticks
      - 538
-   * - Backward pass, 518 reads
-     - 518
+   * - Backward pass, 521 reads
+     - 521
    * - Backward pipeline and FIFO to the last ``det_valid``
      - 20
    * - Margin
-     - 20
+     - 17
    * - Total
      - 1,100
 
@@ -329,7 +398,8 @@ Each partition has two 2-port 512x32 sample buffers (word = 4 tracks x 8
 bits, track ``4p + j`` in bits ``8j+7:8j``), written on port A by
 ``cap_clk`` and read on port B by the core clock, and two 1-port 512x64
 phase buffers (track ``4p + j`` in bits ``16j+15:16j``). The top has two
-1-port 512x32 velocity buffers.
+1-port 512x32 velocity buffers. Rows 512 to 514 of every phase and velocity
+bank are flops beside the macros.
 
 Capture counts ``cap_valid`` beats in windows of 512. At a window's first
 beat it claims the buffer after the one it claimed last, if that buffer is
@@ -349,9 +419,16 @@ which keeps every flop of the crossing in its own domain:
 - Capture sees ``b`` as free only when ``full[b]`` is low and its
   synchronized ``held[b]`` is low.
 
-The core replays a full buffer in the order captured: it takes the buffer
-after the one it took last, and after a core reset it takes buffer 0 first
-if both are full.
+Capture passes the order with the full flags. For each buffer it gives
+which full buffer is older (completed earlier) and whether the window
+follows a dropped window or a capture reset. Both are set at least one
+``cap_clk`` cycle before ``full[b]`` rises and held while it is high, so the
+core's synchronized copies have settled when it sees ``full``. The core
+always takes the older full buffer, after a core reset too, so windows go
+out in tape order. For example, if a 25 us core reset stops the replay of
+window 12 while window 13 fills, window 13 completes, window 14 fills the
+freed buffer and window 15 is dropped, then 13 (fresh), 14 and 16 (fresh)
+follow the reset in that order.
 
 Phase and velocity banks follow the replay count ``n`` (windows whose replay
 started since the core reset): window ``n`` uses bank ``n mod 2``, and the
@@ -386,11 +463,11 @@ another domain; the other side sees the change through its synchronizers.
      - Effect on the other domains
    * - ``core_rst_n``
      - 60 ns (four ``clk_slow`` cycles)
-     - sequencer, partitions' core logic, loops, saved state, output FIFO,
-       replay count, held bank
+     - sequencer, partitions' core logic, loops, saved state and tail,
+       output FIFO, replay count, held bank, ``FLUSH`` request
      - a replay in progress stops; ``held`` falls, so capture frees the
-       buffer once it has lowered ``full``; a buffer still marked ``full`` is
-       replayed whole after the reset
+       buffer once it has lowered ``full``; full buffers are replayed whole
+       after the reset, older first
    * - ``cap_rst_n``
      - 120 ns (four ``cap_clk`` cycles at 33.3 MHz)
      - capture, beat count, its ``full`` flags and its synchronizers
@@ -403,8 +480,9 @@ another domain; the other side sees the change through its synchronizers.
        fast, ``HOLD`` off)
      - the clock switch moves to ``clk_fast``
 
-After a core reset the detector must restart its beat count: the block
-starts the next beat on ``det_data`` at a window's sample 511.
+After a core reset the detector drops the partial window that it was
+taking and starts a new one with the next beat. The next window is fresh,
+and the tail and the loop state are cleared with the core logic.
 
 Capture restarts after its reset at the first ``cap_valid`` beat after
 release, which it takes as a window's first beat. The sender must restart its
@@ -496,7 +574,11 @@ north row is placed at R0 and the south row at MX, so both rows face the
 track logic between them. Halos are 20 um and the core margin 10 um. Channels
 between partitions are plain and at most 30 um wide.
 
-The sizes follow from the first synthesis at 3 taps. The partition's
+Each track has two interpolators (loop and output), so a partition is about
+52,000 synthesized cells at 4 taps and the top about 13,000 (9,782
+measured), some 4 x 52,000 + 13,000 = 221,000 cells in all. The outline
+below follows from the first synthesis at 3 taps and is derived again for
+4 taps at 52% starting utilization. The partition's
 standard cells take about 0.47 mm2 after scan and ties. At 52% that needs
 0.90 mm2 of free core, and the four SRAMs with their halos block another
 0.70 mm2. The width is set by the macro rows (685.49 + 784.48 um plus halos

@@ -35,6 +35,7 @@ class TapeSignal:
     noise: float = 0.0
     amplitude: float = 90.0
     dropouts: list = field(default_factory=list)
+    ramp: int = 0
 
     @property
     def samples(self):
@@ -42,10 +43,22 @@ class TapeSignal:
 
     def symbol_time(self, track, position):
         """Symbol time (symbol units) of a global sample position of one track."""
-        return (np.asarray(position, dtype=float) - self.skew[track]) / (1.0 + self.speed)
+        x = np.asarray(position, dtype=float) - self.skew[track]
+        if self.ramp == 0 or self.speed == 0.0:
+            return x / (1.0 + self.speed)
+        # the speed offset rises linearly over the first ramp symbols
+        rate = self.speed / self.ramp
+        rising = (np.sqrt(np.maximum(1.0 + 2.0 * rate * x, 0.0)) - 1.0) / rate
+        steady = (x + self.speed * self.ramp / 2.0) / (1.0 + self.speed)
+        return np.where(x < self.ramp * (1.0 + self.speed / 2.0), rising, steady)
 
     def symbol_position(self, track, index):
-        return self.skew[track] + np.asarray(index, dtype=float) * (1.0 + self.speed)
+        i = np.asarray(index, dtype=float)
+        if self.ramp == 0:
+            return self.skew[track] + i * (1.0 + self.speed)
+        rising = i + self.speed * i * i / (2.0 * self.ramp)
+        steady = i + self.speed * (i - self.ramp / 2.0)
+        return self.skew[track] + np.where(i < self.ramp, rising, steady)
 
     def phase_error(self, track, position):
         """Distance in samples from a global position to the nearest symbol instant of a track."""

@@ -10,11 +10,20 @@ TRACKS = 16
 PARTITIONS = 4
 WINDOW = 512
 LINE = 13
-READS = 518
-TICKS = 538
 LOOP_START = 6
-LAST_STEP = WINDOW - 1
-VELOCITY_END = 519
+TICKS = 538
+
+# Window joins: the stream runs MARGIN samples behind the buffer, and the
+# last TAIL samples of a window are kept for the next one.
+MARGIN = 8
+TAIL = 13
+MAX_BEATS = 515
+READ_LAST = 521
+FLUSH_SPAN = MARGIN
+
+# A forward stream array holds positions STREAM_FIRST to READ_LAST.
+STREAM_FIRST = -6
+STREAM_LENGTH = READ_LAST - STREAM_FIRST + 1
 
 RESET_CONFIG = {
     "SLICE_TH": 24,
@@ -32,6 +41,9 @@ DEFAULT_TAPS = 4
 TRACK = np.arange(TRACKS)
 HAS_LO = TRACK > 0
 HAS_HI = TRACK < TRACKS - 1
+BOTH = HAS_LO & HAS_HI
+LOWER = np.maximum(TRACK - 1, 0)
+UPPER = np.minimum(TRACK + 1, TRACKS - 1)
 
 
 def package_taps(path=PACKAGE):
@@ -70,7 +82,7 @@ def coefficient_table(taps):
 
 
 def sat16(value):
-    return np.clip(value, -32768, 32767)
+    return np.minimum(np.maximum(value, -32768), 32767)
 
 
 def velocity_send(V):
@@ -78,11 +90,10 @@ def velocity_send(V):
     return min((V + 128) >> 8, 32767)
 
 
-def integrator_step(S, shift):
-    """Error sum scaled by KI_SHIFT, rounded half up."""
-    if shift == 0:
-        return S
-    return (S + (1 << (shift - 1))) >> shift
+def integrator_step(S, rest, shift):
+    """Error sum scaled by KI_SHIFT, and the remainder carried to the next step."""
+    total = S + rest
+    return total >> shift, total & ((1 << shift) - 1)
 
 
 def sat24(value):
@@ -93,15 +104,56 @@ def wrap20(value):
     return ((value + (1 << 19)) & ((1 << 20) - 1)) - (1 << 19)
 
 
-def interpolate(line, phase, table, offsets):
-    """One interpolator per track on the 13-entry delay lines at the given phases."""
-    clamped = np.clip(phase, -16384, 16383)
-    whole = clamped >> 12
-    mu = (clamped >> 6) & 63
-    index = LOOP_START - whole[:, None] - offsets[None, :]
-    taps = line[TRACK[:, None], index]
-    acc = np.sum(table[mu] * taps, axis=1)
-    return np.clip((acc + 512) >> 10, -128, 127)
+def window_stream(samples, tail=None):
+    """Forward stream of one window, positions STREAM_FIRST to READ_LAST.
+
+    samples is the window's buffer (16, 512), or None for the flush window.
+    tail holds the previous window's samples 499 to 511 (16, 13), or None
+    for a fresh window, which reads buffer address 0 in their place.
+    """
+    position = np.arange(STREAM_FIRST, READ_LAST + 1)
+    address = position - MARGIN
+    tail_index = np.clip(position + 5, 0, TAIL - 1)
+    if samples is None:
+        return np.asarray(tail, dtype=np.int64)[:, tail_index]
+    samples = np.asarray(samples, dtype=np.int64)
+    stream = samples[:, np.clip(address, 0, WINDOW - 1)]
+    if tail is not None:
+        before = address < 0
+        stream[:, before] = np.asarray(tail, dtype=np.int64)[:, tail_index[before]]
+    return stream
+
+
+def backward_stream(stream, beats):
+    """Backward stream s_b[q] = s[N - 1 - q] for q = -7 to N + 5."""
+    q = np.arange(-7, beats + 6)
+    return stream[:, beats - 1 - q - STREAM_FIRST]
+
+
+class Interpolator:
+    """Interpolators of all 16 tracks reading one pass's stream directly.
+
+    Position q of the pass stream sits in column q - first. Positions below
+    floor read the floor entry, which is what the delay line holds there.
+    """
+
+    def __init__(self, stream, first, floor, table):
+        self.flat = np.ascontiguousarray(stream, dtype=np.int64).reshape(-1)
+        self.width = stream.shape[1]
+        self.first = first
+        self.floor = floor
+        self.table = table
+        offsets = np.array(tap_offsets(table.shape[1]), dtype=np.int64)
+        self.base = (TRACK * self.width - first)[:, None] + offsets[None, :]
+        self.low = (TRACK * self.width + floor - first)[:, None]
+
+    def __call__(self, c, phase):
+        clamped = np.minimum(np.maximum(phase, -16384), 16383)
+        whole = clamped >> 12
+        mu = (clamped >> 6) & 63
+        index = np.maximum(self.base + (whole + c)[:, None], self.low)
+        acc = np.einsum("ij,ij->i", self.table[mu], self.flat[index])
+        return np.minimum(np.maximum((acc + 512) >> 10, -128), 127)
 
 
 @dataclass
@@ -129,15 +181,15 @@ def reset_state():
                      y=zero.copy(), d=zero.copy(), V=0, Q=0)
 
 
-def slip_of(q_end):
-    return (q_end + 2048) >> 12
+def slip_of(beats):
+    return WINDOW - beats
 
 
-def forward_start(saved):
-    """Remove the common whole-sample phase from the saved state."""
-    sigma = slip_of(saved.Q)
+def forward_start(saved, beats):
+    """Remove the slip of the last window's beat count from its saved state."""
+    sigma = slip_of(beats)
     start = saved.copy()
-    start.Q = saved.Q - 4096 * sigma
+    start.Q = wrap20(saved.Q - 4096 * sigma)
     start.phi = sat16(saved.phi - 4096 * sigma)
     return start, sigma
 
@@ -154,22 +206,24 @@ def backward_start(forward_end, tau_last):
 
 
 def neighbor_view(values):
-    """Values of the lower and upper neighbor of every track (0 where absent)."""
-    lower = np.concatenate(([0], values[:-1]))
-    upper = np.concatenate((values[1:], [0]))
-    return lower, upper
+    """Values of the lower and upper neighbor of every track.
+
+    Track 0 sees itself as its lower neighbor and track 15 as its upper one.
+    Every use of a missing neighbor is masked by HAS_LO or HAS_HI.
+    """
+    return values[LOWER], values[UPPER]
 
 
 def phase_step(phi, off_lo, off_hi, u, E, nb_phi, nb_u, v, all_drop, config):
     """Accumulator, bridge and offset update of every track at one output step."""
     n_lo, n_hi = neighbor_view(nb_phi)
-    n_lo = n_lo + 2 * v
-    n_hi = n_hi + 2 * v
+    n_lo += 2 * v
+    n_hi += 2 * v
     nu_lo, nu_hi = neighbor_view(nb_u)
 
     b_lo = n_lo + off_lo
     b_hi = n_hi + off_hi
-    bridge = np.where(HAS_LO & HAS_HI, (b_lo + b_hi) >> 1, np.where(HAS_LO, b_lo, b_hi))
+    bridge = np.where(BOTH, (b_lo + b_hi) >> 1, np.where(HAS_LO, b_lo, b_hi))
 
     if all_drop:
         new_phi = sat16(phi + v)
@@ -178,8 +232,9 @@ def phase_step(phi, off_lo, off_hi, u, E, nb_phi, nb_u, v, all_drop, config):
         new_phi = np.where(u == 0, sat16(bridge + v), tracked)
 
     shift = config["OFF_SHIFT"]
-    learn_lo = HAS_LO & (u == 1) & (nu_lo == 1)
-    learn_hi = HAS_HI & (u == 1) & (nu_hi == 1)
+    learn = u == 1
+    learn_lo = HAS_LO & learn & (nu_lo == 1)
+    learn_hi = HAS_HI & learn & (nu_hi == 1)
     new_lo = np.where(learn_lo, sat16(off_lo + ((phi - n_lo - off_lo) >> shift)), off_lo)
     new_hi = np.where(learn_hi, sat16(off_hi + ((phi - n_hi - off_hi) >> shift)), off_hi)
     return new_phi, new_lo, new_hi
@@ -187,6 +242,7 @@ def phase_step(phi, off_lo, off_hi, u, E, nb_phi, nb_u, v, all_drop, config):
 
 @dataclass
 class PassResult:
+    beats: int
     phase: np.ndarray
     velocity: np.ndarray
     count: np.ndarray
@@ -199,16 +255,17 @@ class PassResult:
     trace: dict = field(default_factory=dict)
 
 
-def run_pass(stream, start, config, table, tau=None):
-    """One pass of 538 ticks over a stream of shape (16, 512) in pass order.
+def run_pass(stream, first, floor, start, config, table, span_end=None, beats=None, tau=None):
+    """One pass over a pass stream whose column 0 is position first.
 
-    With tau (the stored forward phases, shape (512, 16)) the pass is a
-    backward pass and also drives the output interpolator.
+    A forward pass gives span_end (512, or 8 for the flush window) and finds
+    its beat count from the span test on Q. A backward pass gives beats and
+    tau, the forward phase path (beats, 16), and also drives the output
+    interpolator.
     """
-    taps = table.shape[1]
-    offsets = np.array(tap_offsets(taps), dtype=np.int64)
-    stream = np.asarray(stream, dtype=np.int64)
+    interpolator = Interpolator(stream, first, floor, table)
     backward = tau is not None
+    rows = MAX_BEATS + 1
 
     phi = start.phi.copy()
     off_lo = start.off_lo.copy()
@@ -219,18 +276,21 @@ def run_pass(stream, start, config, table, tau=None):
     d_prev = start.d.copy()
     Q = start.Q
     th = config["SLICE_TH"]
+    drop_lo = 16 * config["DROP_LO"]
+    drop_hi = 16 * config["DROP_HI"]
+    limit = 4096 * span_end - 2048 if span_end is not None else None
 
-    line = np.zeros((TRACKS, LINE), dtype=np.int64)
-    phase = np.zeros((WINDOW + 1, TRACKS), dtype=np.int64)
+    phase = np.zeros((rows + 1, TRACKS), dtype=np.int64)
     phase[0] = phi
-    usable = np.zeros((TICKS - LOOP_START, TRACKS), dtype=np.int64)
-    errors = np.zeros((WINDOW, TRACKS), dtype=np.int64)
-    drops = np.zeros((WINDOW, TRACKS), dtype=np.int64)
-    loop_y = np.zeros((WINDOW, TRACKS), dtype=np.int64)
-    velocity = np.zeros(WINDOW, dtype=np.int64)
-    count = np.zeros(WINDOW, dtype=np.int64)
-    smoothed = np.zeros((WINDOW, TRACKS), dtype=np.int64) if backward else None
-    output = np.zeros((WINDOW, TRACKS), dtype=np.int64) if backward else None
+    usable = np.zeros((rows + 12, TRACKS), dtype=np.int64)
+    errors = np.zeros((rows + 12, TRACKS), dtype=np.int64)
+    drops = np.zeros((rows, TRACKS), dtype=np.int64)
+    loop_y = np.zeros((rows, TRACKS), dtype=np.int64)
+    velocity = np.zeros(rows, dtype=np.int64)
+    count = np.zeros(rows, dtype=np.int64)
+    smoothed = np.zeros((rows, TRACKS), dtype=np.int64) if backward else None
+    output = np.zeros((rows, TRACKS), dtype=np.int64) if backward else None
+    start_usable = 1 - start.dr
 
     # velocity loop, stages 2 to 5 loaded at tick 0
     PS = np.zeros(PARTITIONS, dtype=np.int64)
@@ -241,52 +301,51 @@ def run_pass(stream, start, config, table, tau=None):
     K = TRACKS
     V = start.V
     Z = 0
+    rest = 0
 
     # stages 6 and 7 advance in ticks 0 to 5 and already hold the start values
     VS = velocity_send(V)
     ZS = 0
     v = velocity_send(V)
     all_drop = 0
-    V_end = None
 
-    for r in range(TICKS):
-        if r < READS:
-            sample = stream[:, min(r, LAST_STEP)]
-            if r == 0:
-                line[:] = sample[:, None]
-            else:
-                line[:, 1:] = line[:, :-1]
-                line[:, 0] = sample
-        if r < LOOP_START:
-            continue
-        c = r - LOOP_START
+    N = beats
+    c = 0
+    while True:
+        if N is None and (c == MAX_BEATS or 4096 * c + Q >= limit):
+            N = c
+        active = N is None or c < N
+        if not active and (backward or c > N + 6):
+            break
 
         # interpolator and detectors
-        if c <= LAST_STEP:
-            y = interpolate(line, phi, table, offsets)
-            d = np.where(y > th, 1, np.where(y < -th, -1, 0))
-            errors[c] = d_prev * y - d * y_prev
+        if active:
+            y = interpolator(c, phi)
+            d = (y > th).astype(np.int64) - (y < -th)
+            errors[c + 4] = d_prev * y - d * y_prev
             y_prev, d_prev = y, d
-            env = np.clip(env + ((16 * np.abs(y) - env) >> 4), 0, 4095)
-            dr = np.where(dr == 1,
-                          np.where(env > 16 * config["DROP_HI"], 0, 1),
-                          np.where(env < 16 * config["DROP_LO"], 1, 0))
+            env = np.minimum(np.maximum(env + ((16 * np.abs(y) - env) >> 4), 0), 4095)
+            dr = np.where(dr == 1, env <= drop_hi, env < drop_lo).astype(np.int64)
             drops[c] = dr
             loop_y[c] = y
             if backward:
-                smoothed[c] = (phi - tau[LAST_STEP - c]) >> 1
-                output[c] = interpolate(line, smoothed[c], table, offsets)
+                smoothed[c] = (phi - tau[N - 1 - c]) >> 1
+                output[c] = interpolator(c, smoothed[c])
 
-        # error pipeline
-        E = errors[c - 4] if 4 <= c <= LAST_STEP + 4 else np.zeros(TRACKS, dtype=np.int64)
+        # error pipeline, errors[c] holds e[c - 4]
+        E = errors[c]
         if c < 4:
-            u = 1 - start.dr
+            u = start_usable
+        elif active or c - 4 < N:
+            u = 1 - drops[c - 4]
+        elif N > 0:
+            u = 1 - drops[N - 1]
         else:
-            u = 1 - drops[min(c - 4, LAST_STEP)]
+            u = start_usable
         usable[c] = u
 
         # phase accumulators and bridge
-        if c <= LAST_STEP:
+        if active:
             velocity[c] = V
             count[c] = K
             nb = max(c - 2, 0)
@@ -296,30 +355,38 @@ def run_pass(stream, start, config, table, tau=None):
             Q = wrap20(Q + v)
 
         # velocity loop registers
-        part_sum = np.sum((E * u).reshape(PARTITIONS, 4), axis=1)
-        part_count = np.sum(u.reshape(PARTITIONS, 4), axis=1)
-        PS, PC, R, RC, S, K, V, Z, VS, ZS, v, all_drop = (
-            part_sum, part_count, PS, PC, int(np.sum(R)), int(np.sum(RC)),
-            sat24(V + integrator_step(S, config["KI_SHIFT"])), int(K == 0), velocity_send(V), Z, VS, ZS)
-        if c + 1 == VELOCITY_END:
-            V_end = V
+        weighted = E * u
+        part_sum = weighted[0::4] + weighted[1::4] + weighted[2::4] + weighted[3::4]
+        part_count = u[0::4] + u[1::4] + u[2::4] + u[3::4]
+        step, carry = integrator_step(S, rest, config["KI_SHIFT"])
+        PS, PC, R, RC, S, K, V, rest, Z, VS, ZS, v, all_drop = (
+            part_sum, part_count, PS, PC, int(R.sum()), int(RC.sum()), sat24(V + step), carry,
+            int(K == 0), velocity_send(V), Z, VS, ZS)
+        c += 1
 
+    # errors and flags of the steps after N are held at zero and dr_{N-1}
     end = LoopState(phi=phi.copy(), off_lo=off_lo.copy(), off_hi=off_hi.copy(),
                     env=env.copy(), dr=dr.copy(), y=y_prev.copy(), d=d_prev.copy(),
-                    V=V_end, Q=Q)
-    return PassResult(phase=phase[:WINDOW], velocity=velocity, count=count, loop_y=loop_y,
-                      dropout=drops, smoothed=smoothed, output=output, end=end,
-                      velocity_end=V_end, trace={"error": errors, "usable": usable})
+                    V=V, Q=Q)
+    return PassResult(beats=N, phase=phase[:N + 1], velocity=velocity[:N], count=count[:N],
+                      loop_y=loop_y[:N], dropout=drops[:N],
+                      smoothed=None if smoothed is None else smoothed[:N],
+                      output=None if output is None else output[:N], end=end, velocity_end=V,
+                      trace={"error": errors[4:N + 4], "usable": usable[:c]})
 
 
-def forward_position(index, phase):
-    """Global sample positions that a window's forward phases (512, 16) point at."""
-    return WINDOW * index + np.arange(WINDOW)[:, None] + np.asarray(phase) / 4096.0
+def forward_pass(stream, start, config, table, span_end=WINDOW):
+    """Forward pass over a stream from window_stream()."""
+    return run_pass(stream, STREAM_FIRST, -5, start, config, table, span_end=span_end)
 
 
-def backward_position(index, phase):
-    """The same for phases in backward stream coordinates, step c at sample 511 - c."""
-    return WINDOW * index + (LAST_STEP - np.arange(WINDOW))[:, None] - np.asarray(phase) / 4096.0
+def backward_pass(stream, forward, config, table):
+    """Backward pass of the same window, from the forward pass's end state."""
+    beats = forward.beats
+    tau = forward.phase[:beats]
+    start = backward_start(forward.end, tau[beats - 1])
+    return run_pass(backward_stream(stream, beats), -7, -7, start, config, table,
+                    beats=beats, tau=tau)
 
 
 def load_config(overrides=None):
@@ -334,9 +401,15 @@ def load_config(overrides=None):
 @dataclass
 class WindowResult:
     index: int
+    replay: int
+    fresh: bool
+    flush: bool
     slip: int
+    beats: int
+    base: int
     data: np.ndarray
     dropout: np.ndarray
+    last: np.ndarray
     phase: np.ndarray
     velocity: np.ndarray
     count: np.ndarray
@@ -347,40 +420,95 @@ class WindowResult:
     backward_usable: np.ndarray
 
 
-def run(capture, config=None, taps=None, dropped=(), core_reset_before=()):
-    """Replay every captured window in order.
+def forward_position(result, phase=None):
+    """Tape sample positions of a window's forward steps, shape (N, 16)."""
+    phase = result.phase if phase is None else phase
+    steps = np.arange(result.beats)[:, None]
+    return result.base + steps + np.asarray(phase[:result.beats]) / 4096.0
+
+
+def backward_position(result, phase=None):
+    """Tape sample positions of a window's beats in detector order, shape (N, 16).
+
+    phase is in backward stream positions (the smoothed phase by default).
+    """
+    phase = result.smoothed if phase is None else phase
+    steps = np.arange(result.beats)[::-1, None]
+    return result.base + steps - np.asarray(phase[:result.beats]) / 4096.0
+
+
+def run(capture, config=None, taps=None, dropped=(), core_reset_before=(),
+        capture_reset_before=(), flush_after=()):
+    """Replay the captured windows in tape order.
 
     capture has shape (windows, 512, 16), sample p of track k at [w, p, k].
-    Beats of each replayed window come in detector order (sample 511 first).
+    dropped lists the windows that capture discarded, core_reset_before and
+    capture_reset_before the windows before which that reset came, and
+    flush_after the windows after which the ring requested a flush.
     """
     capture = np.asarray(capture, dtype=np.int64)
     config = load_config(config)
     table = coefficient_table(package_taps() if taps is None else taps)
     dropped = set(dropped)
-    resets = set(core_reset_before)
+    core_resets = set(core_reset_before)
+    capture_resets = set(capture_reset_before)
+    flushes = set(flush_after)
 
-    saved = reset_state()
+    saved = None
+    last_beats = WINDOW
+    tail = None
+    tail_index = None
+    replay = 0
+    follows_drop = False
     results = []
-    for index in range(capture.shape[0]):
-        if index in resets:
-            saved = reset_state()
-        if index in dropped:
-            continue
-        window = capture[index].T
 
-        start, sigma = forward_start(saved)
-        forward = run_pass(window, start, config, table)
-
-        reverse = window[:, ::-1]
-        back_start = backward_start(forward.end, forward.phase[LAST_STEP])
-        backward = run_pass(reverse, back_start, config, table, tau=forward.phase)
-
-        results.append(WindowResult(index=index, slip=int(sigma), data=backward.output,
-                                    dropout=backward.dropout, phase=forward.phase,
-                                    velocity=forward.velocity, count=forward.count,
-                                    end=forward.end, backward_phase=backward.phase,
-                                    smoothed=backward.smoothed,
-                                    forward_usable=forward.trace["usable"][:WINDOW],
-                                    backward_usable=backward.trace["usable"][:WINDOW]))
+    def replay_window(index, samples, flush):
+        nonlocal saved, last_beats, tail, tail_index, replay
+        fresh = saved is None
+        if fresh:
+            start, sigma = reset_state(), 0
+        else:
+            start, sigma = forward_start(saved, last_beats)
+        stream = window_stream(samples, None if fresh else tail)
+        span_end = FLUSH_SPAN if flush else WINDOW
+        forward = forward_pass(stream, start, config, table, span_end)
+        backward = backward_pass(stream, forward, config, table)
+        beats = forward.beats
+        last = np.zeros(beats, dtype=np.int64)
+        last[-1] = 1
+        base = WINDOW * (index + 1 if flush else index) - MARGIN
+        results.append(WindowResult(
+            index=index, replay=replay, fresh=fresh, flush=flush, slip=int(sigma), beats=beats,
+            base=base, data=backward.output, dropout=backward.dropout, last=last,
+            phase=forward.phase[:beats], velocity=forward.velocity, count=forward.count,
+            end=forward.end, backward_phase=backward.phase[:beats], smoothed=backward.smoothed,
+            forward_usable=forward.trace["usable"][:beats],
+            backward_usable=backward.trace["usable"][:beats]))
+        replay += 1
         saved = forward.end
+        last_beats = beats
+        if flush:
+            saved = None
+            tail = None
+        else:
+            tail = samples[:, WINDOW - TAIL:]
+            tail_index = index
+
+    for index in range(capture.shape[0]):
+        if index in core_resets:
+            saved = None
+            tail = None
+            replay = 0
+        if index in capture_resets:
+            follows_drop = True
+        if index in dropped:
+            follows_drop = True
+        else:
+            if follows_drop:
+                saved = None
+                tail = None
+            follows_drop = False
+            replay_window(index, capture[index].T, flush=False)
+        if index in flushes and tail is not None:
+            replay_window(tail_index, None, flush=True)
     return results

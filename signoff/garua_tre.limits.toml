@@ -1,7 +1,7 @@
 # Garua-TRE top level: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000
+cells = 13000
 
 [limits]
 ir_drop_pct = 1.5
@@ -54,16 +54,27 @@ modes = ["full_speed", "speed_matched"]
 input_pct = [0.0, 45.0]
 against = "pin"
 
-# Detector interface, south edge
+# Detector interface, south edge: timed against det_clk, the switched core
+# clock forwarded at its own pin
 [[timing.port]]
 name = ["det_data", "det_dropout", "det_valid"]
 modes = ["full_speed", "speed_matched"]
 output_pct = [0.0, 40.0]
+against = "pin"
+
+# Marks the last beat of each window
+[[timing.port]]
+name = ["det_last"]
+modes = ["full_speed", "speed_matched"]
+output_pct = [0.0, 40.0]
+against = "pin"
+optional = true
 
 [[timing.port]]
 name = ["det_ready"]
 modes = ["full_speed", "speed_matched"]
 input_pct = [0.0, 40.0]
+against = "pin"
 
 # Register ring, west edge
 [[timing.port]]

@@ -1,7 +1,7 @@
 # Garua-TRE partition: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+cells = 52000
 
 [limits]
 ir_drop_pct = 1.5

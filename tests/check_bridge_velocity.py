@@ -46,10 +46,10 @@ def main():
         for name in ("forward", "backward"):
             if name == "forward":
                 usable = result.forward_usable
-                position = tre_model.forward_position(result.index, result.phase)
+                position = tre_model.forward_position(result)
             else:
                 usable = result.backward_usable
-                position = tre_model.backward_position(result.index, result.backward_phase)
+                position = tre_model.backward_position(result, result.backward_phase)
             for track in DROPPED:
                 steps = np.nonzero(usable[:, track] == 0)[0]
                 if len(steps) == 0:

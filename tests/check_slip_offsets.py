@@ -34,10 +34,10 @@ def whole_part(phase):
 def bridged_errors(signal, result, backward):
     if backward:
         usable = result.backward_usable[:, TRACK]
-        position = tre_model.backward_position(result.index, result.backward_phase)
+        position = tre_model.backward_position(result, result.backward_phase)
     else:
         usable = result.forward_usable[:, TRACK]
-        position = tre_model.forward_position(result.index, result.phase)
+        position = tre_model.forward_position(result)
     steps = np.nonzero(usable == 0)[0]
     errors = signal.phase_error(TRACK, position[steps, TRACK])
     anchors = [signal.phase_error(k, position[steps, k]) for k in (TRACK - 1, TRACK + 1)]
