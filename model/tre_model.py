@@ -20,6 +20,7 @@ TAIL = 13
 MAX_BEATS = 515
 READ_LAST = 521
 FLUSH_SPAN = MARGIN
+LEAD_IN = MARGIN
 
 # A forward stream array holds positions STREAM_FIRST to READ_LAST.
 STREAM_FIRST = -6
@@ -407,6 +408,7 @@ class WindowResult:
     slip: int
     beats: int
     base: int
+    sent: int
     data: np.ndarray
     dropout: np.ndarray
     last: np.ndarray
@@ -428,13 +430,13 @@ def forward_position(result, phase=None):
 
 
 def backward_position(result, phase=None):
-    """Tape sample positions of a window's beats in detector order, shape (N, 16).
+    """Tape sample positions of a window's sent beats in detector order, shape (sent, 16).
 
     phase is in backward stream positions (the smoothed phase by default).
     """
     phase = result.smoothed if phase is None else phase
-    steps = np.arange(result.beats)[::-1, None]
-    return result.base + steps - np.asarray(phase[:result.beats]) / 4096.0
+    steps = np.arange(result.beats)[::-1, None][:result.sent]
+    return result.base + steps - np.asarray(phase[:result.sent]) / 4096.0
 
 
 def run(capture, config=None, taps=None, dropped=(), core_reset_before=(),
@@ -474,12 +476,14 @@ def run(capture, config=None, taps=None, dropped=(), core_reset_before=(),
         forward = forward_pass(stream, start, config, table, span_end)
         backward = backward_pass(stream, forward, config, table)
         beats = forward.beats
-        last = np.zeros(beats, dtype=np.int64)
+        # A fresh window keeps back its lead-in, the steps ahead of its first sample.
+        sent = beats - LEAD_IN if fresh else beats
+        last = np.zeros(sent, dtype=np.int64)
         last[-1] = 1
         base = WINDOW * (index + 1 if flush else index) - MARGIN
         results.append(WindowResult(
             index=index, replay=replay, fresh=fresh, flush=flush, slip=int(sigma), beats=beats,
-            base=base, data=backward.output, dropout=backward.dropout, last=last,
+            base=base, sent=sent, data=backward.output[:sent], dropout=backward.dropout[:sent], last=last,
             phase=forward.phase[:beats], velocity=forward.velocity, count=forward.count,
             end=forward.end, backward_phase=backward.phase[:beats], smoothed=backward.smoothed,
             forward_usable=forward.trace["usable"][:beats],

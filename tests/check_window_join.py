@@ -63,9 +63,8 @@ def run_speed(name, speed, seed, config):
                      f"{trailing} beats after the last det_last")
         bad += 1
 
-    # symbols in tape order, the first window's lead-in left out
+    # symbols in tape order; the first window keeps back its lead-in
     symbols = [symbols_of(signal, w) for w in windows]
-    symbols[0] = symbols[0][tre_model.MARGIN:]
     sequence = np.concatenate(symbols)
     steps = np.diff(sequence, axis=0)
     joins = np.cumsum([len(s) for s in symbols])[:-1] - 1
@@ -86,7 +85,7 @@ def run_speed(name, speed, seed, config):
 
     # first and last symbols against the tape. Spans end on the common phase,
     # so a track's own end lies off it by that track's phi - Q.
-    first = symbols_of(signal, windows[0][tre_model.MARGIN:tre_model.MARGIN + 1])[0]
+    first = symbols_of(signal, windows[0][:1])[0]
     want_first = end_symbol(signal, -0.5) + 1
     final = sequence[-1]
     tape_end = tre_model.WINDOW * WINDOWS

@@ -365,11 +365,10 @@ def test_backward_reversal():
     stream = quiet_stream(4)
     capture = stream.T[None, :, :]
     result = tm.run(capture, {"DROP_LO": 0}, taps=4)[0]
-    lead = np.repeat(stream[:, :1], tm.MARGIN, axis=1)
-    want = np.concatenate((lead, stream[:, :512 - tm.MARGIN]), axis=1)[:, ::-1].T
-    expect(result.beats == 512 and np.array_equal(result.data, want),
-           "beats are not buffer address 503 first and eight copies of address 0 last")
-    expect(list(result.last) == [0] * 511 + [1], "det_last is not on the last beat alone")
+    want = stream[:, :512 - tm.MARGIN][:, ::-1].T
+    expect(result.beats == 512 and result.sent == 504 and np.array_equal(result.data, want),
+           "beats are not buffer address 503 first and address 0 last, without the lead-in")
+    expect(list(result.last) == [0] * 503 + [1], "det_last is not on the last beat alone")
 
     # phases and offsets change sign with saturation, the velocity keeps its own
     forward_end = tm.reset_state()
@@ -495,8 +494,8 @@ SKEW = [0.0, 0.1, -0.08, 0.15, 0.05, -0.12, 0.2, -0.05,
 def symbol_runs(signal, results):
     """Symbols of every track in tape order for each run of windows joined by a tail.
 
-    Windows are framed by det_last. A fresh window starts a new run, and its
-    first MARGIN beats are lead-in.
+    Windows are framed by det_last. A fresh window starts a new run and keeps
+    back its lead-in.
     """
     positions = np.concatenate([tm.backward_position(r) for r in results])
     last = np.concatenate([r.last for r in results])
@@ -507,7 +506,7 @@ def symbol_runs(signal, results):
         symbols = np.stack([np.rint(signal.symbol_time(k, window[:, k])).astype(np.int64)
                             for k in range(tm.TRACKS)], axis=1)
         if result.fresh:
-            runs.append([symbols[tm.MARGIN:]])
+            runs.append([symbols])
         else:
             runs[-1].append(symbols)
     return [np.concatenate(run) for run in runs], len(ends) == len(results)
@@ -619,7 +618,7 @@ def test_core_reset_order():
     joins = []
     for run, first, second in ((runs[0], two[0], two[1]), (runs[1], two[2], two[3]),
                                (runs[2], two[4], two[5])):
-        cut = first.beats - (tm.MARGIN if first.fresh else 0)
+        cut = first.sent
         joins.append(int(np.sum(np.abs(run[cut] - run[cut - 1] - 1))))
     order = all(b[0, 0] > a[-1, 0] for a, b in zip(runs, runs[1:]))
     expect(framed and joins == [0, 0, 0] and order,
