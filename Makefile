@@ -329,3 +329,4 @@ partition-ci: $(PARTITION_RESULTS)/3_3_place_gp.odb
 # Continuous integration
 include flow/ci.mk
 include flow/signoff.mk
+-include flow/handoff.mk
