@@ -103,8 +103,10 @@ pin-order-check:
 	$(OPENROAD) -python -no_splash -exit tests/pin_order/pin_table.py $(PIN_LAYOUT) $(PIN_TABLE) --check \
 	  2>&1 | grep "^pin table"
 
-# Rate switch on the final netlists with SDF from the sign-off parasitics
+# Rate switch on the final netlists: the core clock cone with SDF from the sign-off parasitics at
+# the slow and fast corners, and every detector beat on the whole design without delays
+RATE_SWITCH_WORK ?= $(CURDIR)/build/release/rate_switch_sdf
 .PHONY: rate-switch-sdf
 rate-switch-sdf:
-	RATE_SWITCH_WORK=$(CURDIR)/build/release/rate_switch \
+	RATE_SWITCH_WORK=$(RATE_SWITCH_WORK) \
 	  tests/rate_switch/run.sh --sdf $(HANDOFF_PARTITION_SIGNOFF) $(HANDOFF_TOP_SIGNOFF)

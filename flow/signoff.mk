@@ -16,14 +16,14 @@ partition-build: partition-place partition-cts partition-grt partition-route par
     partition-eco partition-eco-views
 
 partition-signoff: partition-build
-	signoff run signoff/tre_partition.toml -j $(SIGNOFF_THREADS) --out $(PARTITION_SIGNOFF_OUT)
+	signoff run signoff/tre_partition.toml -D final=$(PARTITION_FINAL) -j $(SIGNOFF_THREADS) --out $(PARTITION_SIGNOFF_OUT) --record
 
 # Top on the partition's final views
 top-build: partition-eco-views
 	$(MAKE) --no-print-directory top-route top-eco
 
 top-signoff: top-build
-	signoff run signoff/garua_tre.toml -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT)
+	signoff run signoff/garua_tre.toml -D final=$(PARTITION_FINAL) -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF_OUT) --record
 
 signoff: partition-signoff top-signoff signoff-checks
 
@@ -40,6 +40,8 @@ signoff-checks: top-signoff scan-shift rate-switch-netlist
 scan-shift:
 	tests/scan_shift/run.sh $(PARTITION_ECO_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 
-# Zero-delay netlist run: function and the switch sequence, not timing
-rate-switch-netlist:
-	tests/rate_switch/run.sh --netlist $(PARTITION_ECO_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+# The switch with SDF delays on the core clock's cone, and the beats of
+# every window across the switches on the whole netlists without delays
+rate-switch-netlist: top-signoff
+	$(MAKE) --no-print-directory rate-switch-sdf HANDOFF_PARTITION_SIGNOFF=$(CURDIR)/$(PARTITION_SIGNOFF_OUT) \
+	  HANDOFF_TOP_SIGNOFF=$(CURDIR)/$(TOP_SIGNOFF_OUT)
