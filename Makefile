@@ -222,31 +222,29 @@ partition-final: $(PARTITION_RESULTS)/6_final.gds
 
 partition-views: $(PARTITION_VIEWS)
 
-# ECO: six rounds on the routed block (flow/tre_partition/eco.tcl), each
+# ECO: rounds on the routed block (flow/tre_partition/eco.tcl), each
 # repairing against the extracted parasitics at the corners' capacitance,
 # with new guides for the nets it touched and detailed routing from the
-# start. Round one reads base and writes variant eco; round two reads eco,
-# whose routing now holds the first round's cells, and writes eco2. Round
-# three reads eco2, clocks the offset-update launch registers early and
-# splits long clock wires (flow/tre_partition/eco_clock.tcl), and writes
-# eco3. Round four reads eco3, delays the clock of the flops that still miss
-# setup by a buffer where their own paths allow it, and writes eco4. Round
-# five, a plain round again, was to buffer an SRAM output that the fourth
-# round's routing left 0.5 fF over its load limit, but its parasitics did not
-# show the miss, and its routing put another pin over. Round six buffers
-# every SRAM output above 90% of the limit and writes eco6, whose GDS and
-# views are the partition's final ones.
+# start. The first round reads base, each later one the round before it, and
+# the last round's GDS and views are the partition's final ones. Every round
+# buffers the SRAM outputs whose load is above 90% of their limit, since each
+# new routing can leave one a few tenths of a fF over it. A round finds its
+# targets from the paths of the database it reads. The clock steps of
+# flow/tre_partition/eco_clock.tcl (launch lead, wire split, capture lag) run
+# only in a round that sets them.
+PARTITION_ECO_ROUNDS = eco eco2
+PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
+  ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
+PARTITION_ECO_SETTINGS_eco =
+PARTITION_ECO_SETTINGS_eco2 = ECO_CLOCK_SPLIT_UM=500
+PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
-PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/eco6
-PARTITION_ECO_LOGS = $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/eco6
-PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08
-PARTITION_ECO3_SETTINGS = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=8 ECO_LAUNCH_MARGIN=0.3 ECO_CLOCK_SPLIT_UM=500
-PARTITION_ECO4_SETTINGS = ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
-PARTITION_ECO6_SETTINGS = ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
+PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)
+PARTITION_ECO_LOGS = $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)
 partition_eco_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PARTITION_FLOW)/route.mk WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(1) NUM_CORES=4 \
   ECO_BASE_RESULTS=$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2) $(PARTITION_ECO_SETTINGS) $(3)
-PARTITION_ECO = $(call partition_eco_make,eco6,eco5,$(PARTITION_ECO6_SETTINGS))
+PARTITION_ECO = $(call partition_eco_make,$(PARTITION_FINAL),,$(PARTITION_ECO_SETTINGS_$(PARTITION_FINAL)))
 PARTITION_ECO_VIEWS = $(PARTITION_ECO_RESULTS)/tre_partition.lef \
   $(foreach corner,slow typ fast,$(PARTITION_ECO_RESULTS)/tre_partition_$(corner).lib)
 
@@ -256,8 +254,7 @@ define partition_eco_round
 $(PARTITION_WORK)/stamps/$(1)/eco: $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.gds FORCE
 	$$(call content_stamp,$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.odb \
 	  $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.spef \
-	  flow/tre_partition/eco.tcl flow/common/fastroute.tcl $$(PARTITION_ROUTE_SETTINGS) \
-	  $(if $(3),flow/tre_partition/eco_clock.tcl),$(PARTITION_ECO_SETTINGS)$(if $(3), $(3)))
+	  flow/tre_partition/eco.tcl flow/tre_partition/eco_clock.tcl flow/common/fastroute.tcl $$(PARTITION_ROUTE_SETTINGS),$(PARTITION_ECO_SETTINGS)$(if $(3), $(3)))
 
 $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/6_final.gds: $(PARTITION_WORK)/stamps/$(1)/eco
 	flock $(PARTITION_WORK)/$(1).lock sh -c '[ $$@ -nt $$< ] || $$(MAKE) --no-print-directory partition-stage-$(1)'
@@ -275,12 +272,8 @@ partition-stage-$(1):
 
 .PHONY: partition-stage-$(1)
 endef
-$(eval $(call partition_eco_round,eco,base))
-$(eval $(call partition_eco_round,eco2,eco))
-$(eval $(call partition_eco_round,eco3,eco2,$(PARTITION_ECO3_SETTINGS)))
-$(eval $(call partition_eco_round,eco4,eco3,$(PARTITION_ECO4_SETTINGS)))
-$(eval $(call partition_eco_round,eco5,eco4))
-$(eval $(call partition_eco_round,eco6,eco5,$(PARTITION_ECO6_SETTINGS)))
+PARTITION_ECO_INDEX = $(shell seq $(words $(PARTITION_ECO_ROUNDS)))
+$(foreach i,$(PARTITION_ECO_INDEX),$(eval $(call partition_eco_round,$(word $(i),$(PARTITION_ECO_ROUNDS)),$(word $(i),base $(PARTITION_ECO_ROUNDS)),$(PARTITION_ECO_SETTINGS_$(word $(i),$(PARTITION_ECO_ROUNDS))))))
 
 $(PARTITION_ECO_VIEWS) &: $(PARTITION_ECO_RESULTS)/6_final.gds flow/tre_partition/views.tcl
 	for corner in slow typ fast; do \
@@ -300,7 +293,7 @@ partition-eco: $(PARTITION_ECO_RESULTS)/6_final.gds
 	done
 	PARTITION_ODB=6_final.odb QT_QPA_PLATFORM=offscreen $(PARTITION_ECO) run \
 	  RUN_SCRIPT=$(PARTITION_FLOW)/picture.tcl RUN_LOG_NAME_STEM=6_final_picture > /dev/null 2>&1
-	test -s $(PARTITION_WORK)/reports/ihp-sg13g2/tre_partition/eco6/6_final.png
+	test -s $(PARTITION_WORK)/reports/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)/6_final.png
 
 partition-eco-views: $(PARTITION_ECO_VIEWS)
 

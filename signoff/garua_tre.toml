@@ -2,6 +2,11 @@ include = "signoff/garua_tre.limits.toml"
 design = "designs/garua_tre.json"
 patience = 6
 
+# The partition's last ECO round (PARTITION_ECO_ROUNDS in the Makefile, which
+# passes it to every run it starts)
+[vars]
+final = "eco2"
+
 [files]
 synth = "build/garua_tre/results/ihp-sg13g2/garua_tre/base/1_2_yosys.v"
 odb = "build/garua_tre/results/ihp-sg13g2/garua_tre/base/6_final.odb"
@@ -56,9 +61,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "tre_partition"
-lef = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/tre_partition.lef"
-gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/6_final.gds"
-lib = { slow = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/tre_partition_slow.lib", typical = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/tre_partition_typ.lib", fast = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/tre_partition_fast.lib" }
+lef = "build/tre_partition/results/ihp-sg13g2/tre_partition/$final/tre_partition.lef"
+gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/$final/6_final.gds"
+lib = { slow = "build/tre_partition/results/ihp-sg13g2/tre_partition/$final/tre_partition_slow.lib", typical = "build/tre_partition/results/ihp-sg13g2/tre_partition/$final/tre_partition_typ.lib", fast = "build/tre_partition/results/ihp-sg13g2/tre_partition/$final/tre_partition_fast.lib" }
 
 # Clock-domain crossings
 # In scan mode every reset synchronizer hands its port reset straight to the

@@ -2,11 +2,16 @@ include = "signoff/tre_partition.limits.toml"
 design = "designs/tre_partition.json"
 patience = 3
 
+# The partition's last ECO round (PARTITION_ECO_ROUNDS in the Makefile, which
+# passes it to every run it starts)
+[vars]
+final = "eco2"
+
 [files]
-# Synthesis from the base flow; the layout after its two ECO rounds
+# Synthesis from the base flow; the layout after its last ECO round
 synth = "build/tre_partition/results/ihp-sg13g2/tre_partition/base/1_2_yosys.v"
-odb = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/6_final.odb"
-gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/eco6/6_final.gds"
+odb = "build/tre_partition/results/ihp-sg13g2/tre_partition/$final/6_final.odb"
+gds = "build/tre_partition/results/ihp-sg13g2/tre_partition/$final/6_final.gds"
 
 # Modes
 [[mode]]
