@@ -90,8 +90,8 @@ reason = "Glitch-free clock switch: each side's first enable stage takes the rat
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.full", "u_capture.overrun_toggle", "u_capture.alive", "u_sequencer.held", "u_register_core.acknowledge", "u_register_core.alive", "u_ring_node.hold", "u_ring_node.request", "u_clock_switch.slow_enable"]
-reason = "Levels and a toggle that change at most once per handshake, each through a two-flop synchronizer: buffer full and held (the level handshake of the sample buffers), the overrun toggle, the domains' alive flags, the ring request and acknowledge toggles, HOLD and the clock switch's slow enable for STATUS"
+from = ["u_capture.full", "u_capture.older", "u_capture.fresh", "u_capture.overrun_toggle", "u_capture.alive", "u_sequencer.held", "u_sequencer.flush_done", "u_register_core.acknowledge", "u_register_core.alive", "u_ring_node.hold", "u_ring_node.request", "u_ring_node.flush", "u_clock_switch.slow_enable"]
+reason = "Levels and a toggle that change at most once per handshake, each through a two-flop synchronizer: buffer full and held (the level handshake of the sample buffers), the older-buffer and fresh marks that capture sets before the full flag rises and holds while it is high, the overrun toggle, the domains' alive flags, the ring request and acknowledge toggles, the flush request and its answer (a four-phase level handshake), HOLD and the clock switch's slow enable for STATUS"
 
 [[crossing]]
 scheme = "qualified"

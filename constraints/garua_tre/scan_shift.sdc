@@ -51,7 +51,7 @@ source /opt/signoff/sdc.tcl
 # period outside as at the detector port.
 set scan_outside [at_mean_arrival scan_clk]
 set test_inputs [get_ports {scan_en scan_in* cap_data* cap_valid det_ready ring_in_valid ring_in_data*}]
-set test_outputs [get_ports {scan_out* det_data* det_dropout* det_valid ring_out_valid ring_out_data*}]
+set test_outputs [get_ports {scan_out* det_data* det_dropout* det_valid det_last ring_out_valid ring_out_data*}]
 set_input_delay {*}$scan_outside -max 16.0 $test_inputs
 set_input_delay {*}$scan_outside -min 0.0 $test_inputs
 set_output_delay {*}$scan_outside -max 16.0 $test_outputs

@@ -56,13 +56,14 @@ set cap_inputs [get_ports {cap_data* cap_valid}]
 set_input_delay -clock cap_clk -max 13.5135 $cap_inputs
 set_input_delay -clock cap_clk -min 0.0 $cap_inputs
 
-# Detector interface, clk_slow
-set core_outside [at_mean_arrival clk_slow]
-set detector_outputs [get_ports {det_data* det_dropout* det_valid}]
-set_output_delay {*}$core_outside -max 5.2152 $detector_outputs
-set_output_delay {*}$core_outside -min 0.0 $detector_outputs
-set_input_delay {*}$core_outside -max 5.2152 [get_ports det_ready]
-set_input_delay {*}$core_outside -min 0.0 [get_ports det_ready]
+# Detector interface, det_clk
+# The detector samples det_* on det_clk, so the bus is timed against that
+# clock at its own pin and not against our registers' mean arrival.
+set detector_outputs [get_ports {det_data* det_dropout* det_valid det_last}]
+set_output_delay -clock det_clk -max 5.2152 $detector_outputs
+set_output_delay -clock det_clk -min 0.0 $detector_outputs
+set_input_delay -clock det_clk -max 5.2152 [get_ports det_ready]
+set_input_delay -clock det_clk -min 0.0 [get_ports det_ready]
 
 # Register ring, ring_clk
 set ring_outside [at_mean_arrival ring_clk]
@@ -74,6 +75,7 @@ set_output_delay {*}$ring_outside -max 20.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # Scan
+set core_outside [at_mean_arrival clk_slow]
 # The tester holds the chain inputs low outside shift.
 set_case_analysis 0 [get_ports scan_in*]
 # scan_out shows each chain's last flop on its functional clock and is read

@@ -55,14 +55,14 @@ set_output_delay {*}$core_outside -max $core_budget $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Scan
-# Chains 0 to 6 shift on core_clk and chain 7 on cap_clk.
-set scan_core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Chains 0 to 9 shift on core_clk and chain 10 on cap_clk.
+set scan_core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core_outside -max $core_budget $scan_core_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_core_inputs
 set_output_delay {*}$core_outside -max $core_budget $scan_core_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_core_outputs
-set_input_delay {*}$cap_outside -max $cap_budget [get_ports {scan_in[7]}]
-set_input_delay {*}$cap_outside -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$cap_outside -max $cap_budget [get_ports {scan_out[7]}]
-set_output_delay {*}$cap_outside -min 0.0 [get_ports {scan_out[7]}]
+set_input_delay {*}$cap_outside -max $cap_budget [get_ports {scan_in[10]}]
+set_input_delay {*}$cap_outside -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay {*}$cap_outside -max $cap_budget [get_ports {scan_out[10]}]
+set_output_delay {*}$cap_outside -min 0.0 [get_ports {scan_out[10]}]

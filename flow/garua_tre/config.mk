@@ -37,12 +37,12 @@ export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(GARUA_COMMON)/scan_swap.tcl
 
 # Scan
-# Chains 0 to 31 pass through the partitions (eight each, u_part0 first) and
-# only name their owner here. The top's chains 32 to 43 are stitched at this
+# Chains 0 to 43 pass through the partitions (eleven each, u_part0 first) and
+# only name their owner here. The top's chains 44 to 55 are stitched at this
 # level: ten on the core clock, one on capture and one on the ring. The rate
 # switch's enable flops run on the pad clocks behind no test mux, so they
 # stay out of scan.
-SCAN_PARTITION_CHAINS = $(foreach part,0 1 2 3,$(foreach chain,0 1 2 3 4 5 6 7,u_part$(part)))
+SCAN_PARTITION_CHAINS = $(foreach part,0 1 2 3,$(foreach chain,0 1 2 3 4 5 6 7 8 9 10,u_part$(part)))
 SCAN_CORE_CHAINS = $(foreach chain,0 1 2 3 4 5 6 7 8 9,u_core_test_mux.u_cell)
 export SCAN_CHAIN_CLOCKS = $(SCAN_PARTITION_CHAINS) $(SCAN_CORE_CHAINS) u_capture_test_mux.u_cell u_ring_test_mux.u_cell
 export SCAN_MAX_LENGTH = 500

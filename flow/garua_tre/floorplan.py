@@ -82,12 +82,12 @@ SIDE_LAYER = "Metal3"
 UPRIGHT_LAYER = "Metal4"
 PIN_WIDTH = 0.2
 PIN_DEPTH = 1.0
-SCAN_PINS = [("scan_in", range(44)), ("scan_out", range(44)), ("scan_en", None), ("scan_mode", None)]
+SCAN_PINS = [("scan_in", range(56)), ("scan_out", range(56)), ("scan_en", None), ("scan_mode", None)]
 RESET_PINS = [("core_rst_n", None), ("cap_rst_n", None), ("ring_rst_n", None)]
 CAPTURE_PINS = [("cap_data", range(64)), ("cap_valid", None), ("cap_clk", None), ("cap_data", range(64, 128))]
 RING_PINS = [("ring_clk", None), ("ring_in_valid", None), ("ring_in_data", range(16)),
              ("ring_out_valid", None), ("ring_out_data", range(16))]
-DETECTOR_PINS = [("det_data", range(64)), ("det_valid", None), ("det_clk", None), ("det_ready", None),
+DETECTOR_PINS = [("det_data", range(64)), ("det_valid", None), ("det_last", None), ("det_clk", None), ("det_ready", None),
                  ("det_dropout", range(16)), ("det_data", range(64, 128))]
 CLOCK_PINS = [("clk_slow", None), ("clk_fast", None), ("scan_clk", None)]
 CLOCK_PIN_SPACING = 10.0

@@ -23,9 +23,9 @@ export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
 export MAX_ROUTING_LAYER = Metal5
 
 # Scan
-# Chains 0 to 6 shift on core_clk and chain 7 on cap_clk (the sample write
+# Chains 0 to 9 shift on core_clk and chain 10 on cap_clk (the sample write
 # registers), each of at most 500 flops.
-export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk cap_clk
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk cap_clk
 export SCAN_MAX_LENGTH = 500
 
 # Placement

@@ -39,7 +39,7 @@ SCAN_TWINS = {
 NORTH_GAPS = [
     ["cap_clk", "cap_rst_n", "smp_we", "smp_buf", "smp_addr", "smp_data"],
     ["core_clk", "core_rst_n", "seq_adv", "seq_first", "seq_dir", "seq_rd", "seq_sbuf", "seq_addr",
-     "seq_pbank", "seq_slip", "vel_v", "vel_zero", "perr_sum", "perr_cnt", "scan_en", "scan_mode",
+     "seq_pbank", "seq_slip", "seq_tail", "seq_fresh", "seq_flush", "vel_v", "vel_zero", "perr_sum", "perr_cnt", "scan_en", "scan_mode",
      "scan_in", "scan_out", "reg_slice_th", "reg_drop_lo", "reg_drop_hi", "reg_kp_shift", "reg_off_shift"],
     ["rt_valid", "rt_data", "rt_dropout", "reg_rd", "reg_bank", "reg_addr", "reg_track", "reg_rvalid",
      "reg_rdata"],

@@ -1,7 +1,7 @@
 // Garua-TRE package: interpolator taps, coefficients and common constants
 package tre_pkg;
 
-  localparam int INTERP_TAPS = 3;
+  localparam int INTERP_TAPS = 4;
 
   // Tap positions around the integer sample
   function automatic int tap_offset(int m);
@@ -53,11 +53,36 @@ package tre_pkg;
     return table_value;
   endfunction
 
+  // Samples of the previous window kept for the next one
+  localparam int TAIL_LENGTH = 13;
+
   // Delay line entries read by the interpolators
   localparam int LINE_LENGTH = 8 - tap_offset(0);
 
-  // The newest tap of six reaches one sample further than the read pipeline
-  localparam bit LATE_TAP = tap_offset(INTERP_TAPS - 1) == 3;
+  // Taps at offset 2 or more can lie one or two samples ahead of the delay
+  // line and join the interpolator sum a tick later
+  localparam int LATE_TAPS = INTERP_TAPS - 2 - (INTERP_TAPS - 1) / 2 > 0 ? INTERP_TAPS - 2 - (INTERP_TAPS - 1) / 2 : 0;
+  localparam int EARLY_TAPS = INTERP_TAPS - LATE_TAPS;
+
+  // Radix-4 Booth digits of a signed 8-bit sample. Digit j is
+  // -2 b[2j+1] + b[2j] + b[2j-1], with b[-1] = 0.
+  typedef struct packed {
+    logic [3:0] negative;
+    logic [3:0] one;
+    logic [3:0] two;
+  } booth_digits_t;
+
+  function automatic booth_digits_t booth_digits(logic [7:0] value);
+    logic [8:0]    bits;
+    booth_digits_t digits;
+    bits = {value, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      digits.negative[j] = bits[2*j+2];
+      digits.one[j] = bits[2*j+1] ^ bits[2*j];
+      digits.two[j] = (bits[2*j+2] && !bits[2*j+1] && !bits[2*j]) || (!bits[2*j+2] && bits[2*j+1] && bits[2*j]);
+    end
+    return digits;
+  endfunction
 
   // Phase saturation to 16 bits
   function automatic logic signed [15:0] saturate_phase(logic signed [19:0] value);

@@ -1,10 +1,12 @@
 // Lagrange interpolator of one track, three ticks deep.
-// The phase is clamped to four samples either way and split into the whole
-// sample and a 6-bit fraction, which selects the taps from the delay line and a
-// coefficient row. The next tick reduces the Booth partial products of all
-// taps and the rounding constant to two rows, and the third adds them and
-// clamps the sample. A tap one or two samples ahead of the line is taken from
-// the newest sample when that arrives.
+// The first tick clamps the phase to four samples either way, takes the tap
+// samples from the delay line by the whole sample and a coefficient row by the
+// 6-bit fraction, and Booth-recodes the taps that always lie in the line. The
+// second tick reduces their products to a sum and a carry row. A tap that can
+// lie ahead of the line takes the newest sample in the second tick and is
+// multiplied in the third, which also adds, rounds and clamps. This keeps the
+// read data, which comes from the buffer flops at the macros, out of the
+// reduction tree.
 module tre_interpolator
   import tre_pkg::*;
 (
@@ -16,31 +18,28 @@ module tre_interpolator
 );
 
   localparam coefficient_table_t COEFFICIENTS = coefficient_table();
-
-  // Taps whose products are formed in the second tick, five rows each
-  localparam int EARLY_TAPS = LATE_TAP ? INTERP_TAPS - 1 : INTERP_TAPS;
-  localparam int ROWS = 5 * EARLY_TAPS + 1;
+  localparam int ROWS = 4 * EARLY_TAPS + 1;
 
   logic signed [14:0] clamped;
   logic signed [2:0]  whole;
   logic        [5:0]  fraction;
 
-  logic [INTERP_TAPS-1:0][7:0]  tap_next;
-  logic [INTERP_TAPS-1:0]       next_late;
+  logic [INTERP_TAPS-1:0][7:0] tap_next;
+  logic [INTERP_TAPS-1:0]      next_late;
+  logic [INTERP_TAPS-1:0]      next_later;
+  logic [2:0]                  negative_count;
 
-  logic [INTERP_TAPS-1:0][11:0] coefficient_q;
-  logic [INTERP_TAPS-1:0][7:0]  tap_q;
-  logic [INTERP_TAPS-1:0]       late_q;
+  logic [INTERP_TAPS-1:0][11:0]      coefficient_q;
+  booth_digits_t [EARLY_TAPS-1:0]    digits_q;
+  logic [2:0]                        negative_count_q;
 
-  logic [INTERP_TAPS-1:0][7:0]  tap_ready;
-
-  logic [ROWS-1:0][21:0]        rows;
-  logic [21:0]                  partial_sum;
-  logic [21:0]                  partial_carry;
-  logic [21:0]                  partial_sum_q;
-  logic [21:0]                  partial_carry_q;
-  logic signed [21:0]           sum;
-  logic signed [11:0]           rounded;
+  logic [ROWS-1:0][21:0] rows;
+  logic [21:0]           partial_sum;
+  logic [21:0]           partial_carry;
+  logic [21:0]           partial_sum_q;
+  logic [21:0]           partial_carry_q;
+  logic signed [21:0]    sum;
+  logic signed [11:0]    rounded;
 
   // Phase clamp
   always_comb begin
@@ -61,6 +60,7 @@ module tre_interpolator
     for (int m = 0; m < INTERP_TAPS; m++) begin
       tap_next[m] = '0;
       next_late[m] = 1'b0;
+      next_later[m] = 1'b0;
       for (int w = -4; w <= 3; w++) begin
         if (whole == 3'(w)) begin
           if (w + tap_offset(m) <= 3) begin
@@ -69,9 +69,18 @@ module tre_interpolator
             tap_next[m] = newest;
           end else if (w + tap_offset(m) == 5) begin
             next_late[m] = 1'b1;
+          end else begin
+            next_later[m] = 1'b1;
           end
         end
       end
+    end
+  end
+
+  always_comb begin
+    negative_count = '0;
+    for (int m = 0; m < EARLY_TAPS; m++) begin
+      negative_count = negative_count + 3'(tap_next[m][7]);
     end
   end
 
@@ -79,28 +88,25 @@ module tre_interpolator
     for (int m = 0; m < INTERP_TAPS; m++) begin
       coefficient_q[m] <= COEFFICIENTS[12*(INTERP_TAPS*fraction+m)+:12];
     end
-    tap_q <= tap_next;
-    late_q <= next_late;
-  end
-
-  // Partial products, reduced to a sum and a carry row
-  always_comb begin
-    for (int m = 0; m < INTERP_TAPS; m++) begin
-      tap_ready[m] = late_q[m] ? newest : tap_q[m];
+    for (int m = 0; m < EARLY_TAPS; m++) begin
+      digits_q[m] <= booth_digits(tap_next[m]);
     end
+    negative_count_q <= negative_count;
   end
 
-  for (genvar m = 0; m < EARLY_TAPS; m++) begin : g_booth
+  // Early products, reduced to a sum and a carry row. The last row holds the
+  // rounding constant and the ones that complete each tap's top digit.
+  for (genvar m = 0; m < EARLY_TAPS; m++) begin : g_early
     tre_booth #(
       .WIDTH(22)
     ) u_booth (
-      .sample     (tap_ready[m]),
+      .digits     (digits_q[m]),
       .coefficient(coefficient_q[m]),
-      .rows       (rows[5*m+:5])
+      .rows       (rows[4*m+:4])
     );
   end
 
-  assign rows[ROWS-1] = 22'd512;
+  assign rows[ROWS-1] = 22'd512 | (22'(negative_count_q) << 6);
 
   tre_compressor #(
     .ROWS (ROWS),
@@ -116,40 +122,64 @@ module tre_interpolator
     partial_carry_q <= partial_carry;
   end
 
-  // With six taps the last one reads two samples ahead at the top whole
-  // sample, so its product joins the sum in the third tick.
-  if (LATE_TAP) begin : g_late_tap
-    logic               later_q;
-    logic        [11:0] last_coefficient_q;
-    logic        [7:0]  last_tap_q;
-    logic               last_later_q;
-    logic        [7:0]  last_tap;
-    logic [6:0][21:0]   last_rows;
-    logic [21:0]        last_sum;
-    logic [21:0]        last_carry;
+  // Late taps
+  if (LATE_TAPS > 0) begin : g_late
+    localparam int LAST_ROWS = 4 * LATE_TAPS + 3;
+
+    logic [LATE_TAPS-1:0][7:0]        tap_q;
+    logic [LATE_TAPS-1:0]             late_q;
+    logic [LATE_TAPS-1:0]             later_q;
+    booth_digits_t [LATE_TAPS-1:0]    late_digits_q;
+    logic [LATE_TAPS-1:0][11:0]       late_coefficient_q;
+    logic [LATE_TAPS-1:0]             late_later_q;
+    booth_digits_t [LATE_TAPS-1:0]    late_digits;
+    logic [2:0]                       late_negative_count;
+    logic [LAST_ROWS-1:0][21:0]       last_rows;
+    logic [21:0]                      last_sum;
+    logic [21:0]                      last_carry;
+    logic [21:0]                      last_total;
 
     always_ff @(posedge clk) begin
-      later_q <= whole == 3'sd3;
-      last_coefficient_q <= coefficient_q[INTERP_TAPS-1];
-      last_tap_q <= tap_ready[INTERP_TAPS-1];
-      last_later_q <= later_q;
+      for (int k = 0; k < LATE_TAPS; k++) begin
+        tap_q[k] <= tap_next[EARLY_TAPS+k];
+        late_q[k] <= next_late[EARLY_TAPS+k];
+        later_q[k] <= next_later[EARLY_TAPS+k];
+      end
     end
 
-    assign last_tap = last_later_q ? newest : last_tap_q;
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < LATE_TAPS; k++) begin
+        late_digits_q[k] <= booth_digits(late_q[k] ? newest : tap_q[k]);
+        late_coefficient_q[k] <= coefficient_q[EARLY_TAPS+k];
+        late_later_q[k] <= later_q[k];
+      end
+    end
 
-    tre_booth #(
-      .WIDTH(22)
-    ) u_booth (
-      .sample     (last_tap),
-      .coefficient(last_coefficient_q),
-      .rows       (last_rows[4:0])
-    );
+    // A tap two samples ahead takes the newest sample of the third tick
+    always_comb begin
+      late_negative_count = '0;
+      for (int k = 0; k < LATE_TAPS; k++) begin
+        late_digits[k] = late_later_q[k] ? booth_digits(newest) : late_digits_q[k];
+        late_negative_count = late_negative_count + 3'(late_digits[k].negative[3]);
+      end
+    end
 
-    assign last_rows[5] = partial_sum_q;
-    assign last_rows[6] = partial_carry_q;
+    for (genvar k = 0; k < LATE_TAPS; k++) begin : g_booth
+      tre_booth #(
+        .WIDTH(22)
+      ) u_booth (
+        .digits     (late_digits[k]),
+        .coefficient(late_coefficient_q[k]),
+        .rows       (last_rows[4*k+:4])
+      );
+    end
+
+    assign last_rows[LAST_ROWS-3] = 22'(late_negative_count) << 6;
+    assign last_rows[LAST_ROWS-2] = partial_sum_q;
+    assign last_rows[LAST_ROWS-1] = partial_carry_q;
 
     tre_compressor #(
-      .ROWS (7),
+      .ROWS (LAST_ROWS),
       .WIDTH(22)
     ) u_compressor (
       .rows (last_rows),
@@ -157,9 +187,23 @@ module tre_interpolator
       .carry(last_carry)
     );
 
-    assign sum = $signed(last_sum + last_carry);
-  end else begin : g_early_taps
-    assign sum = $signed(partial_sum_q + partial_carry_q);
+    tre_adder #(
+      .WIDTH(22)
+    ) u_adder (
+      .a  (last_sum),
+      .b  (last_carry),
+      .sum(last_total)
+    );
+
+    assign sum = $signed(last_total);
+  end else begin : g_early_only
+    tre_adder #(
+      .WIDTH(22)
+    ) u_adder (
+      .a  (partial_sum_q),
+      .b  (partial_carry_q),
+      .sum(sum)
+    );
   end
 
   // Sample clamp

@@ -2,7 +2,9 @@
 // The registered seq_adv is the stall enable: it opens the clock gates of every
 // pipeline and loop register and enables every pass read of the buffers, so a
 // stall freezes the passes exactly. Ports are registered on this side, and the
-// path readback and configuration run on the ungated core clock.
+// path readback and configuration run on the ungated core clock. A read tick
+// takes its sample from the buffer or from the tail of the previous window
+// that each track keeps, and rows 512 to 514 of the phase path are flops.
 module tre_partition
   import tre_pkg::*;
 (
@@ -18,10 +20,13 @@ module tre_partition
   input  logic        seq_first,
   input  logic        seq_dir,
   input  logic        seq_rd,
+  input  logic        seq_tail,
   input  logic        seq_sbuf,
   input  logic [8:0]  seq_addr,
   input  logic        seq_pbank,
   input  logic [3:0]  seq_slip,
+  input  logic        seq_fresh,
+  input  logic        seq_flush,
   input  logic [15:0] vel_v,
   input  logic        vel_zero,
   output logic [11:0] perr_sum,
@@ -36,7 +41,7 @@ module tre_partition
   input  logic [3:0]  reg_off_shift,
   input  logic        reg_rd,
   input  logic        reg_bank,
-  input  logic [8:0]  reg_addr,
+  input  logic [9:0]  reg_addr,
   input  logic [1:0]  reg_track,
   output logic        reg_rvalid,
   output logic [15:0] reg_rdata,
@@ -47,22 +52,26 @@ module tre_partition
   input  logic        scan_en,
   input  logic        scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]  scan_in,
+  input  logic [10:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]  scan_out
+  output logic [10:0] scan_out
 );
 
   localparam int TRACKS = 4;
+  localparam int EXTRA_ROWS = 3;
 
   logic       test_enable;
   logic       adv;
   logic       first;
   logic       direction;
   logic       read;
+  logic       tail_read;
   logic       sample_buffer;
   logic [8:0] read_address;
   logic       phase_bank;
   logic [3:0] slip;
+  logic       fresh;
+  logic       flush;
 
   logic              common_clk;
   logic [TRACKS-1:0] track_clk;
@@ -78,28 +87,44 @@ module tre_partition
   logic [3:0] kp_shift;
   logic [3:0] off_shift;
 
+  logic [TRACKS-1:0][7:0] track_slice_threshold;
+  logic [TRACKS-1:0][7:0] track_drop_low;
+  logic [TRACKS-1:0][7:0] track_drop_high;
+  logic [TRACKS-1:0][3:0] track_kp_shift;
+  logic [TRACKS-1:0][3:0] track_off_shift;
+
   logic signed [15:0] velocity;
-  logic               all_drop;
+  logic signed [15:0] track_velocity [TRACKS];
+  logic               track_all_drop [TRACKS];
 
-  logic       load_forward;
-  logic       load_backward;
-  logic       fill;
-  logic       step;
-  logic       loop;
-  logic       detect;
-  logic       save;
-  logic       beat;
-  logic       pass_bank;
-  logic       stored_bank;
-  logic       phase_access;
-  logic       phase_write;
-  logic [8:0] phase_address;
+  logic              load_forward;
+  logic              load_backward;
+  logic              fill_sample;
+  logic              fill_tail;
+  logic              fill_reverse;
+  logic              early_shift;
+  logic              step;
+  logic              loop;
+  logic              detect;
+  logic              save;
+  logic              beat;
+  logic [TRACKS-1:0] track_in_span;
+  logic              pass_bank;
+  logic              stored_bank;
+  logic              phase_access;
+  logic              phase_write;
+  logic [9:0]        phase_address;
 
-  logic [1:0][31:0] sample_read_data;
-  logic [1:0][31:0] sample_word;
-  logic             buffer_delayed;
-  logic             buffer_selected;
-  logic [31:0]      word;
+  logic [1:0][31:0]       sample_read_data;
+  logic [1:0][31:0]       sample_word;
+  logic                   buffer_delayed;
+  logic                   buffer_selected;
+  logic                   tail_delayed;
+  logic                   tail_selected;
+  logic [8:0]             address_delayed;
+  logic                   capture_delayed;
+  logic [TAIL_LENGTH-1:0] tail_capture;
+  logic [31:0]            buffer_word;
 
   logic [1:0]       phase_enable;
   logic [1:0]       phase_pass;
@@ -110,18 +135,29 @@ module tre_partition
   logic [1:0][63:0] phase_word;
   logic [63:0]      stored_word;
 
+  logic [1:0][EXTRA_ROWS-1:0][63:0] extra_rows;
+  logic                             pass_extra;
+  logic [1:0]                       pass_row;
+  logic                             pass_extra_ready;
+  logic [1:0]                       pass_row_ready;
+  logic [63:0]                      stored_extra;
+
   logic               path_read;
   logic               path_bank;
-  logic [8:0]         path_address;
+  logic [9:0]         path_address;
   logic [1:0]         path_track;
+  logic               path_extra;
   logic               path_read_delayed;
   logic               path_bank_delayed;
   logic [1:0]         path_track_delayed;
+  logic [9:0]         path_address_delayed;
   logic               path_read_ready;
   logic               path_bank_ready;
   logic [1:0]         path_track_ready;
+  logic [9:0]         path_address_ready;
   logic [1:0][63:0]   path_word;
   logic [63:0]        path_word_selected;
+  logic [15:0]        path_extra_data;
 
   logic signed [15:0] track_phase [TRACKS];
   logic        [16:0] exchange [TRACKS];
@@ -173,18 +209,24 @@ module tre_partition
       first <= 1'b0;
       direction <= 1'b0;
       read <= 1'b0;
+      tail_read <= 1'b0;
       sample_buffer <= 1'b0;
       read_address <= '0;
       phase_bank <= 1'b0;
       slip <= '0;
+      fresh <= 1'b0;
+      flush <= 1'b0;
     end else begin
       first <= seq_first;
       direction <= seq_dir;
       read <= seq_rd;
+      tail_read <= seq_tail;
       sample_buffer <= seq_sbuf;
       read_address <= seq_addr;
       phase_bank <= seq_pbank;
       slip <= seq_slip;
+      fresh <= seq_fresh;
+      flush <= seq_flush;
     end
   end
 
@@ -205,14 +247,43 @@ module tre_partition
     end
   end
 
-  // Velocity loop stage 7
+  // Each track takes its own copy of the configuration, so that no register
+  // fans out to the loops of all four tracks
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      track_slice_threshold <= {TRACKS{8'd24}};
+      track_drop_low <= {TRACKS{8'd10}};
+      track_drop_high <= {TRACKS{8'd20}};
+      track_kp_shift <= {TRACKS{4'd0}};
+      track_off_shift <= {TRACKS{4'd5}};
+    end else begin
+      track_slice_threshold <= {TRACKS{slice_threshold}};
+      track_drop_low <= {TRACKS{drop_low}};
+      track_drop_high <= {TRACKS{drop_high}};
+      track_kp_shift <= {TRACKS{kp_shift}};
+      track_off_shift <= {TRACKS{off_shift}};
+    end
+  end
+
+  // Velocity loop stage 7, one port register for each track and one for the
+  // common phase
   always_ff @(posedge common_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       velocity <= '0;
-      all_drop <= 1'b0;
     end else begin
       velocity <= vel_v;
-      all_drop <= vel_zero;
+    end
+  end
+
+  for (genvar t = 0; t < TRACKS; t++) begin : g_velocity
+    always_ff @(posedge track_clk[t] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        track_velocity[t] <= '0;
+        track_all_drop[t] <= 1'b0;
+      end else begin
+        track_velocity[t] <= vel_v;
+        track_all_drop[t] <= vel_zero;
+      end
     end
   end
 
@@ -222,14 +293,22 @@ module tre_partition
     .first        (first),
     .direction    (direction),
     .bank         (phase_bank),
+    .fresh        (fresh),
+    .flush        (flush),
+    .slip         (slip),
+    .velocity     (velocity),
     .load_forward (load_forward),
     .load_backward(load_backward),
-    .fill         (fill),
+    .fill_sample  (fill_sample),
+    .fill_tail    (fill_tail),
+    .fill_reverse (fill_reverse),
+    .early_shift  (early_shift),
     .step         (step),
     .loop         (loop),
     .detect       (detect),
     .save         (save),
     .beat         (beat),
+    .track_in_span(track_in_span),
     .pass_bank    (pass_bank),
     .stored_bank  (stored_bank),
     .phase_access (phase_access),
@@ -262,7 +341,7 @@ module tre_partition
       .write_address(write_address),
       .write_data   (write_data),
       .read_clk     (core_clk),
-      .read_enable  (adv && read && sample_buffer == 1'(b)),
+      .read_enable  (adv && read && !tail_read && sample_buffer == 1'(b)),
       .read_address (read_address),
       .read_data    (sample_read_data[b])
     );
@@ -272,21 +351,37 @@ module tre_partition
     sample_word <= sample_read_data;
     buffer_delayed <= sample_buffer;
     buffer_selected <= buffer_delayed;
+    tail_delayed <= tail_read;
+    tail_selected <= tail_delayed;
+    address_delayed <= read_address;
   end
 
-  assign word = sample_word[buffer_selected];
+  assign buffer_word = sample_word[buffer_selected];
+
+  // Forward reads of addresses 499 to 511 are kept as the next window's tail
+  always_ff @(posedge common_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      capture_delayed <= 1'b0;
+      tail_capture <= '0;
+    end else begin
+      capture_delayed <= read && !tail_read && !direction && read_address >= 9'd499;
+      for (int k = 0; k < TAIL_LENGTH; k++) begin
+        tail_capture[k] <= capture_delayed && address_delayed == 9'(499 + k);
+      end
+    end
+  end
 
   // Phase buffers. A pass access takes the macro when a path read meets it in
-  // the same cycle.
+  // the same cycle. Rows 512 to 514 are flops, and the macros never see them.
   for (genvar t = 0; t < TRACKS; t++) begin : g_phase_data
     assign phase_write_data[16*t+:16] = track_phase[t];
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_phase_buffer
-    assign phase_pass[b] = adv && phase_access && pass_bank == 1'(b);
-    assign phase_enable[b] = phase_pass[b] || (path_read && path_bank == 1'(b));
+    assign phase_pass[b] = adv && phase_access && pass_bank == 1'(b) && !phase_address[9];
+    assign phase_enable[b] = phase_pass[b] || (path_read && path_bank == 1'(b) && !path_address[9]);
     assign phase_port_write[b] = phase_pass[b] && phase_write;
-    assign phase_port_address[b] = phase_pass[b] ? phase_address : path_address;
+    assign phase_port_address[b] = phase_pass[b] ? phase_address[8:0] : path_address[8:0];
 
     tre_phase_ram u_ram (
       .clk       (core_clk),
@@ -302,7 +397,36 @@ module tre_partition
     phase_word <= phase_read_data;
   end
 
-  assign stored_word = phase_word[stored_bank];
+  always_ff @(posedge common_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < EXTRA_ROWS; k++) begin
+        if (phase_write && pass_bank == 1'(b) && phase_address == 10'(512 + k)) begin
+          extra_rows[b][k] <= phase_write_data;
+        end
+      end
+    end
+  end
+
+  // A pass read of a flop row is held like the macro output until the next
+  // pass read, and is taken at the same tick as a macro read would be
+  always_ff @(posedge common_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pass_extra <= 1'b0;
+      pass_row <= '0;
+      pass_extra_ready <= 1'b0;
+      pass_row_ready <= '0;
+    end else begin
+      if (phase_access && !phase_write) begin
+        pass_extra <= phase_address[9];
+        pass_row <= phase_address[1:0];
+      end
+      pass_extra_ready <= pass_extra;
+      pass_row_ready <= pass_row;
+    end
+  end
+
+  assign stored_extra = pass_row_ready < 2'(EXTRA_ROWS) ? extra_rows[stored_bank][pass_row_ready] : '0;
+  assign stored_word = pass_extra_ready ? stored_extra : phase_word[stored_bank];
 
   // Tracks
   for (genvar t = 0; t < TRACKS; t++) begin : g_track
@@ -311,26 +435,34 @@ module tre_partition
       .rst_n          (core_rst_n),
       .load_forward   (load_forward),
       .load_backward  (load_backward),
-      .fill           (fill),
+      .fresh          (fresh),
+      .fill_sample    (fill_sample),
+      .fill_tail      (fill_tail),
+      .fill_reverse   (fill_reverse),
+      .early_shift    (early_shift),
       .step           (step),
       .detect         (detect),
+      .in_span         (track_in_span[t]),
       .save           (save),
       .slip           (slip),
-      .word           (word[8*t+:8]),
+      .buffer_word    (buffer_word[8*t+:8]),
+      .tail_select    (tail_selected),
+      .tail_index     (address_delayed[3:0]),
+      .tail_capture   (tail_capture),
       .stored_phase   (stored_word[16*t+:16]),
-      .velocity       (velocity),
-      .all_drop       (all_drop),
+      .velocity       (track_velocity[t]),
+      .all_drop       (track_all_drop[t]),
       .lower_present  (lower_present[t]),
       .lower_usable   (lower_neighbor[t][16]),
       .lower_phase    (lower_neighbor[t][15:0]),
       .upper_present  (upper_present[t]),
       .upper_usable   (upper_neighbor[t][16]),
       .upper_phase    (upper_neighbor[t][15:0]),
-      .slice_threshold(slice_threshold),
-      .drop_low       (drop_low),
-      .drop_high      (drop_high),
-      .kp_shift       (kp_shift),
-      .off_shift      (off_shift),
+      .slice_threshold(track_slice_threshold[t]),
+      .drop_low       (track_drop_low[t]),
+      .drop_high      (track_drop_high[t]),
+      .kp_shift       (track_kp_shift[t]),
+      .off_shift      (track_off_shift[t]),
       .phase          (track_phase[t]),
       .exchange       (exchange[t]),
       .error          (track_error[t]),
@@ -440,18 +572,32 @@ module tre_partition
     path_track <= reg_track;
     path_bank_delayed <= path_bank;
     path_track_delayed <= path_track;
+    path_address_delayed <= path_address;
     path_bank_ready <= path_bank_delayed;
     path_track_ready <= path_track_delayed;
+    path_address_ready <= path_address_delayed;
     path_word <= phase_read_data;
   end
 
+  assign path_extra = path_address_ready[9];
   assign path_word_selected = path_word[path_bank_ready];
+
+  // Rows 515 to 1023 read 0. The flop rows of the bank that a path read
+  // targets do not change while it is read.
+  always_comb begin
+    path_extra_data = '0;
+    for (int k = 0; k < EXTRA_ROWS; k++) begin
+      if (path_address_ready == 10'(512 + k)) begin
+        path_extra_data = extra_rows[path_bank_ready][k][16*path_track_ready+:16];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reg_rdata <= '0;
     end else if (path_read_ready) begin
-      reg_rdata <= path_word_selected[16*path_track_ready+:16];
+      reg_rdata <= path_extra ? path_extra_data : path_word_selected[16*path_track_ready+:16];
     end
   end
 

@@ -1,11 +1,12 @@
-// One track: delay line, loop and output interpolators, detectors, phase loop
-// and the saved forward end state.
+// One track: delay line, loop and output interpolators, detectors, phase loop,
+// the saved forward end state and the tail of the previous window.
 // Every register here is on the track's gated clock, so one edge is one tick.
-// A forward pass starts from the saved state less the common slip, and a
-// backward pass from the stored phase of sample 511 and the saved state with
-// the offsets negated. The output interpolator samples the stream at the mean
-// of the backward phase and the negated stored forward phase, one tick behind
-// the loop interpolator.
+// A forward pass starts from the saved state less the common slip, or from the
+// reset state in a fresh window, and a backward pass from the stored phase of
+// its first beat and the saved state with the offsets negated. The loop, the
+// detectors and the delay line stop at the end of the window's span. The
+// output interpolator samples the stream at the mean of the backward phase and
+// the negated stored forward phase, one tick behind the loop interpolator.
 module tre_track
   import tre_pkg::*;
 (
@@ -13,12 +14,20 @@ module tre_track
   input  logic               rst_n,
   input  logic               load_forward,
   input  logic               load_backward,
-  input  logic               fill,
+  input  logic               fresh,
+  input  logic               fill_sample,
+  input  logic               fill_tail,
+  input  logic               fill_reverse,
+  input  logic               early_shift,
   input  logic               step,
   input  logic               detect,
+  input  logic               in_span,
   input  logic               save,
   input  logic signed [3:0]  slip,
-  input  logic        [7:0]  word,
+  input  logic        [7:0]  buffer_word,
+  input  logic               tail_select,
+  input  logic        [3:0]  tail_index,
+  input  logic [TAIL_LENGTH-1:0] tail_capture,
   input  logic signed [15:0] stored_phase,
   input  logic signed [15:0] velocity,
   input  logic               all_drop,
@@ -46,6 +55,16 @@ module tre_track
 
   logic                       load;
   logic [LINE_STORE-1:0][7:0] line;
+  logic                       shift;
+  logic [2:0]                 in_span_delayed;
+  logic                       step_in_span;
+  logic                       detect_in_span;
+
+  logic [TAIL_LENGTH-1:0][7:0] tail;
+  logic [TAIL_LENGTH-1:0][7:0] next_tail;
+  logic [7:0]                  tail_word_next;
+  logic [7:0]                  tail_word;
+  logic [7:0]                  word;
 
   logic signed [16:0] smoothed_difference;
   logic signed [15:0] smoothed_phase;
@@ -70,16 +89,70 @@ module tre_track
   logic signed [15:0] phase_start;
   logic signed [15:0] lower_offset_start;
   logic signed [15:0] upper_offset_start;
+  logic        [11:0] envelope_start;
+  logic               dropout_start;
   logic signed [7:0]  sample_start;
   logic signed [1:0]  decision_start;
 
   assign load = load_forward || load_backward;
 
-  // Delay line
-  always_ff @(posedge clk) begin
-    if (fill) begin
-      line <= {LINE_STORE{word}};
+  // Span. The detectors run three ticks behind the loop step they serve.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_span_delayed <= '0;
     end else begin
+      in_span_delayed <= {in_span_delayed[1:0], in_span};
+    end
+  end
+
+  assign step_in_span = step && in_span;
+  assign detect_in_span = detect && in_span_delayed[2];
+
+  // Tail of the previous window. Forward reads of the last buffer addresses
+  // fill next_tail, which becomes the tail at the next forward start.
+  always_ff @(posedge clk) begin
+    if (load_forward && !fresh) begin
+      tail <= next_tail;
+    end
+    for (int k = 0; k < TAIL_LENGTH; k++) begin
+      if (tail_capture[k]) begin
+        next_tail[k] <= buffer_word;
+      end
+    end
+  end
+
+  always_comb begin
+    tail_word_next = tail[TAIL_LENGTH-1];
+    for (int k = 0; k < TAIL_LENGTH - 1; k++) begin
+      if (tail_index == 4'(k)) begin
+        tail_word_next = tail[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_word <= tail_word_next;
+  end
+
+  assign word = tail_select ? tail_word : buffer_word;
+
+  // Delay line. A forward pass starts with the tail in the line, a fresh one
+  // with its first sample, and a backward pass with the frozen forward line
+  // reversed. The line holds once the span has ended.
+  assign shift = early_shift || detect_in_span;
+
+  always_ff @(posedge clk) begin
+    if (fill_sample) begin
+      line <= {LINE_STORE{word}};
+    end else if (fill_tail) begin
+      for (int k = 0; k < LINE_STORE; k++) begin
+        line[k] <= tail[k <= 5 ? 5 - k : 0];
+      end
+    end else if (fill_reverse) begin
+      for (int k = 0; k < LINE_STORE; k++) begin
+        line[k] <= line[k <= 7 ? 7 - k : 0];
+      end
+    end else if (shift) begin
       line <= {line[LINE_STORE-2:0], word};
     end
   end
@@ -97,9 +170,9 @@ module tre_track
     .clk            (clk),
     .rst_n          (rst_n),
     .load           (load),
-    .detect         (detect),
-    .envelope_start (saved_envelope),
-    .dropout_start  (saved_dropout),
+    .detect         (detect_in_span),
+    .envelope_start (envelope_start),
+    .dropout_start  (dropout_start),
     .sample_start   (sample_start),
     .decision_start (decision_start),
     .sample         (loop_sample),
@@ -122,7 +195,7 @@ module tre_track
     .clk               (clk),
     .rst_n             (rst_n),
     .load              (load),
-    .step              (step),
+    .step              (step_in_span),
     .phase_start       (phase_start),
     .lower_offset_start(lower_offset_start),
     .upper_offset_start(upper_offset_start),
@@ -195,12 +268,24 @@ module tre_track
       phase_start = saturate_phase(-20'(stored_phase));
       lower_offset_start = saturate_phase(-20'(saved_lower_offset));
       upper_offset_start = saturate_phase(-20'(saved_upper_offset));
+      envelope_start = saved_envelope;
+      dropout_start = saved_dropout;
+      sample_start = '0;
+      decision_start = '0;
+    end else if (fresh) begin
+      phase_start = '0;
+      lower_offset_start = '0;
+      upper_offset_start = '0;
+      envelope_start = ENVELOPE_RESET;
+      dropout_start = 1'b0;
       sample_start = '0;
       decision_start = '0;
     end else begin
       phase_start = saturate_phase(20'(slipped_phase));
       lower_offset_start = saved_lower_offset;
       upper_offset_start = saved_upper_offset;
+      envelope_start = saved_envelope;
+      dropout_start = saved_dropout;
       sample_start = saved_sample;
       decision_start = saved_decision;
     end

@@ -10,6 +10,7 @@ module garua_tre (
   output logic [127:0] det_data,
   output logic [15:0]  det_dropout,
   output logic         det_valid,
+  output logic         det_last,
   input  logic         det_ready,
   input  logic         ring_clk,
   input  logic         ring_in_valid,
@@ -22,9 +23,9 @@ module garua_tre (
   input  logic         scan_en,
   input  logic         scan_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [43:0]  scan_in,
+  input  logic [55:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [43:0]  scan_out
+  output logic [55:0]  scan_out
 );
 
   logic         switched_clk;
@@ -38,6 +39,8 @@ module garua_tre (
 
   logic [1:0]   full;
   logic [1:0]   held;
+  logic         older;
+  logic [1:0]   fresh;
   logic         overrun_toggle;
   logic         capture_alive;
   logic         smp_we;
@@ -51,14 +54,19 @@ module garua_tre (
   logic         seq_rd;
   logic         seq_sbuf;
   logic [8:0]   seq_addr;
+  logic         seq_tail;
+  logic         seq_fresh;
+  logic         seq_flush;
   logic         seq_pbank;
   logic [3:0]   seq_slip;
   logic         tick_adv;
   logic         tick_loop;
   logic         tick_first;
   logic         tick_backward;
-  logic         tick_record;
-  logic [8:0]   tick_index;
+  logic         tick_fresh;
+  logic         tick_flush;
+  logic         tick_span;
+  logic [9:0]   tick_index;
   logic         tick_save;
   logic         tick_bank;
   logic         bank;
@@ -72,11 +80,13 @@ module garua_tre (
   logic         vel_zero;
   logic [47:0]  perr_sum;
   logic [11:0]  perr_cnt;
+  logic [9:0]   beats;
+  logic [1:0][9:0] bank_beats;
   logic [3:0]   slip_next;
   logic [3:0]   slip_last;
   logic         path_read;
   logic         path_bank;
-  logic [8:0]   path_addr;
+  logic [9:0]   path_addr;
   logic         path_valid;
   logic [31:0]  path_data;
 
@@ -87,12 +97,15 @@ module garua_tre (
   logic         request;
   logic [2:0]   register_select;
   logic [4:0]   path_select;
-  logic [8:0]   path_address;
+  logic [9:0]   path_address;
   logic         acknowledge;
   logic [15:0]  core_data;
   logic         core_alive;
   logic         rate_slow;
   logic         hold;
+  logic         flush;
+  logic         flush_done;
+  logic         flush_pending;
   logic [7:0]   slice_th;
   logic [7:0]   drop_lo;
   logic [7:0]   drop_hi;
@@ -101,7 +114,7 @@ module garua_tre (
   logic [3:0]   off_shift;
   logic [3:0]   reg_rd;
   logic         reg_bank;
-  logic [8:0]   reg_addr;
+  logic [9:0]   reg_addr;
   logic [1:0]   reg_track;
   logic [3:0]   reg_rvalid;
   logic [63:0]  reg_rdata;
@@ -172,6 +185,8 @@ module garua_tre (
     .cap_data      (cap_data),
     .held          (held),
     .full          (full),
+    .older         (older),
+    .fresh         (fresh),
     .overrun_toggle(overrun_toggle),
     .alive         (capture_alive),
     .smp_we        (smp_we),
@@ -185,23 +200,34 @@ module garua_tre (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
     .full         (full),
+    .older        (older),
+    .fresh        (fresh),
     .hold         (hold),
+    .flush        (flush),
     .stop         (stop),
     .slip         (slip_next),
+    .beats        (beats),
     .held         (held),
+    .flush_done   (flush_done),
+    .flush_pending(flush_pending),
     .seq_adv      (seq_adv),
     .seq_first    (seq_first),
     .seq_dir      (seq_dir),
     .seq_rd       (seq_rd),
     .seq_sbuf     (seq_sbuf),
     .seq_addr     (seq_addr),
+    .seq_tail     (seq_tail),
+    .seq_fresh    (seq_fresh),
+    .seq_flush    (seq_flush),
     .seq_pbank    (seq_pbank),
     .seq_slip     (seq_slip),
     .tick_adv     (tick_adv),
     .tick_loop    (tick_loop),
     .tick_first   (tick_first),
     .tick_backward(tick_backward),
-    .tick_record  (tick_record),
+    .tick_fresh   (tick_fresh),
+    .tick_flush   (tick_flush),
+    .tick_span    (tick_span),
     .tick_index   (tick_index),
     .tick_save    (tick_save),
     .tick_bank    (tick_bank),
@@ -221,7 +247,9 @@ module garua_tre (
     .tick_loop    (tick_loop),
     .tick_first   (tick_first),
     .tick_backward(tick_backward),
-    .tick_record  (tick_record),
+    .tick_fresh   (tick_fresh),
+    .tick_flush   (tick_flush),
+    .tick_span    (tick_span),
     .tick_index   (tick_index),
     .tick_save    (tick_save),
     .tick_bank    (tick_bank),
@@ -235,6 +263,8 @@ module garua_tre (
     .path_data    (path_data),
     .vel_v        (vel_v),
     .vel_zero     (vel_zero),
+    .beats        (beats),
+    .bank_beats   (bank_beats),
     .slip_next    (slip_next),
     .slip_last    (slip_last)
   );
@@ -245,6 +275,9 @@ module garua_tre (
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
     .tick_adv   (tick_adv),
+    .tick_first (tick_first),
+    .tick_fresh (tick_fresh),
+    .beats      (beats),
     .rt_valid   (rt_valid),
     .rt_data    (rt_data),
     .rt_dropout (rt_dropout),
@@ -252,6 +285,7 @@ module garua_tre (
     .det_data   (det_data),
     .det_dropout(det_dropout),
     .det_valid  (det_valid),
+    .det_last   (det_last),
     .stop       (stop)
   );
 
@@ -272,6 +306,8 @@ module garua_tre (
     .core_alive     (core_alive),
     .rate_slow      (rate_slow),
     .hold           (hold),
+    .flush          (flush),
+    .flush_done     (flush_done),
     .slice_th       (slice_th),
     .drop_lo        (drop_lo),
     .drop_hi        (drop_hi),
@@ -293,10 +329,12 @@ module garua_tre (
     .slow_enable    (slow_enable),
     .hold_active    (hold_active),
     .replaying      (replaying),
+    .flush_pending  (flush_pending),
     .bank           (bank),
     .held_window    (held_window),
     .windows        (windows),
     .slip           (slip_last),
+    .bank_beats     (bank_beats),
     .overrun_toggle (overrun_toggle),
     .capture_alive  (capture_alive),
     .reg_rd         (reg_rd),
@@ -330,6 +368,9 @@ module garua_tre (
     .seq_rd       (seq_rd),
     .seq_sbuf     (seq_sbuf),
     .seq_addr     (seq_addr),
+    .seq_tail     (seq_tail),
+    .seq_fresh    (seq_fresh),
+    .seq_flush    (seq_flush),
     .seq_pbank    (seq_pbank),
     .seq_slip     (seq_slip),
     .vel_v        (vel_v),
@@ -356,8 +397,8 @@ module garua_tre (
     .nbr_hi_out   (nbr_hi_out[0]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      (scan_in[7:0]),
-    .scan_out     (scan_out[7:0])
+    .scan_in      (scan_in[10:0]),
+    .scan_out     (scan_out[10:0])
   );
 
   tre_partition u_part1 (
@@ -375,6 +416,9 @@ module garua_tre (
     .seq_rd       (seq_rd),
     .seq_sbuf     (seq_sbuf),
     .seq_addr     (seq_addr),
+    .seq_tail     (seq_tail),
+    .seq_fresh    (seq_fresh),
+    .seq_flush    (seq_flush),
     .seq_pbank    (seq_pbank),
     .seq_slip     (seq_slip),
     .vel_v        (vel_v),
@@ -401,8 +445,8 @@ module garua_tre (
     .nbr_hi_out   (nbr_hi_out[1]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      (scan_in[15:8]),
-    .scan_out     (scan_out[15:8])
+    .scan_in      (scan_in[21:11]),
+    .scan_out     (scan_out[21:11])
   );
 
   tre_partition u_part2 (
@@ -420,6 +464,9 @@ module garua_tre (
     .seq_rd       (seq_rd),
     .seq_sbuf     (seq_sbuf),
     .seq_addr     (seq_addr),
+    .seq_tail     (seq_tail),
+    .seq_fresh    (seq_fresh),
+    .seq_flush    (seq_flush),
     .seq_pbank    (seq_pbank),
     .seq_slip     (seq_slip),
     .vel_v        (vel_v),
@@ -446,8 +493,8 @@ module garua_tre (
     .nbr_hi_out   (nbr_hi_out[2]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      (scan_in[23:16]),
-    .scan_out     (scan_out[23:16])
+    .scan_in      (scan_in[32:22]),
+    .scan_out     (scan_out[32:22])
   );
 
   tre_partition u_part3 (
@@ -465,6 +512,9 @@ module garua_tre (
     .seq_rd       (seq_rd),
     .seq_sbuf     (seq_sbuf),
     .seq_addr     (seq_addr),
+    .seq_tail     (seq_tail),
+    .seq_fresh    (seq_fresh),
+    .seq_flush    (seq_flush),
     .seq_pbank    (seq_pbank),
     .seq_slip     (seq_slip),
     .vel_v        (vel_v),
@@ -491,11 +541,11 @@ module garua_tre (
     .nbr_hi_out   (nbr_hi_out[3]),
     .scan_en      (scan_en),
     .scan_mode    (scan_mode),
-    .scan_in      (scan_in[31:24]),
-    .scan_out     (scan_out[31:24])
+    .scan_in      (scan_in[43:33]),
+    .scan_out     (scan_out[43:33])
   );
 
   // Top chains are stitched in the flow
-  assign scan_out[43:32] = 12'd0;
+  assign scan_out[55:44] = 12'd0;
 
 endmodule

@@ -4,7 +4,9 @@
 // synchronized held low); otherwise the whole window is dropped and an
 // overrun toggle is sent to the core. A claimed window is written to every
 // partition through the band registers, and full rises for its buffer once
-// the last word is in the partitions' sample buffers.
+// the last word is in the partitions' sample buffers. With the full flags go
+// the older of the two full buffers and, for each buffer, whether its window
+// follows a dropped window or a capture reset.
 module tre_capture (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,6 +15,8 @@ module tre_capture (
   input  logic [127:0] cap_data,
   input  logic [1:0]   held,
   output logic [1:0]   full,
+  output logic         older,
+  output logic [1:0]   fresh,
   output logic         overrun_toggle,
   output logic         alive,
   output logic         smp_we,
@@ -34,6 +38,7 @@ module tre_capture (
   logic         claim_free;
   logic         claim_buffer;
   logic         restart;
+  logic         gap;
   logic         write;
   logic         write_buffer;
   logic [2:0]   last_written;
@@ -90,6 +95,7 @@ module tre_capture (
       beat_count <= 9'd0;
       buffer <= 1'b1;
       restart <= 1'b1;
+      gap <= 1'b1;
       keep <= 1'b0;
       overrun_toggle <= 1'b0;
       alive <= 1'b0;
@@ -103,7 +109,9 @@ module tre_capture (
         if (claim_free) begin
           buffer <= claim_buffer;
           restart <= 1'b0;
+          gap <= 1'b0;
         end else begin
+          gap <= 1'b1;
           overrun_toggle <= !overrun_toggle;
         end
       end
@@ -152,6 +160,28 @@ module tre_capture (
         end else if (held_seen[b]) begin
           full[b] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Window marks for the core
+  // A buffer's fresh mark is written at its claim, while its full flag is
+  // low, and the older pointer one cycle before a full flag rises. The core
+  // synchronizes them bit by bit, so each must settle at least one cycle
+  // before the full flag that it goes with. Older can point at a buffer that
+  // has just been taken, and the core then takes the other full buffer.
+  // After a capture reset the marks read fresh, so a full flag seen late
+  // never starts a window from carried state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 2'b11;
+      older <= 1'b0;
+    end else begin
+      if (window_start && claim_free) begin
+        fresh[claim_buffer] <= gap;
+      end
+      if (last_written[1]) begin
+        older <= full[!last_buffer[1]] ? !last_buffer[1] : last_buffer[1];
       end
     end
   end

@@ -1,7 +1,7 @@
 // Core end of the register ring. A read of a core register arrives as a
 // toggle of request; the core latches the ring's static select and address,
 // fetches the value (a status register at once, a stored path through the
-// partitions' reg_ ports or the velocity buffer of the bank not in use),
+// partitions' reg_ ports or the velocity path of the bank not in use),
 // puts it in read_data and answers with a toggle of acknowledge. OVERRUNS
 // counts capture's overrun toggles here and clears while capture is in
 // reset.
@@ -11,28 +11,30 @@ module tre_register_core (
   input  logic        request,
   input  logic [2:0]  register_select,
   input  logic [4:0]  path_select,
-  input  logic [8:0]  path_address,
+  input  logic [9:0]  path_address,
   output logic        acknowledge,
   output logic [15:0] read_data,
   output logic        alive,
   input  logic        slow_enable,
   input  logic        hold_active,
   input  logic        replaying,
+  input  logic        flush_pending,
   input  logic        bank,
   input  logic [15:0] held_window,
   input  logic [15:0] windows,
   input  logic [3:0]  slip,
+  input  logic [1:0][9:0] bank_beats,
   input  logic        overrun_toggle,
   input  logic        capture_alive,
   output logic [3:0]  reg_rd,
   output logic        reg_bank,
-  output logic [8:0]  reg_addr,
+  output logic [9:0]  reg_addr,
   output logic [1:0]  reg_track,
   input  logic [3:0]  reg_rvalid,
   input  logic [63:0] reg_rdata,
   output logic        path_read,
   output logic        path_bank,
-  output logic [8:0]  path_addr,
+  output logic [9:0]  path_addr,
   input  logic        path_valid,
   input  logic [31:0] path_data
 );
@@ -43,6 +45,7 @@ module tre_register_core (
   localparam logic [2:0] SelectOverruns = 3'd4;
   localparam logic [2:0] SelectSlip = 3'd5;
   localparam logic [2:0] SelectPath = 3'd6;
+  localparam logic [2:0] SelectBeats = 3'd7;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -56,7 +59,7 @@ module tre_register_core (
   logic        slow_seen;
   logic [2:0]  select;
   logic [4:0]  track;
-  logic [8:0]  address;
+  logic [9:0]  address;
   logic [3:0]  returned_valid;
   logic [15:0] returned_data [4];
   logic [15:0] status_value;
@@ -126,11 +129,12 @@ module tre_register_core (
   // Status values
   always_comb begin
     case (select)
-      SelectStatus: status_value = {13'd0, replaying, hold_active, slow_seen};
+      SelectStatus: status_value = {12'd0, flush_pending, replaying, hold_active, slow_seen};
       SelectHeldWindow: status_value = held_window;
       SelectWindows: status_value = windows;
       SelectOverruns: status_value = overruns;
       SelectSlip: status_value = {{12{slip[3]}}, slip};
+      SelectBeats: status_value = {6'd0, bank_beats[!bank]};
       default: status_value = 16'd0;
     endcase
   end
@@ -160,14 +164,14 @@ module tre_register_core (
       read_data <= 16'd0;
       select <= 3'd0;
       track <= 5'd0;
-      address <= 9'd0;
+      address <= 10'd0;
       reg_rd <= 4'd0;
       reg_bank <= 1'b0;
-      reg_addr <= 9'd0;
+      reg_addr <= 10'd0;
       reg_track <= 2'd0;
       path_read <= 1'b0;
       path_bank <= 1'b0;
-      path_addr <= 9'd0;
+      path_addr <= 10'd0;
     end else begin
       reg_rd <= 4'd0;
       path_read <= 1'b0;

@@ -1,13 +1,18 @@
 // Result path. The receive registers take the partitions' rt_ ports at
 // every tick, and a beat received at a tick enters the output FIFO in the
-// next cycle. The FIFO holds eight beats, the det_ output registers and
-// seven behind them, and asks the sequencer to stop ticking early enough
-// that it never overflows.
+// next cycle, marked last when it is beat N - 1 of its window. A fresh
+// window's last 8 beats are its lead-in ahead of sample 0 and are dropped
+// here, so its last beat is N - 9. The FIFO holds eight beats, the det_
+// output registers and seven behind them, and asks the sequencer to stop
+// ticking early enough that it never overflows.
 module tre_result (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         tick_adv,
+  input  logic         tick_first,
+  input  logic         tick_fresh,
+  input  logic [9:0]   beats,
   input  logic [3:0]   rt_valid,
   input  logic [127:0] rt_data,
   input  logic [15:0]  rt_dropout,
@@ -15,6 +20,7 @@ module tre_result (
   output logic [127:0] det_data,
   output logic [15:0]  det_dropout,
   output logic         det_valid,
+  output logic         det_last,
   output logic         stop
 );
 
@@ -34,7 +40,11 @@ module tre_result (
   logic [3:0]   received_valid;
   logic [127:0] received_data;
   logic [15:0]  received_dropout;
-  logic [143:0] store [Depth];
+  logic [9:0]   beat;
+  logic [9:0]   kept;
+  logic         arrive;
+  logic         last;
+  logic [144:0] store [Depth];
   logic [2:0]   read_pointer;
   logic [2:0]   write_pointer;
   logic [2:0]   store_count;
@@ -75,10 +85,28 @@ module tre_result (
     end
   end
 
+  // Beat count
+  // Beats are counted from each pass's first tick. Every beat of a pass
+  // arrives before the next pass starts, because the pass ends 20 ticks
+  // after its last read.
+  assign arrive = received_new && received_valid == 4'hF;
+  assign kept = tick_fresh ? beats - 10'd8 : beats;
+  assign push = arrive && beat < kept;
+  assign last = beat == kept - 10'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat <= 10'd0;
+    end else if (tick_adv && tick_first) begin
+      beat <= 10'd0;
+    end else if (arrive) begin
+      beat <= beat + 10'd1;
+    end
+  end
+
   // FIFO control
   // det_ready is used as it arrives, because a beat transfers on the very
   // edge at which det_valid and det_ready are both high.
-  assign push = received_new && received_valid == 4'hF;
   assign pop = det_valid && det_ready;
   assign load_output = pop || !det_valid;
   assign from_store = load_output && store_count != 3'd0;
@@ -112,12 +140,21 @@ module tre_result (
   // FIFO data
   always_ff @(posedge clk) begin
     if (store_push) begin
-      store[write_pointer] <= {received_dropout, received_data};
+      store[write_pointer] <= {last, received_dropout, received_data};
     end
     if (from_store) begin
-      {det_dropout, det_data} <= store[read_pointer];
+      {det_dropout, det_data} <= store[read_pointer][143:0];
     end else if (bypass) begin
       {det_dropout, det_data} <= {received_dropout, received_data};
+    end
+  end
+
+  // det_last falls with det_valid, so that it is never seen without a beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_last <= 1'b0;
+    end else if (load_output) begin
+      det_last <= from_store ? store[read_pointer][144] : push && last;
     end
   end
 

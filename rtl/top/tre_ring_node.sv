@@ -3,7 +3,8 @@
 // unchanged two cycles after each word arrives. A request for node 0 is
 // carried out at its data word and answered with the header (bit 11 set)
 // and the register's value after the access. Ring registers are served
-// here, while core registers go through a toggle handshake with the core.
+// here, while core registers go through a toggle handshake with the core
+// and a flush request through a level handshake.
 module tre_ring_node (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,12 +15,14 @@ module tre_ring_node (
   output logic        request,
   output logic [2:0]  register_select,
   output logic [4:0]  path_select,
-  output logic [8:0]  path_address,
+  output logic [9:0]  path_address,
   input  logic        acknowledge,
   input  logic [15:0] core_data,
   input  logic        core_alive,
   output logic        rate_slow,
   output logic        hold,
+  output logic        flush,
+  input  logic        flush_done,
   output logic [7:0]  slice_th,
   output logic [7:0]  drop_lo,
   output logic [7:0]  drop_hi,
@@ -55,6 +58,8 @@ module tre_ring_node (
   logic        acknowledge_seen;
   logic        core_up;
   logic        core_done;
+  logic        flush_seen;
+  logic        flush_wanted;
   logic [15:0] local_value;
   logic [15:0] response;
 
@@ -71,6 +76,13 @@ module tre_ring_node (
     .rst_n(rst_n),
     .d    (core_alive),
     .q    (core_up)
+  );
+
+  tre_sync u_flush_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (flush_done),
+    .q    (flush_seen)
   );
 
   // Input registers and frame tracking
@@ -108,6 +120,7 @@ module tre_ring_node (
       10'h004: core_select = 3'd3;
       10'h005: core_select = 3'd4;
       10'h006: core_select = 3'd5;
+      10'h007: core_select = 3'd7;
       10'h012: core_select = 3'd6;
       default: core_select = 3'd0;
     endcase
@@ -125,7 +138,7 @@ module tre_ring_node (
       ki_shift <= 4'd4;
       off_shift <= 4'd5;
       path_select <= 5'd0;
-      path_address <= 9'd0;
+      path_address <= 10'd0;
     end else begin
       if (access && write) begin
         case (address)
@@ -142,13 +155,13 @@ module tre_ring_node (
             off_shift <= word[11:8];
           end
           10'h010: path_select <= word[4:0];
-          10'h011: path_address <= word[8:0];
+          10'h011: path_address <= word[9:0];
           default: begin
           end
         endcase
       end
       if (core_done && path_increment) begin
-        path_address <= path_address + 9'd1;
+        path_address <= path_address + 10'd1;
       end
     end
   end
@@ -162,9 +175,28 @@ module tre_ring_node (
       10'h00A: local_value = {8'd0, drop_hi};
       10'h00B: local_value = {4'd0, off_shift, ki_shift, kp_shift};
       10'h010: local_value = {11'd0, path_select};
-      10'h011: local_value = {7'd0, path_address};
+      10'h011: local_value = {6'd0, path_address};
       default: local_value = 16'd0;
     endcase
+  end
+
+  // Flush request
+  // The request level toward the core rises only while the core's answer
+  // is low, so a request written during the answer of the last one waits
+  // for it to fall and is never merged with it. FLUSH itself reads 0, and
+  // STATUS shows the request from the core side.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_wanted <= 1'b0;
+      flush <= 1'b0;
+    end else begin
+      if (access && write && address == 10'h001 && word[2]) begin
+        flush_wanted <= 1'b1;
+      end else if (flush && flush_seen) begin
+        flush_wanted <= 1'b0;
+      end
+      flush <= flush_wanted && !flush_seen;
+    end
   end
 
   // Access and response

@@ -3,7 +3,7 @@
 // Scan shift through the chains of one tre_partition netlist
 module partition_scan_tb;
 
-  localparam int Chains = 8;
+  localparam int Chains = 11;
   localparam int MaxCycles = 4096;
 
   // Ports
@@ -35,7 +35,7 @@ module partition_scan_tb;
   wire  [16:0] nbr_lo_out;
   wire  [2:0] perr_cnt;
   wire  [11:0] perr_sum;
-  logic [8:0] reg_addr = '0;
+  logic [9:0] reg_addr = '0;
   logic [7:0] reg_drop_hi = '0;
   logic [7:0] reg_drop_lo = '0;
   logic [3:0] reg_kp_shift = '0;
@@ -47,6 +47,9 @@ module partition_scan_tb;
   wire  [3:0] rt_dropout;
   logic [8:0] seq_addr = '0;
   logic [3:0] seq_slip = '0;
+  logic seq_tail = 1'b0;
+  logic seq_fresh = 1'b0;
+  logic seq_flush = 1'b0;
   logic [8:0] smp_addr = '0;
   logic [31:0] smp_data = '0;
   logic [15:0] vel_v = '0;

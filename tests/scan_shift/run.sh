@@ -32,8 +32,8 @@ for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_
   models="$models $kit/sg13g2_sram/verilog/$macro.v"
 done
 
-python3 $here/scan_chains.py stimulus --chains 8 --cycles $cycles --out $work/partition_stimulus.hex
-python3 $here/scan_chains.py stimulus --chains 44 --cycles $cycles --out $work/top_stimulus.hex
+python3 $here/scan_chains.py stimulus --chains 11 --cycles $cycles --out $work/partition_stimulus.hex
+python3 $here/scan_chains.py stimulus --chains 56 --cycles $cycles --out $work/top_stimulus.hex
 
 # Run NAME TESTBENCH TRACE EXPECT NETLISTS...: build, shift and check one case.
 # EXPECT is "pass", or the chains that a broken copy must show failing in the shift.

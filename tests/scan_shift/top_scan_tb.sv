@@ -3,7 +3,7 @@
 // Scan shift through the chains of the garua_tre netlist with its partitions
 module top_scan_tb;
 
-  localparam int Chains = 44;
+  localparam int Chains = 56;
   localparam int MaxCycles = 4096;
 
   // Ports
@@ -18,6 +18,7 @@ module top_scan_tb;
   wire  [127:0] det_data;
   wire  [15:0] det_dropout;
   wire  det_valid;
+  wire  det_last;
   logic det_ready = 1'b0;
   logic ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = '0;

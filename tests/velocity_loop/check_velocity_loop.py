@@ -25,7 +25,7 @@ TRACK_PHASE = "g_track[{t}].u_track.u_phase_loop.phase"
 # their counts are reported but not judged.
 TRACK_OFFSETS = ["g_track[{t}].u_track.u_phase_loop.lower_offset",
                  "g_track[{t}].u_track.u_phase_loop.upper_offset"]
-PARTITION_STAGES = {2: ["perr_sum", "perr_cnt"], 7: ["velocity", "all_drop"]}
+PARTITION_STAGES = {2: ["perr_sum", "perr_cnt"], 7: ["track_velocity", "track_all_drop"]}
 TOP_STAGES = {3: ["u_velocity.received_sum", "u_velocity.received_count"],
               4: ["u_velocity.error_sum", "u_velocity.usable"],
               5: ["u_velocity.velocity", "u_velocity.no_usable"],
@@ -39,6 +39,13 @@ TOP_STAGES = {3: ["u_velocity.received_sum", "u_velocity.received_count"],
 TRACK_PASS_START = ["g_track[{t}].u_track.saved_" + name
                     for name in ("phase", "lower_offset", "upper_offset", "envelope", "dropout", "sample", "decision")]
 TOP_PASS_START = ["u_velocity.saved_velocity", "u_velocity.saved_phase", "u_velocity.phase", "u_velocity.slip"]
+
+# Window span
+# Each partition keeps its own copy of Q from its port register and tests the
+# span on it. The in-span flags only stop the accumulators at the window's
+# end, so the trace stops at them as at the pass-start state.
+PARTITION_SPAN = ["velocity", "u_pass_control.common_phase", "u_pass_control.distance",
+                  "u_pass_control.track_in_span"]
 
 
 # Liberty
@@ -409,6 +416,8 @@ def main():
             offsets[track] = set().union(*[find(f"{part}/{name.format(t=local)}") for name in TRACK_OFFSETS])
             for name in TRACK_PASS_START:
                 stops |= find(f"{part}/{name.format(t=local)}")
+        for name in PARTITION_SPAN:
+            stops |= find(f"{part}/{name}")
         for names in PARTITION_STAGES.values():
             for name in names:
                 find(f"{part}/{name}")
