@@ -18,7 +18,7 @@ ci-function:
 # fault of its own. A failure passes here only while signoff/pending lists it.
 ci-model:
 	python3 tests/test_model.py
-	@for check in check_slip_offsets check_window_join check_bridge_velocity; do \
+	@for check in check_slip_offsets check_window_join check_bridge_velocity check_tracking; do \
 	  python3 tests/$$check.py > $(CI_OUT)/$$check.log 2>&1; status=$$?; \
 	  tail -n 1 $(CI_OUT)/$$check.log; \
 	  if [ $$status -eq 0 ]; then \

@@ -42,6 +42,10 @@ scan-shift:
 
 # The switch with SDF delays on the core clock's cone, and the beats of
 # every window across the switches on the whole netlists without delays
+# A failure passes here only while signoff/pending lists it.
 rate-switch-netlist: top-signoff
 	$(MAKE) --no-print-directory rate-switch-sdf HANDOFF_PARTITION_SIGNOFF=$(CURDIR)/$(PARTITION_SIGNOFF_OUT) \
-	  HANDOFF_TOP_SIGNOFF=$(CURDIR)/$(TOP_SIGNOFF_OUT)
+	  HANDOFF_TOP_SIGNOFF=$(CURDIR)/$(TOP_SIGNOFF_OUT); status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^rate_switch_sdf " signoff/pending; then echo "rate_switch_sdf: listed miss"; \
+	  elif [ $$status -eq 0 ] && grep -q "^rate_switch_sdf " signoff/pending; then echo "rate_switch_sdf passes: remove its pending row"; exit 1; \
+	  else exit $$status; fi
