@@ -25,6 +25,26 @@ sdc = ["constraints/garua_tre/speed_matched.sdc"]
 name = "scan_shift"
 sdc = ["constraints/garua_tre/scan_shift.sdc"]
 
+# det_clk forwards the switched core clock, so it has the core clock's
+# period and uncertainty in each mode (specification, Clocks and modes)
+[[timing.clock]]
+name = "det_clk"
+modes = ["full_speed"]
+period_ns = 8.696
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "det_clk"
+modes = ["speed_matched"]
+period_ns = 13.038
+uncertainty_ns = [0.05, 0.40]
+
+[[timing.clock]]
+name = "det_clk"
+modes = ["scan_shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
 # Drivers and loads
 [[timing.port]]
 name = ["clk_fast", "clk_slow", "scan_clk", "cap_clk", "ring_clk"]

@@ -31,6 +31,8 @@ set_case_analysis 1 [get_ports scan_mode]
 # det_clk forwards the core clock, here scan_clk. As a clock the port is no
 # data endpoint.
 create_generated_clock -name det_clk -combinational -source [get_ports scan_clk] [get_ports det_clk]
+set_clock_uncertainty -setup 1.0 [get_clocks det_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks det_clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

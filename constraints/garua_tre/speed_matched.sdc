@@ -34,6 +34,8 @@ set_case_analysis 1 [get_pins *u_output_mux.u_cell/S]
 # det_clk forwards the switched core clock to the detector, which samples
 # det_* on it. As a clock the port is no data endpoint.
 create_generated_clock -name det_clk -combinational -source [get_ports clk_slow] [get_ports det_clk]
+set_clock_uncertainty -setup 0.40 [get_clocks det_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks det_clk]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
