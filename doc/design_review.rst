@@ -3,13 +3,19 @@ Garua-TRE design review
 
 The plan was reviewed against the requirements with concrete failing cases
 and then changed. Rows R1 to R13 come from the first reading and rows S1 to
-S6 from a second reading of the changed plan. Section names in parentheses are
-those of the Garua-TRE specification.
+S6 from a second reading of the changed plan. Rows T1 to T5 come from a
+review of the changes made after the first sign-off, and rows U1 to U19 from
+a review of the changed specification and interface. Section names in
+parentheses are those of the Garua-TRE specification, or of the Garua-TRE
+interface where it is named.
 
 Each row names the testbench run, project script or sign-off check that
-covers it, with its result. Testbench runs are on the frozen RTL (commit
-``fe38dd1``, 3 taps); scripts on the final netlists and layouts and the
-sign-off results are from the runs that the README's targets table names.
+covers it. Rows R1 to S6 give its result. Their testbench runs are on the
+frozen RTL (commit ``fe38dd1``, 3 taps), and the scripts on the final
+netlists and layouts and the sign-off results are from the runs that the
+README's targets table names. Rows T1 to U19 name the runs and model checks
+of the changed design at 4 taps and give no result here. Where no test
+covers a case yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +218,239 @@ sign-off results are from the runs that the README's targets table names.
        reset through its own synchronizers of the level handshake (Resets).
      - ``resets`` (passes), sign-off ``crossings`` (passes at both
        levels)
+   * - T1
+     - At +1/256, with the window starting at -0.496 sample, step 510 falls
+       at 511.496 and step 511 at 512.500. A span ending at 511.5 gives 511
+       beats, but the slip rounded from the end phase 1.500 was 2, so the
+       next window started 0.004 sample after the last beat and one symbol
+       was sent twice. The case comes back about every 256 windows.
+     - high
+     - The slip is taken from the count, 512 - ``N`` (Start states and
+       slips).
+     - ``tests/check_window_join.py`` (300 windows at +1/256, -1/256 and
+       0), ``test_slip`` and ``test_steady_offset`` of
+       ``tests/test_model.py``, ``offset_plus``, ``offset_minus``,
+       ``offset_zero``
+   * - T2
+     - A 3-tap table centred on the nearest sample did not fix tracking.
+       Its error peak is 0.0625 against 0.0641 times the third derivative,
+       and where it changes tap sets at half a sample the output jumps by 37
+       codes on a 100-code tone at a quarter of the sample rate, more than
+       the slicer threshold.
+     - medium
+     - 4 taps, with the loop interpolator's long path restructured within
+       the same loop latency and the partition outline derived again
+       (Interpolator, Floorplan).
+     - ``test_tracking`` of ``tests/test_model.py``, ``workload``
+   * - T3
+     - The core replayed window 12 from buffer 0 while 13 filled buffer 1.
+       A 25 us core reset freed buffer 0, 13 completed, 14 filled buffer 0
+       and 15 was dropped. On release buffer 0 was taken first, so 14 went
+       out before 13, and 13 started from 14's state and tail.
+     - medium
+     - Capture passes the order with the full flags, and after a core reset
+       the older full buffer is replayed first, fresh (Buffers and
+       ownership).
+     - ``core_reset``, ``test_core_reset_order`` of ``tests/test_model.py``
+   * - T4
+     - The forward pass needed samples 512 to 520 of the next window about
+       516 to 524 core cycles after the window's last beat. With a
+       250-cycle gap in ``cap_valid`` they arrived near cycle 596, the
+       window ended near 1,160 cycles, and after the last window of a data
+       set the wait never ended.
+     - medium
+     - The span ends inside the window by the largest tap reach, the next
+       window starts from the last 13 samples held in the core domain, and
+       a flush window sends the positions held back at the end of a data
+       set (Passes and streams, Window span).
+     - ``joins`` (flush windows after windows 7 and 10), ``test_flush`` of
+       ``tests/test_model.py``, ``tests/check_window_join.py``
+   * - T5
+     - At -1/256 a window covers 514.008 positions, so one window in 128
+       gives 515 beats. The velocity buffer had 512 rows, and the 9-bit
+       path address could not read rows 512 to 514 over the ring.
+     - low
+     - Three flop rows per phase and velocity bank, held with the bank, a
+       10-bit path address and the ``BEATS`` register (Smoother and output;
+       interface, Registers).
+     - ``long_window``; ring readback of a held 515-beat window none yet
+   * - U1
+     - The backward pass ended at its last read tick (``N + 5``), and
+       partition outputs change only at ticks, so the last beats of a
+       window, the ``det_last`` beat among them, could leave only in the
+       next pass. The last window of a data set and a flush window never
+       left, and the forward pass could stall on them.
+     - high
+     - The backward pass has 20 drain ticks after its reads (``N + 26``
+       ticks), which stall like any other tick, and the budget counts them:
+       4 + 538 + 541 + 17 = 1,100 (Window timing and stall).
+     - ``backpressure``, ``joins``, ``workload`` (``window_cycles``)
+   * - U2
+     - The detector had no reset and no first-beat mark. After a core reset
+       cut window 12 at 300 beats, those beats and window 13's were framed
+       as one window of about 812 beats.
+     - high
+     - The detector takes ``core_rst_n`` as its own reset and drops the
+       partial window, and a window is framed from the detector's reset or
+       the previous ``det_last`` beat (Resets; interface, Top ports).
+     - ``core_reset`` (replays cut in windows 2 and 5), ``resets``
+   * - U3
+     - No port told the detector that a window was fresh. With window k+1
+       dropped by an overrun, the detector took the 8 lead-in beats of k+2,
+       re-timed from copies of its first sample, as data.
+     - high
+     - A fresh window does not send its lead-in. It sends ``N - 8`` beats
+       with ``det_last`` on beat ``N - 9``, and ``BEATS`` still gives ``N``
+       (Window span).
+     - ``overrun``, ``core_reset``, ``test_core_reset_order`` of
+       ``tests/test_model.py``
+   * - U4
+     - The step command carried neither fresh nor flush, and nothing said
+       which reads come from the tail, so a partition testbench could not be
+       written from the interface.
+     - medium
+     - Ports ``seq_tail``, ``seq_fresh`` and ``seq_flush``, the read rule
+       for each kind of window, the backward pass length and the beat
+       timing that the top relies on (interface, Partition ports).
+     - ``joins`` and ``overrun`` through the top; a testbench of the
+       partition alone none yet
+   * - U5
+     - The core-reset example was wrong at full speed. With a 25 us reset
+       from 1 us after window 12's last beat, the core holds buffer 1 for
+       window 13 from about 26.1 us to 35.5 us, so 16 is dropped as well as
+       15, and 13, 14 and 17 follow the reset, not 13, 14 and 16.
+     - medium
+     - The example uses a 15 us reset (13, 14, 16) and gives the 25 us
+       outcome as well (Buffers and ownership).
+     - ``test_core_reset_order`` of ``tests/test_model.py`` (two windows
+       complete in the reset), ``core_reset``
+   * - U6
+     - A flag per buffer saying which full buffer is older could not order
+       a refill. After a second core reset freed buffer 0 during its replay,
+       buffer 0 was refilled while buffer 1 was full, and both flags read
+       newer.
+     - medium
+     - Capture passes one signal that names the buffer with the older full
+       window, updated one ``cap_clk`` cycle before a full flag rises
+       (Buffers and ownership).
+     - none yet
+   * - U7
+     - Capture's synchronized ``held`` was released with the rest of
+       capture and still read 1 in capture's first cycle, so a beat there
+       was dropped and counted although both buffers were free.
+     - medium
+     - The two ``held`` synchronizers are released by the port reset
+       itself, two cycles ahead of capture (Resets).
+     - ``resets`` (a beat in the first cycle after each reset)
+   * - U8
+     - The bank in use was undefined while the core is idle and across a
+       core reset with ``HOLD`` set, the first window's number was not
+       given, and bank ``n mod 2`` disagreed with the interface's rule.
+       With ``HOLD`` set in window 5 and cleared in window 6, window 7 got
+       bank 1 by one rule and bank 0 by the other.
+     - medium
+     - Each window takes the bank after the last window's, the first window
+       after a core reset is number 0 in bank 0, the last window's bank
+       stays in use while idle, and a ``HOLD`` set across a core reset
+       holds bank 0 again (Buffers and ownership).
+     - ``ring`` (``HOLD`` under traffic); the idle and core-reset cases
+       none yet
+   * - U9
+     - ``PATH_DATA`` rows 515 to 1,023 were undefined, and nothing said
+       whether flop rows 512 to 514 are reset, so a read of a short
+       window's rows after a reset could not be predicted.
+     - medium
+     - Rows 515 to 1,023 read 0, and a core reset clears the flop rows to 0
+       (Smoother and output; interface, Registers).
+     - none yet
+   * - U10
+     - After a core reset with both buffers full, the interface had the
+       second window follow with its state carried, but window 15, which
+       followed the dropped window 14, is fresh.
+     - low
+     - The interface names the exception (interface, Where requests meet).
+     - none yet
+   * - U11
+     - The integrator remainder is still cleared at tick 0 of every pass,
+       while the text said that the walk of the track phases from ``Q`` was
+       gone. At ``KI_SHIFT`` 4 the dropped remainder averages 7.5, ``V``
+       loses 0.47 LSB a window, and the phases move from ``Q`` by one sample
+       in about 8,700 windows.
+     - low
+     - None in the design. The remainder stays cleared at each pass, and the
+       specification states the walk that is left (Velocity loop).
+     - ``tests/check_window_join.py`` (300 windows)
+   * - U12
+     - The text gave 513 beats at -1/256, which never occurs. Over every
+       start phase the count is 514, or 515 when the start phase is below
+       -0.492 sample, and at +1/256 it is 510, or 511 below -0.492.
+     - low
+     - Figures corrected (Window span).
+     - ``tests/check_window_join.py`` (counts 510 to 515)
+   * - U13
+     - Nothing was said outside counts of 506 to 515. At -1.5/256 step 515
+       is still inside the span, and the start phase leaves half a sample
+       and falls further each window, by about a sample a window at
+       -2/256. At +2.5/256 ``Q`` reaches 5.4 samples, past the interpolator
+       clamp, and a count of 504 would need a slip of 8, which 4 bits cannot
+       carry.
+     - low
+     - None in the design. The specification gives the offsets for which
+       ``Q`` stays inside the clamp (-1.44/256 to +1.75/256) and what
+       happens beyond them (Window span).
+     - none yet
+   * - U14
+     - ``SLIP`` and "slip 0" could mean a window's own 512 - ``N`` or the
+       slip applied at its start. Fresh window 0 with 511 beats and window 1
+       with 513 gave -1 or +1, and after a flush the own value, 504, did not
+       fit 4 bits.
+     - low
+     - ``SLIP`` is the slip applied at the start of the last forward pass,
+       0 for a fresh window (interface, Registers).
+     - ``test_flush`` of ``tests/test_model.py``
+   * - U15
+     - A core reset one or two core cycles after ``held`` rises gives a
+       pulse shorter than a ``cap_clk`` period. Capture can miss it and keep
+       ``full`` high, so the window was replayed again, which the interface
+       ruled out.
+     - low
+     - Both outcomes are stated (the window is replayed whole and fresh, or
+       lost), and no beat of it has been sent in either (Resets).
+     - ``reset_points``
+   * - U16
+     - A capture reset with a full buffer waiting (window k+1 in buffer 1
+       while k is in replay) clears its full flag, and neither the loss nor
+       its effect on ``OVERRUNS`` was stated.
+     - low
+     - The window is lost and not counted, and the next window is fresh
+       (Resets; interface, Where requests meet).
+     - none yet
+   * - U17
+     - A flush takes about 580 core cycles against 94 spare a window. If
+       the next data set follows at once, its first window waits for the
+       flush, and its third finds the buffer of the first still in replay
+       and is dropped.
+     - low
+     - None in the design. The host leaves a capture gap of at least 400
+       core cycles after a data set when it requests a flush (Window span).
+     - none yet
+   * - U18
+     - ``FLUSH`` read 1 until the flush started, so a read-modify-write of
+       ``CTRL`` to set ``HOLD`` requested a second flush. If the next data
+       set's first window filled first, its tail was flushed and that data
+       set lost its continuity.
+     - low
+     - ``FLUSH`` is written with 1 to request, a write of 0 has no effect,
+       it always reads 0, and ``STATUS`` bit 3 shows a pending request
+       (interface, Registers).
+     - none yet
+   * - U19
+     - Smaller figures. 120 ns is not four ``cap_clk`` cycles at 33.3 MHz
+       (120.12 ns), the backward pass has 520 reads and not 521, the
+       configuration write rule named a waiting full buffer that no register
+       shows, and the tail gives true samples only up to 5 taps.
+     - low
+     - 121 ns, 520 reads, a write rule that says how the host knows, and a
+       tail stated for up to 5 taps (Resets, Window timing and stall,
+       Passes and streams; interface, Registers).
+     - ``resets`` (at the minimum lengths); the rest none yet

@@ -209,11 +209,13 @@ another.
    * - ``core_rst_n``
      - 60 ns (four ``clk_slow`` cycles)
      - ``det_valid`` falls at once and beats not yet taken are lost. The
-       next window starts fresh (below).
+       detector must take this same signal as its reset and drop the
+       partial window. The next window starts fresh (below).
    * - ``cap_rst_n``
-     - 120 ns (four ``cap_clk`` cycles at 33.3 MHz)
-     - the window being filled is abandoned, and the first ``cap_valid``
-       beat after release starts a new window. The sender must restart its
+     - 121 ns (four ``cap_clk`` cycles at 33.3 MHz)
+     - the window being filled is abandoned, a full window still waiting for
+       the core is lost, and the first ``cap_valid`` beat after release
+       starts a new window. The sender must restart its
        windows.
    * - ``ring_rst_n``
      - 160 ns (four ``ring_clk`` cycles)
@@ -264,13 +266,18 @@ For example, at a steady offset of -1/256 a window covers 514.008 tape
 positions, so most windows give 514 beats and one in 128 gives 515.
 
 The first window after a core reset, a dropped window or a capture reset
-starts fresh. Its beats begin 8 positions before the window's first sample,
-re-timed from copies of that sample, so the detector should treat those
-beats as a lead-in. At the end of a data set the positions after the last
-span are still held in the block. Writing 1 to ``CTRL`` bit 2 (``FLUSH``)
-sends them once the block is idle: a short flush window of about 8 beats,
-ended by ``det_last`` like any other, after which the next window starts
-fresh. A flush with nothing held only clears the request.
+starts fresh. It has nothing to join on its earlier side, so it keeps back
+the 8 positions ahead of its first sample and sends ``N - 8`` beats, 504 at
+zero offset. At the end of a data set the positions after the last span are
+still held in the block. Writing 1 to ``CTRL`` bit 2 (``FLUSH``) sends them
+once the block is idle: a short flush window of about 8 beats, ended by
+``det_last`` like any other, after which the next window starts fresh. A
+flush with nothing held only clears the request. ``FLUSH`` always reads 0,
+so a read-modify-write of ``CTRL`` never requests a second flush, and
+``STATUS`` bit 3 shows a request that has not started. When it requests a
+flush, the host must leave at least 400 core cycles (3.5 us at full speed)
+between the last capture beat of a data set and the first of the next, or
+the third window of the next data set is dropped.
 
 ``det_dropout[k]`` is high when track k is in dropout at that beat. The
 track's sample was then re-timed at a phase bridged from its neighbors, or,
@@ -286,7 +293,8 @@ ring and sends the next only after the previous one has come back. A request
 for node 0 is answered within 64 ``ring_clk`` cycles of its data word, and
 frames for other nodes pass through two cycles late. The configuration
 registers (``SLICE_TH`` to ``GAINS``) may be written only while no window is
-being replayed. The frame format and the register map are in the Garua-TRE
+being replayed or waiting, that is, once every window sent has been replayed
+or dropped. The frame format and the register map are in the Garua-TRE
 interface.
 
 Test

@@ -76,7 +76,7 @@ Top ports
      - 1
      - core
      - south
-     - the beat is the last of its window (its earliest tape position)
+     - the beat is the last of its window (its earliest tape position sent)
    * - ``det_valid``
      - out
      - 1
@@ -135,11 +135,25 @@ A beat transfers on a rising edge of ``det_clk`` at which ``det_valid`` and
 outputs are valid 40% of the period before the next ``det_clk`` edge, and
 ``det_ready`` must arrive 40% of the period before it.
 
-A window is the beats up to and including one with ``det_last`` high. The
-count varies with the speed offset (510 to 515 within 1/256 sample per
-sample, about 8 for a flush window), so the detector frames windows by
-``det_last`` and never counts beats. The first 8 beats in tape order of a
-fresh window (its last 8 beats on the bus) are lead-in.
+A window is the beats after the previous beat with ``det_last`` high, or
+after the detector's reset, up to and including the next beat with
+``det_last`` high. The detector must be reset by ``core_rst_n`` itself, so
+that a window cut by a core reset is dropped by both sides. The count
+varies with the speed offset, so the detector frames windows by
+``det_last`` and never counts beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Beats
+   * - Normal, within 1/256 sample per sample
+     - 510 to 515
+   * - Fresh (``N - 8``, the 8 positions ahead of its first sample are not
+       sent)
+     - 502 to 507
+   * - Flush
+     - 7 to 9
 
 A capture beat is taken on each rising edge of ``cap_clk`` at which
 ``cap_valid`` is high and the capture logic is out of reset. Beats are
@@ -171,8 +185,9 @@ is two words, a header and a data word, in consecutive or separate cycles.
 A frame for another node, or any frame with bit 11 set, leaves on
 ``ring_out`` unchanged, two cycles after each of its words arrives. A request
 for node 0 is carried out and answered with a response frame on ``ring_out``:
-the same header with bit 11 set, then the register's value after the access
-(the written value for a write, the read value for a read). The ring master
+the same header with bit 11 set, then the register's value after the
+access. For a write this is the written value, except that ``FLUSH`` always
+reads 0. The ring master
 keeps one frame at a time on the ring, and sends the next only after the
 previous has come back. The response to a request for node 0 leaves within
 64 ``ring_clk`` cycles of the request's data word.
@@ -198,19 +213,21 @@ Registers
      - read, write
      - 0
      - bit 0 ``RATE`` (0 ``clk_fast``, 1 ``clk_slow``), bit 1 ``HOLD``,
-       bit 2 ``FLUSH`` (write 1 to request a flush window; reads 1 until the
-       flush window has started or the request is cleared)
+       bit 2 ``FLUSH`` (a write of 1 requests a flush window, a write of 0
+       has no effect, and the bit always reads 0)
    * - 0x002
      - ``STATUS``
      - read
      -
      - bit 0 the core runs on ``clk_slow``, bit 1 a bank is held, bit 2 a
-       window is being replayed
+       window is being replayed, bit 3 a flush is requested and has not
+       started
    * - 0x003
      - ``HELD_WINDOW``
      - read
      - 0
-     - replay number of the window in the held bank
+     - replay number of the window in the held bank, counted from 0 at the
+       core reset
    * - 0x004
      - ``WINDOWS``
      - read
@@ -220,19 +237,22 @@ Registers
      - ``OVERRUNS``
      - read
      - 0
-     - windows discarded by capture since the later of the core and capture
-       resets, held at 65,535
+     - windows discarded by capture at their first beat since the later of
+       the core and capture resets, held at 65,535
    * - 0x006
      - ``SLIP``
      - read
      - 0
-     - slip of the last forward pass, signed, in bits 3:0 and sign-extended
+     - slip applied at the start of the last forward pass (512 - ``N`` of the
+       window before it, 0 for a fresh window), signed, in bits 3:0 and
+       sign-extended
    * - 0x007
      - ``BEATS``
      - read
      - 0
-     - bits 9:0 beat count ``N`` of the window in the bank not in use (the
-       held window while ``HOLD`` is set)
+     - bits 9:0 count ``N`` of the forward steps inside the span of the window
+       in the bank not in use (the held window while ``HOLD`` is set). A fresh
+       window sends ``N - 8`` of them as beats.
    * - 0x008
      - ``SLICE_TH``
      - read, write
@@ -263,19 +283,22 @@ Registers
      - ``PATH_ADDR``
      - read, write
      - 0
-     - bits 9:0 row of the next path read, 0 to 514
+     - bits 9:0 row of the next path read
    * - 0x012
      - ``PATH_DATA``
      - read
      -
-     - the path word at ``PATH_ADDR`` in the bank not in use; each read
-       increments ``PATH_ADDR`` modulo 1,024. Rows from ``N`` up return
-       whatever the row holds
+     - the path word at ``PATH_ADDR`` in the bank not in use. Each read
+       increments ``PATH_ADDR`` modulo 1,024. Rows ``N`` to 514 hold what an
+       earlier window wrote (rows 512 to 514 read 0 after a core reset), and
+       rows 515 to 1,023 read 0.
 
-Other addresses read 0 and ignore writes. The configuration registers
-(0x008 to 0x00B) may be written only while no window is being replayed
-(``STATUS`` bit 2 low and no full buffer waiting); the core uses them
-directly.
+Other addresses read 0 and ignore writes. The core uses the configuration
+registers (0x008 to 0x00B) directly, so they may be written only while no
+window is in replay or waiting for it. ``STATUS`` bit 2 shows a replay, but
+no register shows a full buffer that waits, so the host must also know that
+every window it has sent has been replayed or dropped (``WINDOWS`` and
+``OVERRUNS`` count them, with flush windows in ``WINDOWS``).
 
 Where requests meet
 -------------------
@@ -295,8 +318,14 @@ Where requests meet
    * - ``HOLD`` set during a window
      - The bank not in use is held at once; the window in progress finishes
        in its own bank, and every later window uses that same bank.
+   * - ``HOLD`` set while the core is idle
+     - The bank not in use is held, which is that of the window before the
+       last one replayed.
    * - ``HOLD`` cleared
      - The next window uses the bank after the one the last window used.
+   * - ``HOLD`` set across ``core_rst_n``
+     - Bank 0 is held again after the release, ``HELD_WINDOW`` and ``BEATS``
+       read 0, and every window uses bank 1.
    * - ``PATH_DATA`` read while a window starts
      - The read is served from the bank not in use in the core cycle the
        read reaches the core. Without ``HOLD`` that bank can change at a
@@ -309,25 +338,48 @@ Where requests meet
        the new rate.
    * - ``core_rst_n`` during a transfer
      - ``det_valid`` falls at once and the beats not yet taken are lost. The
+       detector, reset by the same signal, drops the partial window. The
        next beat after release is the first beat of a fresh window.
    * - ``cap_rst_n`` during a window
      - The window is abandoned. A buffer in replay stays with the core until
        its replay ends.
+   * - ``cap_rst_n`` with a full buffer waiting
+     - The window in it is lost and not counted in ``OVERRUNS``, and the
+       next window is fresh. If the core takes the buffer in the cycles
+       before it sees ``full`` fall, the window is replayed whole.
    * - ``ring_rst_n`` during a frame
      - The frame is lost and no response is sent. ``RATE`` returns to fast.
    * - ``FLUSH`` written during a window
-     - The request waits. Once the core is idle with no full buffer, the
-       flush window is replayed from the tail of the last window. A buffer
-       that fills first is replayed first, and the flush then follows it.
+     - The request waits, with ``STATUS`` bit 3 high. Once the core is idle
+       with no full buffer, the flush window is replayed from the tail of
+       the last window. A buffer that fills first is replayed first, and the
+       flush then follows it.
    * - ``FLUSH`` with no tail held
-     - After a core reset or another flush nothing is replayed, and the bit
-       clears.
+     - After a core reset or another flush nothing is replayed, and
+       ``STATUS`` bit 3 falls.
+   * - ``CTRL`` written back after a read, for example to set ``HOLD``
+     - ``FLUSH`` reads 0, so the write requests no second flush.
+   * - ``FLUSH`` requested with the next data set following at once
+     - The third window of the next data set is dropped unless capture has
+       a gap of at least 400 core cycles after the last window of the data
+       set.
+   * - ``core_rst_n`` with a flush requested
+     - The request survives in the ring domain and is served after the
+       release. It only clears if no window has been replayed since the
+       reset.
    * - ``core_rst_n`` with both buffers full at release
      - The older buffer is replayed first, fresh, and the other follows it
-       with the state carried. A window whose replay the reset cut short is
-       not replayed again, and its beats already sent have no ``det_last``.
+       with the state carried, unless capture marked it as following a
+       dropped window or a capture reset, when it is fresh too.
+   * - ``core_rst_n`` during a replay
+     - The window is not replayed again, and its beats already sent have no
+       ``det_last``. A reset within one ``cap_clk`` period of the replay
+       start, before any beat is sent, either replays the window whole and
+       fresh after the release or loses it.
    * - Beat or frame in the two cycles after a reset's release
      - Ignored.
+   * - Capture beat in the first cycle after capture leaves reset
+     - Taken as a window's first beat, and it claims a free buffer.
 
 Partition ports
 ---------------
@@ -369,14 +421,22 @@ other side, so every path between the levels runs from flop to flop.
      - north
      - stall enable; its port register is the partition's copy
    * - ``seq_first``, ``seq_dir``, ``seq_rd``, ``seq_sbuf``,
-       ``seq_addr``, ``seq_pbank``, ``seq_slip``
+       ``seq_addr``, ``seq_tail``, ``seq_pbank``, ``seq_slip``
      - in
-     - 1, 1, 1, 1, 9, 1, 4
+     - 1, 1, 1, 1, 9, 1, 1, 4
      - core
      - north
      - step command, valid where ``seq_adv`` is high: tick 0 of a pass,
        pass direction (1 backward), read tick, sample buffer, read address,
-       phase bank, slip of a forward pass (at tick 0)
+       read from the tail, phase bank, slip applied at tick 0 of a forward
+       pass
+   * - ``seq_fresh``, ``seq_flush``
+     - in
+     - 1, 1
+     - core
+     - north
+     - the window is fresh, or is the flush window. Set from tick 0 of the
+       forward pass and constant for the whole window, never both high
    * - ``vel_v``, ``vel_zero``
      - in
      - 16, 1
@@ -435,7 +495,47 @@ other side, so every path between the levels runs from flop to flop.
      - scan
 
 A tick is a cycle in which the partition's registered copy of ``seq_adv`` is
-high; the step command in the port registers is then carried out. Between
-passes the top holds ``seq_adv`` low. ``rt_valid``, ``perr_`` and ``nbr_``
-registers change only at ticks, so the top takes each value exactly once.
-Path reads and configuration do not depend on ``seq_adv``.
+high, and the step command in the port registers is then carried out.
+Between passes the top holds ``seq_adv`` low. ``rt_valid``, ``perr_`` and
+``nbr_`` registers change only at ticks, so the top takes each value exactly
+once. Path reads and configuration do not depend on ``seq_adv``.
+
+A forward pass has 538 ticks, with ``seq_rd`` high at ticks 0 to 521. A
+backward pass has ``N + 26`` ticks, with ``seq_rd`` high at ticks 0 to
+``N + 5``, and the next ``seq_first`` can come at the tick after its last.
+Each partition finds ``N`` itself from the span rule of the specification.
+A backward pass gives exactly ``N`` beats on ``rt_valid``, in the same ticks
+in all four partitions, and the last of them by tick ``N + 24``. For a fresh
+window the partitions still give ``N`` beats, and the top drops the last 8.
+
+Stream position ``p`` is the tick ``r`` in a forward pass and ``N - 1 - r``
+in a backward pass, and the top sends the read for it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Normal window
+     - Fresh window
+     - Flush window
+   * - ``p - 8`` below 0
+     - ``seq_tail`` 1, ``seq_addr`` tail index ``max(p + 5, 0)``
+     - buffer address 0
+     - as a normal window
+   * - ``p - 8`` from 0
+     - buffer address ``min(p - 8, 511)``
+     - buffer address ``min(p - 8, 511)``
+     - ``seq_tail`` 1, tail index 12
+
+A tail index is carried in ``seq_addr`` bits 3:0 with bits 8:4 at 0. The
+flush window reads no sample buffer, and ``seq_sbuf`` keeps its last value.
+At tick 0 of a forward pass that is not fresh, a partition copies the next
+tail into place and loads its delay line from it, ignoring the read of that
+tick. A fresh window fills the line from the read of buffer address 0 at
+its tick 0. At tick 0 of a backward pass the line is loaded from the frozen
+forward line, and the read is ignored. ``seq_slip`` carries 512 - ``N`` of the
+window before, as four bits in two's complement, and is 0 and ignored for a
+fresh window.
+
+``reg_addr`` reads rows 0 to 511 from the macros, rows 512 to 514 from the
+flop rows, and 0 for rows 515 to 1,023.

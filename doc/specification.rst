@@ -29,7 +29,8 @@ Normal operation
    time, and each track's output interpolator samples the window at the mean
    of the forward and backward phases. The window's ``N`` re-timed beats go
    to the detector latest position first, and ``det_last`` marks the last
-   one.
+   one. A backward pass ends with 20 drain ticks, so every beat of a window
+   leaves before the next window starts.
 5. The buffer is released to capture.
 
 A window lasts 512 ``cap_clk`` cycles, which is 1,177 core cycles at both
@@ -128,7 +129,13 @@ The backward stream is ``s_b[q] = s[N - 1 - q]``. Tick 0 of the backward
 pass loads ``L[j]`` from the frozen forward line, ``L[j] = L_f[7 - j]``
 (which is ``s[N - 1 + j]``) for ``j`` = 0 to 7, and ``L[7]`` above. Ticks 1
 to ``N + 5`` read ``s_b[r]``, from the buffer or the tail by the table
-above, and the read of tick ``N + 5`` is never used.
+above, and the read of tick ``N + 5`` is never used. Twenty drain ticks
+follow, which read nothing and carry the last beats out (see "Window timing
+and stall").
+
+The 13-sample tail is sized for up to 5 taps, which reach ``c - 5`` to
+``c + 5``. At 6 taps the outermost tap at a join would read ``tail[0]`` or
+address 511 in place of a true sample, so the tail would need 14 entries.
 
 The loop phase ``phi`` of a pass is measured in its own stream positions, so
 a backward phase is the negative of a forward phase at the same point on the
@@ -257,17 +264,27 @@ compensated neighbor phase, and are slow averages outside the loop, so the
 The integrator carries the remainder of its scaling into the next step
 instead of rounding it. A rounded scaling adds 1/32 LSB to ``V`` a step on
 average, which the proportional path then cancels in every track's phase but
-not in ``Q``, so the track phases walk away from ``Q`` by about one sample
-in 250 windows. ``v`` is rounded half up, ``(V + 128) >> 8``, which moves
-``Q`` and the tracks alike.
+not in ``Q``, so the track phases would walk away from ``Q`` by about one
+sample in 250 windows. ``v`` is rounded half up, ``(V + 128) >> 8``, which
+moves ``Q`` and the tracks alike.
 
-A pass is 538 ticks of the stall enable in the forward direction: 522 read
-ticks (``r`` = 0 to 521) and 16 drain ticks. Loop steps are the ticks with
-``r >= 6``, so output step ``c = r - 6`` runs to 531. Stages 2 to 5 load
-their start values at tick 0 and advance only at loop steps: ``PS = 0``,
-``PC = 4``, ``R = 0``, ``RC = 4``, ``S = 0``, ``K = 16``, ``V`` the start
-velocity, ``rest = 0`` and ``Z = 0``. Stage 6 holds ``(V + 128) >> 8``.
-Stages 6 and 7 and the neighbor registers advance at every tick, so at
+The remainder is still cleared at tick 0 of every pass and is not part of
+the forward end state, so a smaller walk is left. At ``KI_SHIFT`` 4 the
+remainder dropped at the end of a forward pass is 0 to 15 (7.5 on average)
+in units of ``S``, and ``V`` loses 0.47 LSB a window. The loop makes this up
+with a mean error of 7.5 / 16 = 0.47 LSB per track a window, which goes into
+the track phases and not into ``Q``. The tracks therefore move away from
+``Q`` by one sample in about 8,700 windows (89 ms of replay at full speed).
+A fresh window sets ``Q`` and the track phases back to zero.
+
+A forward pass is 538 ticks of the stall enable: 522 read ticks (``r`` = 0
+to 521) and 16 drain ticks. A backward pass is ``N + 26`` ticks: ``N + 6``
+read ticks (``r`` = 0 to ``N + 5``) and 20 drain ticks. Loop steps are the
+ticks with ``r >= 6``, so output step ``c = r - 6`` runs to 531. Stages 2 to
+5 load their start values at tick 0 and advance only at loop steps: ``PS =
+0``, ``PC = 4``, ``R = 0``, ``RC = 4``, ``S = 0``, ``K = 16``, ``V`` the
+start velocity, ``rest = 0`` and ``Z = 0``. Stage 6 holds ``(V + 128) >>
+8``. Stages 6 and 7 and the neighbor registers advance at every tick, so at
 output step 0 they already hold the start values.
 
 The common phase ``Q`` follows the velocity, ``Q[c+1] = Q[c] + v[c]``. The
@@ -291,25 +308,52 @@ partition computes ``Q`` and the span test itself from its own stage 7 ``v``,
 and the top does the same for the sequencer, ``det_last`` and ``BEATS``.
 
 The loop tracks a speed offset of at least 1/256 sample per sample either
-way. A window then covers ``512 / (1 + v)`` positions: at exactly +1/256 the
-count is 510 or 511 (512 while the velocity is acquired) and at -1/256 it is
-514, with 513 and 515 where the start phase crosses half a sample, so the
-range is 510 to 515. The RTL must work for every ``N`` from 506 to 515.
+way. A window then covers ``512 / (1 + v)`` positions. At exactly +1/256 the
+count is 510, or 511 when the start phase is below -0.492 sample (512 while
+the velocity is acquired). At -1/256 it is 514, or 515 when the start phase
+is below -0.492 sample, and 513 never occurs. The range is therefore 510 to
+515, and the RTL must work for every ``N`` from 506 to 515.
 
-The first window after a core reset, after a window that capture dropped or
-after a capture reset, and the first after a flush, is fresh. It starts from
-the reset state, has slip 0 and no tail, and reads buffer address 0 in
-place of the tail. Its first 8 beats (in tape order) are lead-in, re-timed
-from copies of sample 0, and the detector discards them. The window next to
-a dropped window therefore carries nothing over the gap.
+Beyond the tracked range nothing is clamped and no window is marked. Worked
+from the span rule over every start phase, ``Q`` stays inside the
+interpolator's clamp of 4 samples for offsets from -1.44/256 to +1.75/256
+(``v`` from -23 to +28 LSB), before track skew and loop lag are added. At
++2/256 ``Q`` reaches 4.45 samples at the end of a window, so the last
+outputs are interpolated at a clamped phase. Below about -1.49/256 step 515
+still lies inside the span, ``N`` stays at 515 and the start phase falls
+below -0.5 sample. It then drops further with every window, slowly at
+-1.5/256 and by about one sample a window at -2/256, until the phases reach
+the clamp. A count below 505 would need a slip above 7, which the 4-bit slip
+cannot carry.
+
+The first window after a core reset, a window that capture marks as
+following a dropped window or a capture reset, and the first window after a
+flush are fresh. A fresh window starts from the reset state, has slip 0 and
+no tail, and reads buffer address 0 in place of the tail. Its first 8
+forward steps lie ahead of its first sample and would be re-timed from
+copies of sample 0, so they are not sent. A fresh window sends ``N - 8``
+beats, backward beats 0 to ``N - 9``, and ``det_last`` is on beat ``N - 9``.
+The partitions still produce all ``N`` beats, and the top drops the last 8.
+Its path rows and ``BEATS`` still cover all ``N`` steps. The window next to a
+dropped window therefore carries nothing over the gap.
 
 The last window of a data set holds back the positions past its span
-(``x[504]`` to ``x[511]``). On ``CTRL.FLUSH`` the core, once idle with no
-full buffer, replays a flush window from the tail alone, with ``E`` = 8 and
-``tail[12]`` past the tail. It gives about 8 beats with ``det_last`` on the
-last, counts as a replayed window and uses a bank, and the window after it
-is fresh. A flush with no tail held (after a core reset or another flush)
-only clears the request.
+(``x[504]`` to ``x[511]``). A write of 1 to ``CTRL.FLUSH`` requests a flush.
+Once idle with no full buffer, the core replays a flush window from the tail
+alone, with ``E`` = 8 and ``tail[12]`` past the tail. Its passes are as long
+as any other (538 ticks forward and ``N + 26`` backward). It is not fresh,
+sends all of its ``N`` beats (8 at zero offset, 7 to 9 at 1/256) with
+``det_last`` on the last, counts as a replayed window and uses a bank, and
+the window after it is fresh. A flush with no tail held (after a core reset
+or another flush) only clears the request.
+
+A flush costs about 580 core cycles, while a window leaves only 1,177 -
+1,083 = 94 cycles spare at 515 beats. If the next data set follows at once,
+its first window waits for the flush, and its third window finds the buffer
+of the first still in replay and is dropped. The host must therefore leave
+at least 400 core cycles (3.5 us at full speed, 5.2 us speed-matched)
+between the last capture beat of a data set and the first beat of the next
+when it requests a flush.
 
 Start states and slips
 ----------------------
@@ -318,18 +362,18 @@ The forward end state of window ``n`` is ``phi[N]`` and the offsets of each
 track after step ``N - 1``, ``env_{N-1}``, ``dr_{N-1}``, the history
 ``(y[N-1], d[N-1])``, ``V_end`` and ``Q[N]``.
 
-The next window starts from the saved state less its slip
-``sigma = 512 - N`` (-3 to +2): ``Q = Q[N] - 4096 sigma`` and every track
-starts at ``phi[0] = sat16(phi_end - 4096 sigma)``. The slip comes from the
-count and not from rounding ``Q[N]``, because the steps are ``1 + v`` apart
-and a rounding interval is one sample wide. For example at +1/256 with the
-window starting at -0.496 sample, step 510 falls at 511.496 and step 511 at
+The next window starts from the saved state less the slip ``sigma = 512 -
+N`` of this window (-3 to +2 in the tracked range), and that is the slip
+applied at its start: ``Q = Q[N] - 4096 sigma`` and every track starts at
+``phi[0] = sat16(phi_end - 4096 sigma)``. The slip comes from the count and
+not from rounding ``Q[N]``, because the steps are ``1 + v`` apart and a
+rounding interval is one sample wide. For example at +1/256 with the window
+starting at -0.496 sample, step 510 falls at 511.496 and step 511 at
 512.500, so ``N`` = 511, while the rounded end phase 1.500 would give a slip
-of 2 and send one position twice. The start phase lies in
-``[-2048, 2048 + |v|)``. The same ``sigma`` is removed from all 16 tracks,
-so the learned offsets stay valid. A fresh window starts from the reset
-state: ``phi``, offsets, history, ``V`` and ``Q`` zero, ``env`` 1024 (64.0),
-``dr`` 0.
+of 2 and send one position twice. The start phase lies in ``[-2048, 2048 +
+|v|)``. The same ``sigma`` is removed from all 16 tracks, so the learned
+offsets stay valid. A fresh window starts from the reset state: ``phi``,
+offsets, history, ``V`` and ``Q`` zero, ``env`` 1024 (64.0), ``dr`` 0.
 
 The backward pass of window ``n`` starts from its own forward pass:
 ``phi[0] = sat16(-tau_f[N-1])``, ``V = V_end``, each offset
@@ -345,14 +389,15 @@ Smoother and output
 -------------------
 
 The forward pass writes ``tau_f[c] = phi[c]`` of each track to row ``c`` of
-the phase path, and the top writes ``{3'b0, K[c], V[c]}`` to row ``c`` of the
-velocity path, for ``c`` = 0 to ``N - 1``. Rows 0 to 511 are the macros and
-rows 512 to 514 are flops beside them, held with the bank. At backward step
-``c'`` (forward step ``N - 1 - c'``) the smoothed phase is
-``phi_s[c'] = (phi_b[c'] - tau_f[N - 1 - c']) >> 1`` and the output
-interpolator gives ``y_out[c']``. Beat ``c'`` carries ``y_out[c']`` of every
-track in ``det_data`` and the backward pass's ``dr_{c'}`` in
-``det_dropout``, and ``det_last`` is high on beat ``N - 1`` only.
+the phase path, and the top writes ``{3'b0, K[c], V[c]}`` to row ``c`` of
+the velocity path, for ``c`` = 0 to ``N - 1``. Rows 0 to 511 are the macros
+and rows 512 to 514 are flops beside them, held with the bank and cleared to
+0 by a core reset. At backward step ``c'`` (forward step ``N - 1 - c'``) the
+smoothed phase is ``phi_s[c'] = (phi_b[c'] - tau_f[N - 1 - c']) >> 1`` and
+the output interpolator gives ``y_out[c']``. Beat ``c'`` carries
+``y_out[c']`` of every track in ``det_data`` and the backward pass's
+``dr_{c'}`` in ``det_dropout``, and ``det_last`` is high on the last beat
+sent only, beat ``N - 1`` (or ``N - 9`` for a fresh window).
 
 The detector therefore receives each window in reverse time, latest position
 first, and takes its windows by ``det_last``. It does not count beats.
@@ -367,29 +412,31 @@ Window timing and stall
      - Core cycles
    * - Window-full handshake into the core domain
      - 4
-   * - Forward pass, 522 reads and 16 drain ticks
+   * - Forward pass, 522 read ticks and 16 drain ticks
      - 538
-   * - Backward pass, 521 reads
-     - 521
-   * - Backward pipeline and FIFO to the last ``det_valid``
-     - 20
+   * - Backward pass, the load tick, 520 reads and 20 drain ticks
+     - 541
    * - Margin
      - 17
    * - Total
      - 1,100
 
-The testbench's sustained workload measures the most core cycles from a
-window's last capture beat to its last detector beat as
-``window_cycles``; it must not exceed 1,100.
+The drain ticks take the last beats through the output interpolator and
+into the output FIFO, so with ``det_ready`` high the last beat of a window
+is offered within its own backward pass. The testbench's sustained workload
+measures the most core cycles from a window's last capture beat to its last
+detector beat as ``window_cycles``, and it must not exceed 1,100.
 
 The replay pipeline advances on one enable, ``adv``. The sequencer drops it
 when the output FIFO could not take every beat already in flight. The enable
 reaches each partition through its ``seq_adv`` port register, and the top
 takes its own copy through a matching register, so every gated register and
 every SRAM read enable at both levels sees the same value on the same edge.
-A stall therefore freezes both passes exactly, and the detector output does
-not depend on when ``det_ready`` falls. Only the backward pass produces
-beats, so only it can stall.
+A stall therefore freezes both levels exactly, and the detector output does
+not depend on when ``det_ready`` falls. The drain ticks stall like any other
+tick. Only the backward pass produces beats, but the sequencer holds back
+ticks in either pass while the FIFO is close to full, so a forward pass can
+also wait when ``det_ready`` is low at the end of the window before it.
 
 Buffers and ownership
 ---------------------
@@ -403,11 +450,12 @@ bank are flops beside the macros.
 
 Capture counts ``cap_valid`` beats in windows of 512. At a window's first
 beat it claims the buffer after the one it claimed last, if that buffer is
-free. If it is not free, the whole window is discarded, even if the buffer is
-freed part way through, and the overrun count rises by one. A capture reset
-forgets which buffer was claimed last, so the first claim after it takes
-either free buffer, buffer 0 first. A replayed
-window is therefore never a mix of two captures.
+free. If it is not free, the whole window is discarded, even if the buffer
+is freed part way through, and the overrun count rises by one. A discarded
+window claims nothing, so the next window asks for the same buffer. A
+capture reset forgets which buffer was claimed last, so the first claim
+after it takes either free buffer, buffer 0 first. A replayed window is
+therefore never a mix of two captures.
 
 Ownership passes with a four-phase level handshake for each buffer ``b``,
 which keeps every flop of the crossing in its own domain:
@@ -419,24 +467,48 @@ which keeps every flop of the crossing in its own domain:
 - Capture sees ``b`` as free only when ``full[b]`` is low and its
   synchronized ``held[b]`` is low.
 
-Capture passes the order with the full flags. For each buffer it gives
-which full buffer is older (completed earlier) and whether the window
-follows a dropped window or a capture reset. Both are set at least one
-``cap_clk`` cycle before ``full[b]`` rises and held while it is high, so the
-core's synchronized copies have settled when it sees ``full``. The core
-always takes the older full buffer, after a core reset too, so windows go
-out in tape order. For example, if a 25 us core reset stops the replay of
-window 12 while window 13 fills, window 13 completes, window 14 fills the
-freed buffer and window 15 is dropped, then 13 (fresh), 14 and 16 (fresh)
-follow the reset in that order.
+Capture passes the order with the full flags as one signal, ``older``,
+which names the buffer that holds the older full window. It is updated one
+``cap_clk`` cycle before a full flag rises and holds while either flag is
+high. Each buffer also has a fresh mark, written when the buffer is claimed
+and set when its window follows a dropped window or a capture reset. Both
+settle at least one ``cap_clk`` cycle before the full flag that they go
+with, so the core's synchronized copies are valid when it sees ``full``. We
+use one order signal and not a flag per buffer because a buffer can be
+refilled while the other stays full (a second core reset during a replay),
+and two per-buffer flags can then both claim to be newer. The core always
+takes the older full buffer, after a core reset too, so windows go out in
+tape order.
 
-Phase and velocity banks follow the replay count ``n`` (windows whose replay
-started since the core reset): window ``n`` uses bank ``n mod 2``, and the
-other bank keeps the previous window's stored paths. When the ring sets
-``CTRL.HOLD``, the bank that is not in use at that moment is held; every
-later window uses the other bank for both passes, and ``HELD_WINDOW`` gives
-the held window's number. Clearing ``HOLD`` lets the next window alternate
-again. Path reads over the ring always read the bank that is not in use.
+For example, take window 12 in replay from buffer 0 at full speed, with its
+last capture beat at 0 us, and a 15 us core reset from 1 us. Window 13
+completes in buffer 1 at 10.24 us, and window 14 fills buffer 0, which the
+reset freed. After the release the core replays 13, fresh, from about
+16.1 us to 25.5 us, so window 15 (first beat at 20.48 us) finds buffer 1
+still in replay and is dropped. Window 14 follows 13 with the state carried,
+and window 16 (30.72 us) takes buffer 1 and is fresh. With a 25 us reset
+the core holds buffer 1 for 13 from about 26.1 us to 35.5 us, so 16 is
+dropped as well, and 13 (fresh), 14 and 17 (fresh) follow the reset.
+
+Every window, flush windows included, takes the phase and velocity bank
+after the one that the last window used, and the first window after a core
+reset takes bank 0. The bank in use is that of the window in replay, or of
+the last window replayed while the core is idle. Path reads over the ring
+and ``BEATS`` always read the other bank, so a window's paths can be read
+from the start of the next window until the start of the one after. For
+example, with the core idle after window 9, path reads give window 8, and
+window 9 becomes readable when window 10 or a flush window starts. Windows
+are numbered by replay from 0 at the core reset, so ``WINDOWS`` reads
+``n + 1`` once window ``n`` has started.
+
+When the ring sets ``CTRL.HOLD``, the bank that is not in use at that moment
+is held. Every later window uses the other bank for both passes, and
+``HELD_WINDOW`` gives the held window's number. Clearing ``HOLD`` lets the
+next window take the bank after the one that the last window used. A
+``HOLD`` that stays set across a core reset holds bank 0 again once the
+core leaves reset. ``HELD_WINDOW`` and ``BEATS`` then read 0, the macro rows
+of bank 0 keep whatever they held before the reset, its flop rows read 0,
+and every window uses bank 1 until ``HOLD`` is cleared.
 
 Velocity loop latency
 ---------------------
@@ -464,25 +536,48 @@ another domain; the other side sees the change through its synchronizers.
    * - ``core_rst_n``
      - 60 ns (four ``clk_slow`` cycles)
      - sequencer, partitions' core logic, loops, saved state and tail,
-       output FIFO, replay count, held bank, ``FLUSH`` request
-     - a replay in progress stops; ``held`` falls, so capture frees the
-       buffer once it has lowered ``full``; full buffers are replayed whole
-       after the reset, older first
+       output FIFO, replay count, held bank, flop rows 512 to 514 of the
+       phase and velocity banks
+     - a replay in progress stops and ``held`` falls, so capture frees the
+       buffer once it has lowered ``full``. Full buffers are replayed whole
+       after the reset, older first.
    * - ``cap_rst_n``
-     - 120 ns (four ``cap_clk`` cycles at 33.3 MHz)
-     - capture, beat count, its ``full`` flags and its synchronizers
-     - a window being filled is abandoned; a buffer in replay stays with the
-       core until its replay ends, because capture's synchronized ``held``
-       resets to 1 and then follows the core
+     - 121 ns (four ``cap_clk`` cycles at 33.3 MHz)
+     - capture, beat count, its ``full`` flags, ``older``, the fresh marks
+       and its synchronizers
+     - a window being filled is abandoned. A full buffer that waits for the
+       core is lost and not counted in ``OVERRUNS``. A buffer in replay
+       stays with the core until its replay ends, because capture's
+       synchronized ``held`` resets to 1 and then follows the core.
    * - ``ring_rst_n``
      - 160 ns (four ``ring_clk`` cycles)
      - ring node and registers (configuration to reset values, ``RATE`` to
        fast, ``HOLD`` off)
      - the clock switch moves to ``clk_fast``
 
-After a core reset the detector drops the partial window that it was
-taking and starts a new one with the next beat. The next window is fresh,
-and the tail and the loop state are cleared with the core logic.
+Capture's two ``held`` synchronizers are released by the port reset itself,
+two cycles ahead of the rest of capture. They have followed the core by the
+time capture leaves reset, so a beat in capture's first cycle claims a free
+buffer like any other.
+
+The detector takes ``core_rst_n`` as its own reset. ``det_valid`` is low
+while the reset is asserted, and the detector drops the partial window that
+it was taking, whose beats carry no ``det_last``. The first beat after the
+release comes more than 500 ``det_clk`` cycles later, after a whole forward
+pass, and it starts a new window, which is fresh. The tail and the loop
+state are cleared with the core logic.
+
+A window whose replay the reset cut short is not replayed again, except when
+the reset falls within one ``cap_clk`` period of the replay start. Capture
+can then miss the short ``held`` pulse and keep ``full`` high, so the window
+is replayed whole, and fresh, after the release. If capture sees the pulse,
+the window is lost. No beat of it has been sent in either case, because
+beats come only from the backward pass.
+
+A flush request is kept in the ring domain, so it survives a core reset. It
+is served once the core is idle with no full buffer after the release. If
+no window has been replayed since the reset, no tail is held and the request
+only clears.
 
 Capture restarts after its reset at the first ``cap_valid`` beat after
 release, which it takes as a window's first beat. The sender must restart its
