@@ -93,7 +93,8 @@
       "+test=overrun",
       "+test=resets",
       "+test=ring",
-      "+test=reset_points"
+      "+test=reset_points",
+      "+test=joins"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,7 +64,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=speed_matched",
+      "+test=backpressure",
+      "+test=speed_offset",
+      "+test=dropouts",
+      "+test=all_dropout",
+      "+test=config",
+      "+test=overrun",
+      "+test=resets",
+      "+test=ring",
+      "+test=reset_points",
+      "+test=joins"
     ]
   },
   "spec": "doc/specification.rst",

@@ -360,8 +360,9 @@ covers a case yet, the row says so.
        whether flop rows 512 to 514 are reset, so a read of a short
        window's rows after a reset could not be predicted.
      - medium
-     - Rows 515 to 1,023 read 0, and a core reset clears the flop rows to 0
-       (Smoother and output; interface, Registers).
+     - Rows 515 to 1,023 read 0. A core reset clears the velocity path's
+       flop rows to 0 and leaves the phase path's, like its macro rows, as
+       they were (Smoother and output; interface, Registers).
      - none yet
    * - U10
      - After a core reset with both buffers full, the interface had the

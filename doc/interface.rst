@@ -290,8 +290,8 @@ Registers
      -
      - the path word at ``PATH_ADDR`` in the bank not in use. Each read
        increments ``PATH_ADDR`` modulo 1,024. Rows ``N`` to 514 hold what an
-       earlier window wrote (rows 512 to 514 read 0 after a core reset), and
-       rows 515 to 1,023 read 0.
+       earlier window wrote (a core reset clears the velocity path's rows 512
+       to 514, not the phase path's), and rows 515 to 1,023 read 0.
 
 Other addresses read 0 and ignore writes. The core uses the configuration
 registers (0x008 to 0x00B) directly, so they may be written only while no

@@ -391,8 +391,9 @@ Smoother and output
 The forward pass writes ``tau_f[c] = phi[c]`` of each track to row ``c`` of
 the phase path, and the top writes ``{3'b0, K[c], V[c]}`` to row ``c`` of
 the velocity path, for ``c`` = 0 to ``N - 1``. Rows 0 to 511 are the macros
-and rows 512 to 514 are flops beside them, held with the bank and cleared to
-0 by a core reset. At backward step ``c'`` (forward step ``N - 1 - c'``) the
+and rows 512 to 514 are flops beside them, held with the bank. A core reset
+clears the velocity path's flop rows to 0 and leaves the phase path's, like
+the macro rows, as they were. At backward step ``c'`` (forward step ``N - 1 - c'``) the
 smoothed phase is ``phi_s[c'] = (phi_b[c'] - tau_f[N - 1 - c']) >> 1`` and
 the output interpolator gives ``y_out[c']``. Beat ``c'`` carries
 ``y_out[c']`` of every track in ``det_data`` and the backward pass's
@@ -507,8 +508,8 @@ is held. Every later window uses the other bank for both passes, and
 next window take the bank after the one that the last window used. A
 ``HOLD`` that stays set across a core reset holds bank 0 again once the
 core leaves reset. ``HELD_WINDOW`` and ``BEATS`` then read 0, the macro rows
-of bank 0 keep whatever they held before the reset, its flop rows read 0,
-and every window uses bank 1 until ``HOLD`` is cleared.
+of bank 0 and its phase flop rows keep whatever they held before the reset,
+its velocity flop rows read 0, and every window uses bank 1 until ``HOLD`` is cleared.
 
 Velocity loop latency
 ---------------------
@@ -537,7 +538,7 @@ another domain; the other side sees the change through its synchronizers.
      - 60 ns (four ``clk_slow`` cycles)
      - sequencer, partitions' core logic, loops, saved state and tail,
        output FIFO, replay count, held bank, flop rows 512 to 514 of the
-       phase and velocity banks
+       velocity banks
      - a replay in progress stops and ``held`` falls, so capture frees the
        buffer once it has lowered ``full``. Full buffers are replayed whole
        after the reset, older first.

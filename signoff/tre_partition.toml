@@ -5,7 +5,7 @@ patience = 3
 # The partition's last ECO round (PARTITION_ECO_ROUNDS in the Makefile, which
 # passes it to every run it starts)
 [vars]
-final = "eco2"
+final = "eco3"
 
 [files]
 # Synthesis from the base flow; the layout after its last ECO round
@@ -48,14 +48,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # The top's velocity buffer, which the testbench of the partition simulates
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# The other runs of the top's testbench, for coverage and mutants. The
-# design's own bench keeps the workload alone, which sets the power figure
-# and the gate-level runs.
-[[extra_bench]]
-top = "garua_tre_tb"
-files = ["rtl/top/garua_tre.sv", "rtl/top/tre_capture.sv", "rtl/top/tre_clock_switch.sv", "rtl/top/tre_register_core.sv", "rtl/top/tre_result.sv", "rtl/top/tre_ring_node.sv", "rtl/top/tre_sequencer.sv", "rtl/top/tre_velocity.sv", "rtl/top/tre_velocity_ram.sv", "tb/garua_tre_tb.sv"]
-plusargs = ["+test=speed_matched", "+test=backpressure", "+test=speed_offset", "+test=dropouts", "+test=all_dropout", "+test=config", "+test=overrun", "+test=resets", "+test=ring", "+test=reset_points"]
 
 # Scan
 [[inserted]]

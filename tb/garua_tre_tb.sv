@@ -11,6 +11,7 @@ module garua_tre_tb;
   localparam logic [9:0] AddrWindows = 10'h004;
   localparam logic [9:0] AddrOverruns = 10'h005;
   localparam logic [9:0] AddrSlip = 10'h006;
+  localparam logic [9:0] AddrBeats = 10'h007;
   localparam logic [9:0] AddrSliceTh = 10'h008;
   localparam logic [9:0] AddrDropLo = 10'h009;
   localparam logic [9:0] AddrDropHi = 10'h00A;
@@ -18,6 +19,12 @@ module garua_tre_tb;
   localparam logic [9:0] AddrPathSel = 10'h010;
   localparam logic [9:0] AddrPathAddr = 10'h011;
   localparam logic [9:0] AddrPathData = 10'h012;
+  localparam logic [9:0] AddrUnused = 10'h00C;
+
+  // CTRL bits
+  localparam logic [15:0] CtrlRate = 16'h0001;
+  localparam logic [15:0] CtrlHold = 16'h0002;
+  localparam logic [15:0] CtrlFlush = 16'h0004;
 
   // Limits
   localparam realtime CoreResetNs = 60.0;
@@ -26,7 +33,10 @@ module garua_tre_tb;
   localparam int WindowBudget = 1100;
   localparam int ResponseCycles = 64;
   localparam int Beats = 512;
-  localparam int MaxWindows = 48;
+  localparam int Rows = 515;
+  localparam int Margin = 8;
+  localparam int MaxWindows = 72;
+  localparam int MaxBeats = MaxWindows * Rows;
 
   // Inputs change 1 ns after the clock edge, so no simulator can order them against the sampling edge.
   localparam realtime DriveDelay = 1.0;
@@ -46,6 +56,7 @@ module garua_tre_tb;
   wire [127:0] det_data;
   wire [15:0] det_dropout;
   wire det_valid;
+  wire det_last;
   logic det_ready = 1'b1;
   logic ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = '0;
@@ -53,8 +64,8 @@ module garua_tre_tb;
   wire [15:0] ring_out_data;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [43:0] scan_in = '0;
-  wire [43:0] scan_out;
+  logic [55:0] scan_in = '0;
+  wire [55:0] scan_out;
 
   garua_tre dut (
     .clk_fast       (clk_fast),
@@ -67,6 +78,7 @@ module garua_tre_tb;
     .det_data       (det_data),
     .det_dropout    (det_dropout),
     .det_valid      (det_valid),
+    .det_last       (det_last),
     .det_ready      (det_ready),
     .ring_clk       (ring_clk),
     .ring_in_valid  (ring_in_valid),
@@ -222,50 +234,70 @@ module garua_tre_tb;
     int dropped;
   } scenario_t;
 
+  // det.hex holds {last, dropout, data} for every beat sent by every replayed window, path.hex 515 rows a
+  // window with bit 288 set on rows beyond the window's span, info.hex one word a window:
+  // slip [7:0], capture window [19:8] (0xFFF for a flush window), forward steps N in the span [31:20],
+  // steps not sent as beats [35:32], fresh [36], flush [37], symbols known [38], cut by a core reset [39],
+  // first and last tape symbol of the reference track [63:40] and [87:64].
   logic [128:0] cap_mem [MaxWindows * Beats];
-  logic [144:0] det_mem [MaxWindows * Beats];
-  logic [288:0] path_mem [MaxWindows * Beats];
-  logic [16:0] info_mem [MaxWindows];
-  logic [16:0] cfg_mem [8];
+  logic [146:0] det_mem [MaxBeats];
+  logic [289:0] path_mem [MaxWindows * Rows];
+  logic [96:0] info_mem [MaxWindows];
+  logic [16:0] cfg_mem [9];
+  int det_start [MaxWindows];
+  int det_scenario [MaxWindows];
+  int scenarios_loaded = 0;
   int cap_loaded = 0;
   int det_loaded = 0;
+  int beats_loaded = 0;
 
-  // Bit 128, 144, 288 or 16 stays set where the file gave no line, which counts the windows.
+  // Bit 128, 146, 289 or 96 stays set where the file gave no line, which counts the windows.
   function automatic scenario_t load_scenario(string name);
     scenario_t s;
     string folder;
+    int beats;
     folder = {cases_dir, "/", name, "/"};
     s.name = name;
     s.cap_base = cap_loaded;
     s.det_base = det_loaded;
     for (int i = cap_loaded * Beats; i < MaxWindows * Beats; i++) cap_mem[i][128] = 1'b1;
-    for (int i = det_loaded * Beats; i < MaxWindows * Beats; i++) begin
-      det_mem[i][144] = 1'b1;
-      path_mem[i][288] = 1'b1;
-    end
-    for (int i = det_loaded; i < MaxWindows; i++) info_mem[i][16] = 1'b1;
-    for (int i = 0; i < 8; i++) cfg_mem[i] = 17'h10000;
+    for (int i = beats_loaded; i < MaxBeats; i++) det_mem[i][146] = 1'b1;
+    for (int i = det_loaded * Rows; i < MaxWindows * Rows; i++) path_mem[i][289] = 1'b1;
+    for (int i = det_loaded; i < MaxWindows; i++) info_mem[i][96] = 1'b1;
+    for (int i = 0; i < 9; i++) cfg_mem[i] = 17'h10000;
     $readmemh({folder, "cfg.hex"}, cfg_mem);
     $readmemh({folder, "cap.hex"}, cap_mem, cap_loaded * Beats);
-    $readmemh({folder, "det.hex"}, det_mem, det_loaded * Beats);
-    $readmemh({folder, "path.hex"}, path_mem, det_loaded * Beats);
+    $readmemh({folder, "det.hex"}, det_mem, beats_loaded);
+    $readmemh({folder, "path.hex"}, path_mem, det_loaded * Rows);
     $readmemh({folder, "info.hex"}, info_mem, det_loaded);
     s.cap_windows = 0;
     while (s.cap_base + s.cap_windows < MaxWindows && !cap_mem[(s.cap_base + s.cap_windows) * Beats + Beats - 1][128])
       s.cap_windows++;
     s.det_windows = 0;
-    while (s.det_base + s.det_windows < MaxWindows && !info_mem[s.det_base + s.det_windows][16])
+    while (s.det_base + s.det_windows < MaxWindows && !info_mem[s.det_base + s.det_windows][96])
       s.det_windows++;
+    beats = beats_loaded;
     for (int d = 0; d < s.det_windows; d++) begin
-      if (det_mem[(s.det_base + d) * Beats + Beats - 1][144] || path_mem[(s.det_base + d) * Beats + Beats - 1][288])
+      int n;
+      n = sent_of(s.det_base + d);
+      det_start[s.det_base + d] = beats;
+      det_scenario[s.det_base + d] = scenarios_loaded;
+      if (n < 1 || n > Rows || beats + n > MaxBeats)
+        fail($sformatf("%s: replayed window %0d has %0d beats", name, d, n));
+      else if (det_mem[beats + n - 1][146] || path_mem[(s.det_base + d) * Rows + Rows - 1][289])
         fail($sformatf("%s: det.hex or path.hex is shorter than info.hex", name));
-      if (info_mem[s.det_base + d][15:8] >= s.cap_windows)
+      else if (det_mem[beats + n - 1][144] !== 1'b1)
+        fail($sformatf("%s: the last beat of replayed window %0d has no last flag", name, d));
+      if (!is_flush(s.det_base + d) && info_mem[s.det_base + d][19:8] >= s.cap_windows)
         fail($sformatf("%s: replayed window %0d names a capture window not in cap.hex", name, d));
+      beats += n;
     end
-    if (s.cap_windows == 0 || s.det_windows == 0 || cfg_mem[7][16])
+    if (beats < MaxBeats && !det_mem[beats][146])
+      fail($sformatf("%s: det.hex holds more beats than info.hex gives", name));
+    if (s.cap_windows == 0 || s.det_windows == 0 || cfg_mem[8][16])
       fail($sformatf("scenario %s could not be read from %s", name, folder));
 
-    // cfg.hex: windows, rate, SLICE_TH, DROP_LO, DROP_HI, GAINS, replayed windows, dropped windows
+    // cfg.hex: windows, rate, SLICE_TH, DROP_LO, DROP_HI, GAINS, replayed windows, dropped windows, flush windows
     s.slow = cfg_mem[1][0];
     s.slice_th = cfg_mem[2][15:0];
     s.drop_lo = cfg_mem[3][15:0];
@@ -277,18 +309,44 @@ module garua_tre_tb;
                      cfg_mem[0][15:0], cfg_mem[6][15:0], s.cap_windows, s.det_windows));
     cap_loaded += s.cap_windows;
     det_loaded += s.det_windows;
+    beats_loaded = beats;
+    scenarios_loaded++;
     $display("scenario %s: %0d capture windows, %0d replayed", name, s.cap_windows, s.det_windows);
     return s;
   endfunction
 
+  function automatic int beats_of(int det);
+    return int'(info_mem[det][31:20]);
+  endfunction
+
+  function automatic int sent_of(int det);
+    return int'(info_mem[det][31:20]) - int'(info_mem[det][35:32]);
+  endfunction
+
+  function automatic bit is_flush(int det);
+    return info_mem[det][37];
+  endfunction
+
   function automatic int capture_of(scenario_t s, int replayed);
-    return s.cap_base + int'(info_mem[s.det_base + replayed][15:8]);
+    return is_flush(s.det_base + replayed) ? -1 : s.cap_base + int'(info_mem[s.det_base + replayed][19:8]);
   endfunction
 
   function automatic logic [15:0] slip_of(scenario_t s, int replayed);
     logic [7:0] slip;
     slip = info_mem[s.det_base + replayed][7:0];
     return {{8{slip[7]}}, slip};
+  endfunction
+
+  function automatic logic [15:0] scenario_beats(scenario_t s, int replayed);
+    return 16'(beats_of(s.det_base + replayed));
+  endfunction
+
+  // The last replayed window of a scenario with the given beat count
+  function automatic int window_with_beats(scenario_t s, int beats);
+    int found;
+    found = -1;
+    for (int d = 0; d < s.det_windows; d++) if (beats_of(s.det_base + d) == beats) found = d;
+    return found;
   endfunction
 
   // Capture sender
@@ -385,7 +443,7 @@ module garua_tre_tb;
 
   clocking det_cb @(posedge det_clk);
     default input #1step;
-    input det_valid, det_data, det_dropout, det_ready;
+    input det_valid, det_last, det_data, det_dropout, det_ready;
   endclocking
 
   typedef struct {
@@ -423,8 +481,14 @@ module garua_tre_tb;
   bit first_hold = 1'b0;
   int first_hold_length = 0;
   bit held_offer = 1'b0;
-  logic [143:0] held_value;
-  logic [127:0] window_data [Beats];
+  logic [144:0] held_value;
+  logic [127:0] window_data [Rows];
+
+  // Tape order: the last symbol of the reference track sent so far, and the model window that sent it
+  bit order_known = 1'b0;
+  int order_symbol = 0;
+  int order_det = -1;
+  int order_joins = 0;
 
   function automatic void expect_window(int det, int source);
     expect_t e;
@@ -438,19 +502,24 @@ module garua_tre_tb;
     for (int d = first; d < first + count; d++) expect_window(s.det_base + d, capture_of(s, d));
   endfunction
 
-  function automatic string track_list(logic [143:0] got, logic [143:0] want);
+  function automatic string track_list(logic [144:0] got, logic [144:0] want);
     string text;
     text = "";
     for (int k = 0; k < 16; k++)
       if (got[8 * k +: 8] !== want[8 * k +: 8] || got[128 + k] !== want[128 + k])
-        text = {text, $sformatf(" %0d:%02h/%0b(want %02h/%0b)", k, got[8 * k +: 8], got[128 + k], want[8 * k +: 8], want[128 + k])};
+        text = {text, $sformatf(" track %0d expected %02h/%0b got %02h/%0b", k, want[8 * k +: 8], want[128 + k],
+                                got[8 * k +: 8], got[128 + k])};
+    if (got[144] !== want[144]) text = {text, $sformatf(" det_last expected %0b got %0b", want[144], got[144])};
     return text;
   endfunction
 
-  // Beat b of a window must carry sample 511 - b, so the reversed capture correlates with it and the forward one does not.
-  function automatic void check_order(expect_t e);
+  // Beat b of a window of N steps carries buffer address N - 1 - b - Margin, so the reversed capture
+  // correlates with it and the forward one does not.
+  function automatic void check_order(expect_t e, int beats);
+    int steps;
     real best_reverse;
     real best_forward;
+    steps = beats_of(e.det);
     best_reverse = -1.0;
     best_forward = -1.0;
     for (int shift = -4; shift <= 4; shift++) begin
@@ -464,10 +533,10 @@ module garua_tre_tb;
       power_y = 0.0;
       power_reverse = 0.0;
       power_forward = 0.0;
-      for (int b = 0; b < Beats; b++) begin
+      for (int b = 0; b < beats; b++) begin
         int reverse_index;
         int forward_index;
-        reverse_index = Beats - 1 - b + shift;
+        reverse_index = steps - 1 - b - Margin + shift;
         forward_index = b + shift;
         if (reverse_index < 0) reverse_index = 0;
         if (reverse_index > Beats - 1) reverse_index = Beats - 1;
@@ -497,10 +566,46 @@ module garua_tre_tb;
       fail($sformatf("window %0d is not in reverse time: correlation %0.2f reversed, %0.2f forward", windows_closed, best_reverse, best_forward));
   endfunction
 
+  // Every tape symbol once and in order. A window that continues the one before it must start at the
+  // next symbol; a fresh one may skip symbols but never go back. A model window with a lower number, or
+  // a window of another scenario, starts a new data set.
+  function automatic void check_tape_order(int det, bit whole);
+    logic [96:0] info;
+    int first;
+    int last;
+    info = info_mem[det];
+    first = int'($signed(info[63:40]));
+    last = int'($signed(info[87:64]));
+    if (order_det < 0 || det <= order_det || det_scenario[det] != det_scenario[order_det] || !info[38]) begin
+      order_known = info[38] && whole;
+    end else if (order_known) begin
+      if (!info[36] && first != order_symbol + 1)
+        fail($sformatf("window %0d (model window %0d) starts at tape symbol %0d after symbol %0d", windows_closed,
+                       det, first, order_symbol));
+      else if (info[36] && first <= order_symbol)
+        fail($sformatf("fresh window %0d (model window %0d) goes back to tape symbol %0d after symbol %0d",
+                       windows_closed, det, first, order_symbol));
+      order_joins++;
+    end else begin
+      order_known = whole;
+    end
+    order_symbol = last;
+    order_det = det;
+  endfunction
+
+  function automatic void close_window(bit whole);
+    det_open = 1'b0;
+    if (det_expect.det >= 0) check_tape_order(det_expect.det, whole);
+    if (det_expect.det >= 0 && info_mem[det_expect.det][39] && whole)
+      fail($sformatf("window %0d (model window %0d) was to be cut by a core reset and was delivered whole",
+                     windows_closed, det_expect.det));
+  endfunction
+
   function automatic void take_beat();
-    logic [143:0] got;
-    logic [143:0] want;
-    got = {det_cb.det_dropout, det_cb.det_data};
+    logic [144:0] got;
+    logic [144:0] want;
+    int beats;
+    got = {det_cb.det_last, det_cb.det_dropout, det_cb.det_data};
     if (!det_open) begin
       if (expect_queue.size() != 0) begin
         det_expect = expect_queue.pop_front();
@@ -516,40 +621,48 @@ module garua_tre_tb;
       windows_opened++;
     end
 
-    if (det_expect.det >= 0) begin
-      want = det_mem[det_expect.det * Beats + det_beat][143:0];
+    beats = (det_expect.det >= 0) ? sent_of(det_expect.det) : Rows;
+    if (det_expect.det >= 0 && det_beat < beats) begin
+      want = det_mem[det_start[det_expect.det] + det_beat][144:0];
       if (got !== want) begin
         beat_mismatches++;
         window_mismatches++;
         if (beat_mismatches <= show_mismatches)
-          fail($sformatf("window %0d (model window %0d) beat %0d, sample %0d, tracks%s", windows_opened - 1,
-                         det_expect.det, det_beat, Beats - 1 - det_beat, track_list(got, want)));
+          fail($sformatf("window %0d (model window %0d) beat %0d of %0d:%s", windows_opened - 1, det_expect.det,
+                         det_beat, beats, track_list(got, want)));
         else
           errors++;
       end
+    end else if (det_expect.det >= 0 && det_beat == beats) begin
+      fail($sformatf("window %0d (model window %0d) goes on past its %0d beats without det_last", windows_opened - 1,
+                     det_expect.det, beats));
+    end else if (det_beat >= Rows) begin
+      fail($sformatf("window %0d goes on past %0d beats without det_last", windows_opened - 1, Rows));
     end
-    window_data[det_beat] = det_cb.det_data;
+    if (det_beat < Rows) window_data[det_beat] = det_cb.det_data;
     det_beat++;
     beats_taken++;
 
-    if (det_beat == Beats) begin
+    if (det_cb.det_last === 1'b1) begin
       realtime elapsed;
       int cycles;
-      det_open = 1'b0;
+      close_window(1'b1);
       windows_closed++;
       if (det_expect.det >= 0) windows_checked++;
       if (window_mismatches != 0)
-        $display("window %0d (model window %0d): %0d of 512 beats differ", windows_closed - 1, det_expect.det, window_mismatches);
+        $display("window %0d (model window %0d): %0d of %0d beats differ", windows_closed - 1, det_expect.det,
+                 window_mismatches, det_beat);
       if (measure_cycles && det_expect.tag >= 0 && cap_done_time.exists(det_expect.tag)) begin
         elapsed = $realtime - cap_done_time[det_expect.tag];
         cycles = int'($floor(elapsed / core_period)) + 1;
         if (cycles > window_cycles_max) window_cycles_max = cycles;
+        if (verbose) $display("window %0d: %0d core cycles from its last capture beat", windows_closed - 1, cycles);
       end
-      if (order_check && det_expect.det >= 0 && det_expect.source >= 0) check_order(det_expect);
+      if (order_check && det_expect.det >= 0 && det_expect.source >= 0 && det_beat <= Rows) check_order(det_expect, det_beat);
       if (!first_window_reported && det_expect.det >= 0) begin
         first_window_reported = 1'b1;
         if (beat_mismatches == 0)
-          $display("first window after reset: all 512 beats match, samples 511, 510 and 0 included");
+          $display("first window after reset: all %0d beats match, the edge beats included", det_beat);
       end
     end
   endfunction
@@ -562,8 +675,10 @@ module garua_tre_tb;
     if (!core_reset_seen) begin
     end else if (!core_rst_n) begin
       if (det_cb.det_valid) fail("det_valid high during core reset");
-      if (det_open) windows_cut++;
-      det_open = 1'b0;
+      if (det_open) begin
+        windows_cut++;
+        close_window(1'b0);
+      end
       det_beat = 0;
       det_since_release = 0;
       held_offer = 1'b0;
@@ -571,15 +686,16 @@ module garua_tre_tb;
       bit taken;
       if (det_since_release < 3) det_since_release++;
       if (det_cb.det_valid && det_since_release <= 2) fail("det_valid high in the two cycles after the core reset's release");
+      if (det_cb.det_last === 1'b1 && det_cb.det_valid !== 1'b1) fail("det_last high without det_valid");
 
       // An offered beat holds until it transfers
-      if (held_offer && (!det_cb.det_valid || {det_cb.det_dropout, det_cb.det_data} !== held_value))
-        fail("det_valid fell or det_data changed before the beat transferred");
+      if (held_offer && (!det_cb.det_valid || {det_cb.det_last, det_cb.det_dropout, det_cb.det_data} !== held_value))
+        fail("det_valid fell or det_data, det_dropout or det_last changed before the beat transferred");
 
       taken = det_cb.det_valid && det_cb.det_ready;
       if (taken) take_beat();
       held_offer = det_cb.det_valid && !det_cb.det_ready;
-      held_value = {det_cb.det_dropout, det_cb.det_data};
+      held_value = {det_cb.det_last, det_cb.det_dropout, det_cb.det_data};
 
       // Stall plan
       if (taken && stall_plan.size() != 0 && stall_plan[0].window == windows_opened - 1 && stall_plan[0].beat == det_beat - 1) begin
@@ -929,9 +1045,7 @@ module garua_tre_tb;
   endtask
 
   // Scenario runs
-  task automatic run_scenario(input string name, input int gap);
-    scenario_t s;
-    s = load_scenario(name);
+  task automatic run_loaded(input scenario_t s, input int gap);
     power_on();
     apply_config(s, 1'b0);
     for (int w = 0; w < s.cap_windows; w++) begin
@@ -943,6 +1057,12 @@ module garua_tre_tb;
     check_register(AddrWindows, 16'(s.det_windows), "WINDOWS");
     check_register(AddrOverruns, 16'(s.dropped), "OVERRUNS");
     check_register(AddrSlip, slip_of(s, s.det_windows - 1), "SLIP");
+    // Idle, the bank not in use is the next window's, which holds the window before the last
+    if (s.det_windows >= 2) check_register(AddrBeats, scenario_beats(s, s.det_windows - 2), "BEATS when idle");
+  endtask
+
+  task automatic run_scenario(input string name, input int gap);
+    run_loaded(load_scenario(name), gap);
   endtask
 
   task automatic test_workload();
@@ -962,7 +1082,7 @@ module garua_tre_tb;
     if (!s.slow) fail("the speed_matched case is not at the slow rate");
     power_on();
     apply_config(s, 1'b0);
-    ring_write(AddrCtrl, 16'h0001);
+    ring_write(AddrCtrl, CtrlRate);
     for (int i = 0; i < 20; i++) begin
       ring_read(AddrStatus, status);
       if (status[0]) break;
@@ -986,77 +1106,120 @@ module garua_tre_tb;
     check_register(AddrWindows, 16'(s.det_windows), "WINDOWS after ring reset");
   endtask
 
-  task automatic test_backpressure();
+  function automatic void plan_stall(input int window, input int beat, input int length);
     stall_t st;
+    st.window = window;
+    st.beat = beat;
+    st.length = length;
+    stall_plan.push_back(st);
+  endfunction
+
+  task automatic test_backpressure();
+    scenario_t s;
     int budget;
     int beat;
-    // Fixed offsets first, then lengths 1 to 30, then random stalls
-    st.window = 0;
-    st.beat = -1;
-    st.length = 7;
-    stall_plan.push_back(st);
-    for (int b = 0; b < Beats; b++) begin
-      if (b < 4 || b == 255 || b == 256 || b >= 508) begin
-        st.window = 0;
-        st.beat = b;
-        st.length = (b % 3) + 1;
-        stall_plan.push_back(st);
-      end
-    end
-    for (int length = 1; length <= 30; length++) begin
-      st.window = (length <= 15) ? 1 : 2;
-      st.beat = (length <= 15) ? 33 * length : 33 * (length - 15) + 7;
-      st.length = length;
-      stall_plan.push_back(st);
-    end
-    for (int b = 0; b < Beats; b += 8) begin
-      st.window = 3;
-      st.beat = b + 3;
-      st.length = 1;
-      stall_plan.push_back(st);
-    end
+    int beats;
+    s = load_scenario("workload");
+
+    // Fixed offsets first, the window's last beats among them, then lengths 1 to 30, then random stalls.
+    // A stall after beat N - 2 holds the det_last beat, and one after beat N - 1 the next window's first.
+    plan_stall(0, -1, 7);
+    beats = sent_of(s.det_base);
+    for (int b = 0; b < beats; b++)
+      if (b < 4 || b == 255 || b == 256 || b >= beats - 4) plan_stall(0, b, (b % 3) + 1);
+    for (int length = 1; length <= 30; length++)
+      plan_stall((length <= 15) ? 1 : 2, (length <= 15) ? 33 * length : 33 * (length - 15) + 7, length);
+    beats = sent_of(s.det_base + 3);
+    for (int b = 0; b + 3 < beats - 2; b += 8) plan_stall(3, b + 3, 1);
+    plan_stall(3, beats - 2, 25);
+    plan_stall(3, beats - 1, 30);
     for (int w = 4; w < 12; w++) begin
       budget = 360;
+      beats = sent_of(s.det_base + w);
       if (plan_random(0, 1) == 1) begin
-        st.window = w;
-        st.beat = -1;
-        st.length = plan_random(1, 30);
-        budget -= st.length;
-        stall_plan.push_back(st);
+        plan_stall(w, -1, plan_random(1, 30));
+        budget -= stall_plan[$].length;
       end
       beat = plan_random(0, 40);
-      while (beat < Beats && budget > 30) begin
-        st.window = w;
-        st.beat = beat;
-        st.length = plan_random(1, 30);
-        budget -= st.length;
-        stall_plan.push_back(st);
+      while (beat < beats && budget > 30) begin
+        plan_stall(w, beat, plan_random(1, 30));
+        budget -= stall_plan[$].length;
         beat += plan_random(1, 90);
       end
     end
     $display("backpressure: %0d stalls planned", stall_plan.size());
-    run_scenario("workload", 200);
+    run_loaded(s, 200);
     if (stall_plan.size() != 0) fail($sformatf("%0d planned stalls were not applied", stall_plan.size()));
   endtask
 
-  task automatic test_speed_offset();
+  // The velocity path's flop rows 512 to 514 read 0 after a core reset. The phase path's keep older
+  // windows' words, like its macro rows, so they are not read here.
+  task automatic check_rows_cleared();
+    logic [15:0] value;
+    for (int select = 16; select < 18; select++) begin
+      ring_write(AddrPathSel, 16'(select));
+      ring_write(AddrPathAddr, 16'(Beats));
+      for (int row = Beats; row < Rows; row++) begin
+        ring_read(AddrPathData, value);
+        if (value !== 16'h0000) fail($sformatf("path %0d row %0d reads 0x%04h after a core reset", select, row, value));
+      end
+    end
+  endtask
+
+  // Steady speed offsets, each from a core reset: SLIP, WINDOWS and BEATS are read in every window. The
+  // windows at -1/256 reach rows 512 and 513 in both banks. Early in each window those rows of the window
+  // before are read, so each bank's flop rows must hold their own window, and the next core reset must
+  // clear them.
+  task automatic offset_windows(input string name);
     scenario_t s;
     logic [15:0] value;
-    s = load_scenario("speed_offset");
-    power_on();
-    apply_config(s, 1'b0);
+    int base;
+    s = load_scenario(name);
+    base = windows_opened;
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    check_rows_cleared();
+    ring_write(AddrPathSel, 16'd0);
     for (int w = 0; w < s.cap_windows; w++) void'(queue_window(s.cap_base + w));
     expect_scenario(s, 0, s.det_windows);
     for (int d = 0; d < s.det_windows; d++) begin
-      while (!(windows_closed > d || (windows_opened == d + 1 && det_beat >= 200)) && $realtime < 200000.0) #10.0;
+      realtime limit;
+      limit = $realtime + 40000.0;
+      while (d > 0 && !(windows_closed > base + d || (windows_opened == base + d + 1 && det_beat >= 20)) && $realtime < limit) #10.0;
+      if (d > 0) begin
+        ring_write(AddrPathAddr, 16'(Beats));
+        for (int row = Beats; row < Beats + 2; row++) begin
+          logic [288:0] word;
+          word = path_mem[(s.det_base + d - 1) * Rows + row][288:0];
+          ring_read(AddrPathData, value);
+          if (!word[288] && value !== word[15:0])
+            fail($sformatf("%s: row %0d of window %0d reads 0x%04h during window %0d, model 0x%04h", name, row, d - 1,
+                           value, d, word[15:0]));
+        end
+      end
+      while (!(windows_closed > base + d || (windows_opened == base + d + 1 && det_beat >= 200)) && $realtime < limit) #10.0;
       ring_read(AddrSlip, value);
       if (value !== slip_of(s, d))
-        fail($sformatf("SLIP after forward pass %0d reads %0d, model %0d", d, $signed(value), $signed(slip_of(s, d))));
+        fail($sformatf("%s: SLIP after forward pass %0d reads %0d, model %0d", name, d, $signed(value), $signed(slip_of(s, d))));
       ring_read(AddrWindows, value);
-      if (value !== 16'(d + 1)) fail($sformatf("WINDOWS during window %0d reads %0d", d, value));
+      if (value !== 16'(d + 1)) fail($sformatf("%s: WINDOWS during window %0d reads %0d", name, d, value));
+      if (d > 0) begin
+        ring_read(AddrBeats, value);
+        if (value !== scenario_beats(s, d - 1))
+          fail($sformatf("%s: BEATS during window %0d reads %0d, window %0d has %0d", name, d, value, d - 1,
+                         scenario_beats(s, d - 1)));
+      end
     end
-    wait_windows(s.det_windows);
+    wait_windows(base + s.det_windows);
     check_register(AddrOverruns, 16'h0000, "OVERRUNS");
+  endtask
+
+  task automatic test_speed_offset();
+    power_on();
+    offset_windows("offset_plus");
+    offset_windows("offset_minus");
+    offset_windows("offset_zero");
+    offset_windows("speed_offset");
+    $display("speed_offset: %0d joins in tape order", order_joins);
   endtask
 
   task automatic test_config();
@@ -1076,16 +1239,25 @@ module garua_tre_tb;
     check_register(AddrGains, s.gains, "GAINS after traffic");
     check_register(AddrWindows, 16'(s.det_windows), "WINDOWS");
     check_register(AddrOverruns, 16'h0000, "OVERRUNS");
+
+    // A slow integrator at a speed offset lets tracks 0, 4, 8 and 12 start a window more than three samples
+    // early, where the loop interpolator's first step reads the oldest tail sample.
+    s = load_scenario("slow_integrator");
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    apply_config(s, 1'b1);
+    for (int w = 0; w < s.cap_windows; w++) void'(queue_window(s.cap_base + w));
+    expect_scenario(s, 0, s.det_windows);
+    wait_windows(windows_closed + s.det_windows);
+    check_register(AddrGains, s.gains, "GAINS after the slow integrator windows");
   endtask
 
-  // Window 3 wants the buffer of window 1, whose replay a 600-cycle hold-off pushes about 500 cycles past window 3's first beat.
+  // Window 3 wants the buffer of window 1, whose replay a 700-cycle hold-off 40 beats before its end
+  // pushes past window 3's first beat. Window 4 then starts fresh after the dropped window.
   task automatic test_overrun();
-    stall_t st;
-    st.window = 1;
-    st.beat = 200;
-    st.length = 600;
-    stall_plan.push_back(st);
-    run_scenario("overrun", 0);
+    scenario_t s;
+    s = load_scenario("overrun");
+    plan_stall(1, sent_of(s.det_base + 1) - 40, 700);
+    run_loaded(s, 0);
   endtask
 
   // Workload windows from the reset state, a core reset during the last of them, then overrun windows 0 to 5
@@ -1136,7 +1308,7 @@ module garua_tre_tb;
     power_on();
 
     // Ring registers written while idle, then a ring reset alone
-    ring_write(AddrCtrl, 16'h0002);
+    ring_write(AddrCtrl, CtrlHold);
     write_config(8'h30, 8'h05, 8'h40, 16'h0646);
     ring_write(AddrPathSel, 16'd17);
     ring_write(AddrPathAddr, 16'h0155);
@@ -1199,6 +1371,8 @@ module garua_tre_tb;
     check_register(AddrWindows, 16'd6, "WINDOWS at the end");
     check_register(AddrOverruns, 16'h0000, "OVERRUNS at the end");
     check_register(AddrStatus, 16'h0000, "STATUS at the end");
+
+    long_core_resets();
   endtask
 
   // Resets placed on the buffer handshake: every window delivered must be workload window 0 from the reset state.
@@ -1261,41 +1435,105 @@ module garua_tre_tb;
     if (windows_cut != 0) fail($sformatf("%0d windows cut", windows_cut));
   endtask
 
+  // Core reset from a quiet time until capture has taken the given beat of a window, released at the
+  // next quiet time, so that the windows captured meanwhile wait for the core.
+  task automatic core_reset_until(input int tag, input int beat);
+    realtime start;
+    realtime release_time;
+    start = reset_start($realtime + 0.1, 1'b1, 1'b0, 1'b0);
+    #(start - $realtime);
+    core_rst_n = 1'b0;
+    wait_taken(tag, beat);
+    release_time = reset_start($realtime > start + CoreResetNs ? $realtime : start + CoreResetNs, 1'b0, 1'b0, 1'b0);
+    #(release_time - $realtime);
+    core_rst_n = 1'b1;
+    $display("core reset of %0.0f ns ends %0d capture beats after window tag %0d beat %0d", release_time - start,
+             int'((release_time - cap_rise) / (2.0 * cap_half)), tag, beat);
+  endtask
+
+  // Core resets that last while one and then two windows complete. Window 2 is cut and window 3, the only
+  // full buffer, starts fresh. Window 5 is cut while windows 6 and 7 complete, and the core must take
+  // window 6, the older one, first and fresh, then window 7 from window 6's state.
+  task automatic long_core_resets();
+    scenario_t c;
+    int base;
+    int tags [10];
+    logic [15:0] value;
+    int closed;
+    c = load_scenario("core_reset");
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    base = windows_opened;
+    closed = windows_closed;
+    for (int w = 0; w < 5; w++) tags[w] = queue_window(c.cap_base + w);
+    queue_idle(700);
+    for (int w = 5; w < 8; w++) tags[w] = queue_window(c.cap_base + w);
+    queue_idle(1100);
+    for (int w = 8; w < 10; w++) tags[w] = queue_window(c.cap_base + w);
+    expect_scenario(c, 0, c.det_windows);
+
+    wait (windows_opened == base + 3 && det_beat >= 100);
+    core_reset_until(tags[3], Beats - 1);
+    ring_read(AddrWindows, value);
+    if (value > 16'd1) fail($sformatf("WINDOWS reads %0d right after a core reset over one window", value));
+    wait (windows_opened == base + 6 && det_beat >= 100);
+    core_reset_until(tags[7], Beats - 1);
+    ring_read(AddrWindows, value);
+    if (value > 16'd1) fail($sformatf("WINDOWS reads %0d right after a core reset over two windows", value));
+    wait_windows(closed + 8);
+    check_register(AddrWindows, 16'd4, "WINDOWS after the second long core reset");
+    check_register(AddrOverruns, 16'h0000, "OVERRUNS after the long core resets");
+  endtask
+
+  // Rows at or beyond a window's beat count hold whatever the bank held before, so they are read but not compared.
   task automatic read_path(input scenario_t s, input int held, input int select, input int first, input int count);
     logic [15:0] value;
     logic [15:0] want;
+    int compared;
+    compared = 0;
     ring_write(AddrPathSel, 16'(select));
     ring_write(AddrPathAddr, 16'(first));
     for (int i = 0; i < count; i++) begin
       int address;
-      address = (first + i) % Beats;
-      want = path_mem[(s.det_base + held) * Beats + address][16 * select +: 16];
+      logic [288:0] row;
+      address = (first + i) % 1024;
       ring_read(AddrPathData, value);
-      if (value !== want)
-        fail($sformatf("path %0d word %0d of window %0d reads 0x%04h, model 0x%04h", select, address, held, value, want));
+      if (address < Rows) begin
+        row = path_mem[(s.det_base + held) * Rows + address][288:0];
+        want = row[16 * select +: 16];
+        if (!row[288]) begin
+          compared++;
+          if (value !== want)
+            fail($sformatf("path %0d row %0d of window %0d reads 0x%04h, model 0x%04h", select, address, held, value, want));
+        end
+      end else if (value !== 16'h0000) begin
+        fail($sformatf("path %0d row %0d reads 0x%04h, rows beyond %0d read 0", select, address, value, Rows - 1));
+      end
     end
-    check_register(AddrPathAddr, 16'((first + count) % Beats), "PATH_ADDR after the path reads");
+    if (verbose) $display("path %0d of window %0d: %0d of %0d rows compared", select, held, compared, count);
+    check_register(AddrPathAddr, 16'((first + count) % 1024), "PATH_ADDR after the path reads");
   endtask
 
   // Set HOLD during the replay of window n, so window n - 1 is held, and read its paths while windows go on
-  task automatic hold_and_read(input scenario_t s, input int replaying, input int track, input int words);
+  task automatic hold_and_read(input scenario_t s, input int base, input int replaying, input int track, input int words);
     logic [15:0] held;
     logic [15:0] status;
     logic [15:0] windows_at_hold;
     logic [15:0] value;
-    wait (windows_opened == replaying + 1 && det_beat >= 100);
-    ring_write(AddrCtrl, 16'h0002);
+    wait (windows_opened == base + replaying + 1 && det_beat >= 100);
+    ring_write(AddrCtrl, CtrlHold);
     ring_read(AddrWindows, windows_at_hold);
     ring_read(AddrHeldWindow, held);
     ring_read(AddrStatus, status);
     if (status[2:1] !== 2'b11) fail($sformatf("STATUS 0x%04h while a bank is held during a replay", status));
     if (held !== 16'(replaying - 1)) fail($sformatf("HELD_WINDOW %0d after HOLD was set in window %0d", held, replaying));
     if (held >= s.det_windows) held = 0;
+    check_register(AddrBeats, scenario_beats(s, held), "BEATS of the held window");
 
-    read_path(s, held, track, 500, Beats);
-    read_path(s, held, 16, Beats - words / 2, words);
-    read_path(s, held, 17, Beats - words / 2, words);
+    read_path(s, held, track, 0, beats_of(s.det_base + held));
+    read_path(s, held, 16, beats_of(s.det_base + held) - words / 2, words);
+    read_path(s, held, 17, beats_of(s.det_base + held) - words / 2, words);
     check_register(AddrHeldWindow, held, "HELD_WINDOW at the end of the path reads");
+    check_register(AddrBeats, scenario_beats(s, held), "BEATS at the end of the path reads");
     ring_read(AddrWindows, value);
     $display("path reads of window %0d spanned %0d windows", held, value - windows_at_hold);
     if (value - windows_at_hold < 3) fail("the path reads spanned fewer than three windows");
@@ -1313,9 +1551,9 @@ module garua_tre_tb;
     for (int select = 0; select < 16; select += 5) begin
       if (last == 0) begin
         ring_write(AddrPathSel, 16'(select));
-        ring_write(AddrPathAddr, 16'd510);
+        ring_write(AddrPathAddr, 16'd1022);
         repeat (3) ring_read(AddrPathData, value);
-        check_register(AddrPathAddr, 16'd1, "PATH_ADDR after reads across the end of the buffer");
+        check_register(AddrPathAddr, 16'd1, "PATH_ADDR after reads across the end of the address range");
       end else begin
         read_path(s, last - 1, select, 14, 4);
       end
@@ -1323,6 +1561,7 @@ module garua_tre_tb;
     if (last > 0) begin
       read_path(s, last - 1, 16, 8, 16);
       read_path(s, last - 1, 17, 8, 16);
+      check_register(AddrBeats, scenario_beats(s, last - 1), "BEATS between windows");
     end
   endtask
 
@@ -1357,14 +1596,77 @@ module garua_tre_tb;
       wait_taken(tag, 100);
       ring_write(AddrPathAddr, 16'(address));
       read_at_window_start(tag, offsets[k - 2], value);
-      old_word = path_mem[(s.det_base + k - 2) * Beats + address][16 * 12 +: 16];
-      new_word = path_mem[(s.det_base + k - 1) * Beats + address][16 * 12 +: 16];
+      old_word = path_mem[(s.det_base + k - 2) * Rows + address][16 * 12 +: 16];
+      new_word = path_mem[(s.det_base + k - 1) * Rows + address][16 * 12 +: 16];
       if (verbose) $display("path read %0d ring cycles after window %0d: 0x%04h, windows %0d and %0d hold 0x%04h and 0x%04h",
                             offsets[k - 2], k, value, k - 2, k - 1, old_word, new_word);
       if (value !== old_word && value !== new_word)
         fail($sformatf("path read %0d ring cycles after the last beat of window %0d reads 0x%04h, windows %0d and %0d hold 0x%04h and 0x%04h",
                        offsets[k - 2], k, value, k - 2, k - 1, old_word, new_word));
     end
+  endtask
+
+  // A window of 515 beats is held and every row of one track's phase path and of both velocity words is
+  // read, with the flop rows 512 to 514 of every other track.
+  task automatic hold_long_window();
+    scenario_t s;
+    int held;
+    int even;
+    int base;
+    s = load_scenario("long_window");
+    held = window_with_beats(s, Rows);
+    if (held < 0 || held + 1 >= s.det_windows) begin
+      fail("the long_window case has no window of 515 beats with a window after it");
+      held = s.det_windows - 2;
+    end
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    base = windows_opened;
+
+    check_rows_cleared();
+
+    for (int w = 0; w < s.cap_windows; w++) void'(queue_window(s.cap_base + w));
+    expect_scenario(s, 0, s.det_windows);
+
+    // The flop rows of an even window are read while the odd window after it, which reaches row 514, is
+    // delivered, so each bank's flop rows must hold their own window. Rows at or beyond the even window's
+    // steps were reached by no window of its bank since the core reset, so they read 0.
+    even = -1;
+    for (int d = held - 1; d >= 0; d--) begin
+      bit reached;
+      reached = 1'b0;
+      for (int e = d - 2; e >= 0; e -= 2) if (beats_of(s.det_base + e) > Beats) reached = 1'b1;
+      if (d % 2 == 0 && !reached && beats_of(s.det_base + d) > Beats && beats_of(s.det_base + d + 1) == Rows) even = d;
+    end
+    if (even < 0) begin
+      fail("the long_window case has no even window past 512 steps followed by one of 515");
+    end else begin
+      ring_write(AddrPathSel, 16'd0);
+      wait (windows_opened == base + even + 2 && det_beat >= 20);
+      ring_write(AddrPathAddr, 16'(Beats));
+      for (int row = Beats; row < Rows; row++) begin
+        logic [288:0] word;
+        logic [15:0] value;
+        word = path_mem[(s.det_base + even) * Rows + row][288:0];
+        ring_read(AddrPathData, value);
+        if (value !== (word[288] ? 16'h0000 : word[15:0]))
+          fail($sformatf("row %0d of window %0d reads 0x%04h during window %0d, expected 0x%04h", row, even, value,
+                         even + 1, word[288] ? 16'h0000 : word[15:0]));
+      end
+    end
+    wait (windows_opened == base + held + 2 && det_beat >= 20);
+    ring_write(AddrCtrl, CtrlHold);
+    check_register(AddrHeldWindow, 16'(held), "HELD_WINDOW of the 515-beat window");
+    check_register(AddrBeats, 16'(Rows), "BEATS of the 515-beat window");
+    read_path(s, held, 3, 0, Rows);
+    read_path(s, held, 16, 0, Rows);
+    read_path(s, held, 17, 0, Rows);
+    for (int track = 0; track < 16; track++) if (track != 3) read_path(s, held, track, Beats - 2, Rows - Beats + 3);
+    read_path(s, held, 9, 1023, 3);
+    wait_windows(base + s.det_windows);
+    check_register(AddrBeats, 16'(Rows), "BEATS of the held window after traffic");
+    // The windows after the held one all used the other bank, so the next window takes the held bank
+    ring_write(AddrCtrl, 16'h0000);
+    check_register(AddrBeats, 16'(Rows), "BEATS when idle after HOLD is cleared");
   endtask
 
   task automatic test_ring();
@@ -1378,7 +1680,7 @@ module garua_tre_tb;
 
     // Identity, unused addresses and pass-through
     check_register(AddrId, 16'h7E51, "ID");
-    check_register(10'h007, 16'h0000, "unused address 0x007");
+    check_register(AddrUnused, 16'h0000, "unused address 0x00C");
     // The answer to a write of an unused address may carry the written value or 0
     ring_access(1'b1, 10'h3FF, 16'h1234, value);
     if (value !== 16'h1234 && value !== 16'h0000) fail($sformatf("write of an unused address answered 0x%04h", value));
@@ -1399,18 +1701,97 @@ module garua_tre_tb;
     // Window 2 is held while windows 3 to 6 go on, then capture pauses until the reads end
     for (int w = 3; w < 7; w++) void'(queue_window(s.cap_base + w));
     expect_scenario(s, 3, s.det_windows - 3);
-    hold_and_read(s, 3, 6, velocity_words);
+    hold_and_read(s, 0, 3, 6, velocity_words);
 
     // Window 7 is held with a shorter read, so both banks are read once
     for (int w = 7; w < s.cap_windows; w++) void'(queue_window(s.cap_base + w));
-    hold_and_read(s, 8, 13, 128);
+    hold_and_read(s, 0, 8, 13, 128);
     wait_windows(s.det_windows);
     check_register(AddrOverruns, 16'h0000, "OVERRUNS");
 
     // Windows 0 to 9 again from a core reset, with a path read at the start of windows 2 to 9
     race_reads(s);
     wait_windows(s.det_windows + 10);
+
+    hold_long_window();
     $display("ring: %0d accesses, longest response %0d cycles after the data word", ring_accesses, ring_latency_max);
+  endtask
+
+  // Request a flush and wait until STATUS shows that the flush window has started or the request was dropped.
+  // FLUSH always reads 0, so the answer to the write is 0.
+  task automatic flush_request();
+    logic [15:0] value;
+    ring_access(1'b1, AddrCtrl, CtrlFlush, value);
+    if (value !== 16'h0000) fail($sformatf("the write of CTRL.FLUSH was answered with 0x%04h", value));
+    for (int i = 0; i < 200; i++) begin
+      ring_read(AddrStatus, value);
+      if (!value[3]) break;
+    end
+    if (value[3]) fail("STATUS still shows a flush request after 200 reads");
+    check_register(AddrCtrl, 16'h0000, "CTRL after a flush request");
+  endtask
+
+  // Gaps between windows from none to several window lengths, so that no replay may wait for the next
+  // window, and each data set ends with a flush of its held-back positions. A flush with no tail held
+  // sends nothing.
+  task automatic test_joins();
+    scenario_t s;
+    int gaps [] = '{0, 1, 40, 700, 1600, 3000, 0};
+    int tags [11];
+    int closed;
+    logic [15:0] value;
+    s = load_scenario("joins");
+    measure_cycles = 1'b1;
+    core_period = 2.0 * fast_half;
+    power_on();
+    apply_config(s, 1'b0);
+
+    // A flush right after reset has no tail to send
+    flush_request();
+    #(2000.0 * core_period);
+    if (windows_opened != 0) fail("a flush with no window replayed sent beats");
+    check_register(AddrWindows, 16'h0000, "WINDOWS after a flush with nothing held");
+
+    // First data set, windows 0 to 7, then the flush window
+    for (int w = 0; w < 8; w++) begin
+      if (w > 0 && gaps[w - 1] > 0) queue_idle(gaps[w - 1]);
+      tags[w] = queue_window(s.cap_base + w);
+    end
+    expect_scenario(s, 0, 9);
+    wait_taken(tags[7], Beats - 1);
+    if (!is_flush(s.det_base + 8)) fail("joins: replayed window 8 of the model is no flush window");
+    flush_request();
+    wait_windows(9);
+    check_register(AddrWindows, 16'd9, "WINDOWS after the first flush");
+    check_register(AddrBeats, scenario_beats(s, 7), "BEATS after the first flush");
+
+    // A second flush finds no tail
+    closed = windows_closed;
+    flush_request();
+    #(2000.0 * core_period);
+    if (windows_opened != closed) fail("a second flush sent beats");
+    check_register(AddrWindows, 16'd9, "WINDOWS after a flush with nothing held");
+
+    // Second data set, windows 8 to 10, flushed while window 10 is replayed
+    for (int w = 8; w < 11; w++) begin
+      queue_idle(200);
+      tags[w] = queue_window(s.cap_base + w);
+    end
+    expect_scenario(s, 9, 4);
+    wait (windows_opened == 12 && det_beat >= 50);
+    flush_request();
+    wait_windows(13);
+    check_register(AddrWindows, 16'd13, "WINDOWS after the second flush");
+    check_register(AddrOverruns, 16'h0000, "OVERRUNS");
+
+    // After a core reset there is no tail either
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    flush_request();
+    #(2000.0 * core_period);
+    if (windows_opened != 13) fail("a flush after a core reset sent beats");
+    check_register(AddrWindows, 16'h0000, "WINDOWS after a flush following a core reset");
+    $display("joins: %0d joins in tape order", order_joins);
+    report_window_cycles("window_cycles_gaps");
   endtask
 
   // Rate switches: cap_clk slows before RATE goes slow, and RATE goes fast before cap_clk speeds up.
@@ -1433,7 +1814,7 @@ module garua_tre_tb;
         wait (ring_data_time >= 0.0);
         switch_select = ring_data_time;
       end
-      ring_write(AddrCtrl, {15'h0000, slow});
+      ring_write(AddrCtrl, slow ? CtrlRate : 16'h0000);
     join
     #(16.0 * 2.0 * slow_half);
     if (switch_armed) begin
@@ -1493,6 +1874,7 @@ module garua_tre_tb;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed)) plan_state = 32'h9e37_79b9 ^ seed;
     if ($value$plusargs("period_ns=%f", period)) fast_half = period / 2.0;
+    if (test_name == "ring") watchdog_us = 6000.0;
     if ($value$plusargs("watchdog_us=%f", period)) watchdog_us = period;
     if ($value$plusargs("clock_tolerance_ns=%f", period)) clock_tolerance_ns = period;
     if ($value$plusargs("switch_cycles=%d", switch_cycles)) ;
@@ -1516,6 +1898,7 @@ module garua_tre_tb;
       "ring": test_ring();
       "rate_switch": test_rate_switch();
       "rate_wrong_order": test_rate_wrong_order();
+      "joins": test_joins();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

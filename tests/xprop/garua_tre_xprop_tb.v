@@ -18,14 +18,15 @@ module garua_tre_xprop_tb;
   reg [15:0] ring_in_data = 16'd0;
   reg scan_en = 1'b0;
   reg scan_mode = 1'b0;
-  reg [43:0] scan_in = 44'd0;
+  reg [55:0] scan_in = 56'd0;
   wire det_clk;
   wire [127:0] det_data;
   wire [15:0] det_dropout;
   wire det_valid;
+  wire det_last;
   wire ring_out_valid;
   wire [15:0] ring_out_data;
-  wire [43:0] scan_out;
+  wire [55:0] scan_out;
 
   garua_tre dut (
     .clk_fast       (clk_fast),
@@ -38,6 +39,7 @@ module garua_tre_xprop_tb;
     .det_data       (det_data),
     .det_dropout    (det_dropout),
     .det_valid      (det_valid),
+    .det_last       (det_last),
     .det_ready      (det_ready),
     .ring_clk       (ring_clk),
     .ring_in_valid  (ring_in_valid),
@@ -115,6 +117,7 @@ module garua_tre_xprop_tb;
     if (check_ring && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) report("ring_out_valid unknown");
     if (check_ring && ring_out_valid === 1'b1 && ^ring_out_data === 1'bx) report("ring_out_data unknown in a response");
     if (check_core && det_valid !== 1'b0 && det_valid !== 1'b1) report("det_valid unknown");
+    if (check_core && det_last !== 1'b0 && det_last !== 1'b1) report("det_last unknown");
     if (check_core && det_clk !== 1'b0 && det_clk !== 1'b1) report("det_clk unknown");
     if (check_scan && ^scan_out === 1'bx) report("scan_out unknown");
   end
@@ -124,7 +127,7 @@ module garua_tre_xprop_tb;
       if (^det_data === 1'bx) report("det_data unknown in the first window");
       if (^det_dropout === 1'bx) report("det_dropout unknown in the first window");
       beats = beats + 1;
-      if (beats == 512) first_window = 1'b0;
+      if (det_last === 1'b1) first_window = 1'b0;
 
     end
   end
@@ -219,7 +222,7 @@ module garua_tre_xprop_tb;
     send_window;
     #12000.0;
 
-    if (beats < 512) report("the first window did not reach the detector");
+    if (first_window) report("the first window did not reach the detector");
     if (errors == 0) $display("XPROP PASS");
     else $display("XPROP FAIL %0d errors", errors);
     $finish;

@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-work=build/bench/xprop
+work=${XPROP_WORK:-build/bench/xprop}
 macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist"
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('designs/garua_tre.json'))['files']))")
 mkdir -p $work
