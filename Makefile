@@ -232,7 +232,7 @@ partition-views: $(PARTITION_VIEWS)
 # targets from the paths of the database it reads. The clock steps of
 # flow/tre_partition/eco_clock.tcl (launch lead, wire split, capture lag) run
 # only in a round that sets them.
-PARTITION_ECO_ROUNDS = eco eco2 eco3
+PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4
 PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
   ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
 PARTITION_ECO_SETTINGS_eco =
@@ -241,6 +241,10 @@ PARTITION_ECO_SETTINGS_eco2 = ECO_CLOCK_SPLIT_UM=500
 # by the configured shift and the phases and captured by the offsets.
 PARTITION_ECO_SETTINGS_eco3 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=8 ECO_LAUNCH_MARGIN=0.3 \
   ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
+# Round three left the offset updates within 0.08 ns at the scaled
+# extraction, about 0.3 ns short at sign-off's; round four repeats its steps
+# on what is left.
+PARTITION_ECO_SETTINGS_eco4 = $(PARTITION_ECO_SETTINGS_eco3)
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)

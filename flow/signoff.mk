@@ -29,7 +29,7 @@ signoff: partition-signoff top-signoff signoff-checks
 
 # The flat, clock-tree and loop checks read both sign-off runs' netlists and
 # parasitics, so they follow them.
-signoff-checks: top-signoff scan-shift rate-switch-netlist
+signoff-checks: top-signoff scan-shift rate-switch-netlist pin-order-check
 	$(MAKE) --no-print-directory top-checks TOP_SIGNOFF=$(CURDIR)/$(TOP_SIGNOFF_OUT) \
 	  PARTITION_SIGNOFF=$(CURDIR)/$(PARTITION_SIGNOFF_OUT)
 	$(OPENROAD) -python -exit -threads 4 tests/check_floorplan.py --final --partition $(PARTITION_ECO_RESULTS)/6_final.odb \
@@ -37,6 +37,7 @@ signoff-checks: top-signoff scan-shift rate-switch-netlist
 
 # Project checks on the final netlists and layouts
 .PHONY: scan-shift rate-switch-netlist
+pin-order-check: top-signoff
 scan-shift:
 	tests/scan_shift/run.sh $(PARTITION_ECO_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 
