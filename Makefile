@@ -243,8 +243,11 @@ PARTITION_ECO_SETTINGS_eco3 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=8 ECO_LAUNCH_
   ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
 # Round three left the offset updates within 0.08 ns at the scaled
 # extraction, about 0.3 ns short at sign-off's; round four repeats its steps
-# on what is left.
-PARTITION_ECO_SETTINGS_eco4 = $(PARTITION_ECO_SETTINGS_eco3)
+# on what is left, leading only registers that launch 20 failing paths or
+# more (with 8, it also took the gated-clock register first, and the clock
+# step stopped on a pin that has no database object).
+PARTITION_ECO_SETTINGS_eco4 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=20 ECO_LAUNCH_MARGIN=0.3 \
+  ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)

@@ -30,6 +30,9 @@
 # after this step with the rest.
 
 set eco_clock_buffer sg13g2_buf_16
+# Each round names its buffers after its own variant, since a name that an
+# earlier round used cannot be created again.
+set eco_round $::env(FLOW_VARIANT)
 set eco_clock_buffer_delay 0.14
 
 proc eco_clock_arrival {pin} {
@@ -151,7 +154,7 @@ dict for {from_net pins} $launch_groups {
       lappend ys $y
     }
     set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    lassign [eco_clock_new_buffer eco_launch_clkbuf_$launch_buffers $from_net $location] inst net
+    lassign [eco_clock_new_buffer eco_launch_clkbuf_${eco_round}_$launch_buffers $from_net $location] inst net
     foreach pin $group {
       set iterm [sta::sta_to_db_pin $pin]
       $iterm disconnect
@@ -159,7 +162,7 @@ dict for {from_net pins} $launch_groups {
       lappend moved_launch $pin
     }
     lappend clock_nets $net [sta::sta_to_db_net $from_net]
-    puts "partition eco launch: eco_launch_clkbuf_$launch_buffers from [get_full_name $from_net] at [format {%.1f %.1f} {*}$location] um drives [llength $group] flops"
+    puts "partition eco launch: eco_launch_clkbuf_${eco_round}_$launch_buffers from [get_full_name $from_net] at [format {%.1f %.1f} {*}$location] um drives [llength $group] flops"
     incr launch_buffers
   }
 }
@@ -177,12 +180,12 @@ foreach pin [expr {$split_um eq "" ? {} : [all_registers -clock_pins -edge_trigg
   if {$distance <= $split_um} { continue }
   set location [list [expr {($px + $dx) / 2.0}] [expr {($py + $dy) / 2.0}]]
   set name [get_full_name $pin]
-  lassign [eco_clock_new_buffer eco_split_clkbuf_$split_buffers $net $location] inst new_net
+  lassign [eco_clock_new_buffer eco_split_clkbuf_${eco_round}_$split_buffers $net $location] inst new_net
   set iterm [sta::sta_to_db_pin $pin]
   $iterm disconnect
   $iterm connect $new_net
   lappend clock_nets $new_net [sta::sta_to_db_net $net]
-  puts "partition eco split: $name [format %.0f $distance] um from [get_full_name $driver], eco_split_clkbuf_$split_buffers at [format {%.1f %.1f} {*}$location] um"
+  puts "partition eco split: $name [format %.0f $distance] um from [get_full_name $driver], eco_split_clkbuf_${eco_round}_$split_buffers at [format {%.1f %.1f} {*}$location] um"
   incr split_buffers
 }
 
@@ -226,14 +229,14 @@ if {$lag_below ne ""} {
     set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     set from_net [get_nets -of_objects [lindex $pins 0]]
     set before_arrival [eco_clock_arrival [lindex $pins 0]]
-    lassign [eco_clock_new_buffer eco_lag_clkbuf_$lag_buffers $from_net $location $::env(ECO_CAPTURE_LAG_CELL)] inst net
+    lassign [eco_clock_new_buffer eco_lag_clkbuf_${eco_round}_$lag_buffers $from_net $location $::env(ECO_CAPTURE_LAG_CELL)] inst net
     foreach pin $pins {
       set iterm [sta::sta_to_db_pin $pin]
       $iterm disconnect
       $iterm connect $net
     }
     lappend clock_nets $net [sta::sta_to_db_net $from_net]
-    puts "partition eco lag: eco_lag_clkbuf_$lag_buffers on $net_name drives [llength $pins] flops, [format %.3f $before_arrival] to [format %.3f [eco_clock_arrival [lindex $pins 0]]] ns"
+    puts "partition eco lag: eco_lag_clkbuf_${eco_round}_$lag_buffers on $net_name drives [llength $pins] flops, [format %.3f $before_arrival] to [format %.3f [eco_clock_arrival [lindex $pins 0]]] ns"
     incr lag_buffers
   }
 }
