@@ -232,7 +232,7 @@ partition-views: $(PARTITION_VIEWS)
 # targets from the paths of the database it reads. The clock steps of
 # flow/tre_partition/eco_clock.tcl (launch lead, wire split, capture lag) run
 # only in a round that sets them.
-PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4
+PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5
 PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
   ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
 PARTITION_ECO_SETTINGS_eco =
@@ -247,6 +247,12 @@ PARTITION_ECO_SETTINGS_eco3 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=8 ECO_LAUNCH_
 # more (with 8, it also took the gated-clock register first, and the clock
 # step stopped on a pin that has no database object).
 PARTITION_ECO_SETTINGS_eco4 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=20 ECO_LAUNCH_MARGIN=0.3 \
+  ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
+# The sign-off run of round four missed setup by 0.105 ns on seven endpoints,
+# launched by the pass-start register first, and the slew limit on one
+# gate with no larger size; round five leads registers that launch four
+# failing paths or more and buffers that gate.
+PARTITION_ECO_SETTINGS_eco5 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=4 ECO_LAUNCH_MARGIN=0.3 \
   ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base

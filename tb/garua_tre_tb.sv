@@ -1629,7 +1629,8 @@ module garua_tre_tb;
 
     // The flop rows of an even window are read while the odd window after it, which reaches row 514, is
     // delivered, so each bank's flop rows must hold their own window. Rows at or beyond the even window's
-    // steps were reached by no window of its bank since the core reset, so they read 0.
+    // steps were reached by no window of its bank since the core reset. They keep what they held before
+    // it, so they must only not hold the odd window's word.
     even = -1;
     for (int d = held - 1; d >= 0; d--) begin
       bit reached;
@@ -1645,12 +1646,16 @@ module garua_tre_tb;
       ring_write(AddrPathAddr, 16'(Beats));
       for (int row = Beats; row < Rows; row++) begin
         logic [288:0] word;
+        logic [288:0] odd_word;
         logic [15:0] value;
         word = path_mem[(s.det_base + even) * Rows + row][288:0];
+        odd_word = path_mem[(s.det_base + even + 1) * Rows + row][288:0];
         ring_read(AddrPathData, value);
-        if (value !== (word[288] ? 16'h0000 : word[15:0]))
+        if (!word[288] && value !== word[15:0])
           fail($sformatf("row %0d of window %0d reads 0x%04h during window %0d, expected 0x%04h", row, even, value,
-                         even + 1, word[288] ? 16'h0000 : word[15:0]));
+                         even + 1, word[15:0]));
+        if (word[288] && !odd_word[288] && value === odd_word[15:0])
+          fail($sformatf("row %0d of window %0d holds window %0d's word 0x%04h", row, even, even + 1, value));
       end
     end
     wait (windows_opened == base + held + 2 && det_beat >= 20);

@@ -269,14 +269,19 @@ foreach round {1 2 3} {
     }
     set larger [larger_cell $master]
     if {$larger eq ""} {
-      puts "partition eco electrical: $driver ($master) has no larger size"
+      # A gate with no larger size drives its long wire through one buffer
+      # beside it instead.
+      if {[dict exists $buffered $driver]} { continue }
+      dict set buffered $driver 1
+      puts "partition eco electrical: $driver ($master) has no larger size, buffered"
+      sram_pin_buffer $pin [get_nets $net_name]
       continue
     }
     replace_cell $cell $larger
     incr sized
   }
 }
-puts "partition eco electrical: $sized drivers sized up, $pin_buffers SRAM pin buffers"
+puts "partition eco electrical: $sized drivers sized up, $pin_buffers pin buffers"
 
 # Setup by sizing and pin swaps, hold with delay cells (scan_en freed as at
 # the clock tree, so that shift paths get hold repair too), then setup again
