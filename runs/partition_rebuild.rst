@@ -54,18 +54,13 @@ Timing through the stages
      - 421
      - ``vel_v`` input buffers (a ``buf_1`` on 0.595 pF, 3.75 ns slew) and
        the ``core_rst_n`` recovery tree (-0.45)
-   * - ECO round 1 (``eco``), before its routing
-     - -0.235
-     - -3.6
-     -
-     - offset update of track 0
 
 The clock tree reaches 4,354 flops between 1.860 and 2.144 ns (0.285 ns of
 skew with the SRAM pins), within the 2.7 ns insertion and 0.6 ns skew of the
 specification. Detailed routing ended with 0 violations in 32 minutes.
 
-Cause and fix
--------------
+Cause and fix after routing
+---------------------------
 
 The per-track copies of the stage-7 velocity register took that register
 away from its port: ``vel_v`` now feeds five registers spread over the
@@ -74,3 +69,63 @@ net. The first ECO round sizes every driver of a slew or load miss up,
 buffers SRAM outputs above 90% of their load limit, and repairs setup and
 hold against the extracted parasitics: the input buffers and the reset tree
 recover, and the offset updates remain.
+
+ECO rounds
+----------
+
+Each round repairs against its own extraction scaled to the corners'
+capacitance (``flow/tre_partition/eco.tcl``) and routes again. The first
+figure of a round is its reading of the routed database it starts from, the
+second its estimate after the repair, before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Steps besides sizing, hold cells and SRAM output buffers
+     - WNS before, ns
+     - WNS repaired, ns
+   * - ``eco``
+     - none
+     - -1.353
+     - -0.235
+   * - ``eco2``
+     - clock wires over 500 um split
+     - -0.447
+     - -0.289
+   * - ``eco3``
+     - launch lead of ``track_off_shift[13]`` (119 failing paths), capture
+       lag behind 50 buffers
+     - -0.269
+     - -0.075
+   * - ``eco4``
+     - launch lead of ``track_off_shift[12]``, capture lag behind 27 buffers
+     - -0.226
+     - +0.151
+   * - ``eco5``
+     - launch lead of ``track_off_shift[14]``, three gates with no larger
+       size buffered
+     - -0.105
+     - +0.151
+
+Sign-off's timing (``signoff run ... --only slack``) on ``eco3`` read
+-0.228 ns on 82 endpoints where the flow's own report read -0.04: the worst
+path ran from a track's ``phase`` through a 0.95 ns hold delay cell that the
+hold repair had put on the register's whole output net, shared by the
+accumulator's own loop and the phase buffer's data pins.
+
+The whole sign-off run of ``eco4`` (``signoff run signoff/tre_partition.toml
+-D final=eco4 -j 8 --record``) failed three checks:
+
+- ``slack``: setup -0.105 ns at the slow corner in ``full_speed`` on 7
+  endpoints (TNS -0.33 ns), from the pass-start register ``first`` to the
+  phases of track 2.
+- ``electrical``: 11 pins over the slew limit behind an ``o21ai_1`` that the
+  ECO could not size up (2.844 ns against 2.507).
+- ``gatesim``: ``test=ring`` from random states read a phase flop row that no
+  window of its bank had written and expected 0. The specification now says
+  that a core reset leaves those rows as they were, and the testbench checks
+  only that such a row does not hold the next window's word.
+
+Everything else passed, LVS, IR, mutants, coverage, equivalence, crossings,
+clocks and hold among them. Round five answers the first two.

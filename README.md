@@ -11,105 +11,110 @@ two more SRAMs at the top.
 
 ![Routed top level](runs/garua_tre_routed.png)
 
-The block is **signed off**: the whole `signoff run` of each level, in all
-three modes (`full_speed`, `speed_matched`, `scan_shift`) at the slow,
-typical and fast corners, ends SIGNOFF PASS, the partition's with 28 checks
-passed and the top's, on the partition's final views and GDS, with 30. Both
-runs wrote their figures to `runs/signoff.csv`. The project scripts on the
-final layouts (scan shift, rate switch, clock tree, flat timing, velocity
-loop, TopMetal2, floorplan) pass. What stays open is listed below: three
-directed checks of the algorithm fail (window joins, 3-tap tracking), some
-mutants survive, and the locked planned sizes differ from the
-specification's. The RTL is frozen at commit `fe38dd1`: after it, an RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit message.
+The first design was signed off at both levels (SIGNOFF PASS, commit
+`eb6ec98`), but three directed checks of its algorithm failed: a steady
+speed offset lost or repeated tape positions at every window join, and with
+3 interpolator taps some tracks locked half a symbol off. The RTL was
+therefore reopened after that freeze for three reasons, each named in its
+commit: window joins (each window now gives one beat for each position in
+its span of the tape, 510 to 515 beats, framed by the new output
+`det_last`), 4 taps (the planned value), and per-track copies of the
+registers that launched the first layout's last setup misses. The detector
+bus is now timed against `det_clk` at its own pin.
+
+**This commit is not signed off.** The new RTL passes its testbench
+(12 runs), coverage, mutants, the model's tests and the window-join check.
+The partition was rebuilt from an empty build and taken through four ECO
+rounds, and its whole sign-off run is recorded below. The top was routed on
+the partition's views; its ECO and sign-off runs, and the project scripts on
+the final layouts, are the next work. RTL freeze has not been declared again.
 
 ![Routed partition](runs/tre_partition_routed.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels with the
-configurations of commit `eb6ec98` (`build/signoff/tre_partition` on the
-partition after its sixth ECO round, `eco6`; `build/signoff/garua_tre` on the
-top after its clock ECO, with the partition's `eco6` views and GDS), from the
-CI run of the testbench on the same RTL, and from the project scripts on
-those layouts, unless a row names another run. Run records are in `runs/`;
-the check lines of both runs are in `runs/signoff_whole.rst`.
+Figures for the current RTL come from the CI run of commit `c5717d5`
+(testbench, coverage, mutants, model tests), from the partition's whole
+sign-off run on its fourth ECO round (`build/signoff/tre_partition`, the
+configurations of commit `98b71ef`) and from the flow runs recorded in
+`runs/partition_rebuild.rst`. Rows marked *previous layout* are from the
+sign-off of commit `eb6ec98` on the earlier RTL and do not describe this
+one; they stay until the new layouts are measured.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Window replay, full speed and speed-matched | at most 1,100 core cycles | 1,078 and 1,078 | testbench `workload`, `speed_matched` |
-| Testbench on RTL | every run passes | 11 of 11 | top sign-off `bench` |
-| Coverage | 90% lines and branches | top 98.8% and 95.7%; partition 99.4% and 96.0% with all runs | sign-off `coverage` of each level |
-| Mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 100% and 95% (one control survivor) | sign-off `mutants` |
-| Gate-level runs | every run passes from random power-up states | pass at both levels, synthesized and final netlists | sign-off `gatesim` |
-| Rate switch, 20 switches under traffic | no pulse under 4.348 ns; each within 8 `clk_slow` cycles (104.3 ns) | no short or clipped pulse; worst 83.3 ns | `tests/rate_switch/run.sh`, RTL and final netlists |
-| Four-state run | no unknown control output after reset | none | `tests/xprop/run.sh`, RTL |
-| Scan shift, `clk_fast` and `clk_slow` low | every chain shifts its own length | 8 partition chains, 44 top chains | `tests/scan_shift/run.sh`, final netlists |
-| Partition size | about 17,000 cells | 34,669 logic cells | partition sign-off run |
-| Partition die and core (`die_area_um2`, `core_area_um2`) | | 1,660.32 x 1,001.70 um, 1,663,100 and 1,605,700 um2 | partition sign-off run |
-| Partition starting utilization | 52% | 51.7% (60.0% on the final layout) | `make partition-place`, `tests/check_floorplan.py --final` |
-| Top die and core (`die_area_um2`, `core_area_um2`) | | 5,321.76 x 2,525.04 um, 13,438,000 and 13,267,000 um2 | top sign-off run |
-| Partition setup, full speed | slack 0 at every corner | +0.065 ns slow, +1.387 typical, +2.057 fast | partition sign-off run |
-| Partition setup, speed-matched and scan shift | slack 0 | slow +1.804 ns and +7.539 ns | partition sign-off run |
-| Partition hold, every mode | slack 0 | +0.225 slow, +0.138 typical, +0.085 fast | partition sign-off run |
-| Top setup, full speed | slack 0 at every corner | +0.102 ns slow, +2.154 typical, +3.247 fast | top sign-off run |
-| Top setup, speed-matched and scan shift | slack 0 | slow +2.699 ns and +3.519 ns | top sign-off run |
-| Top hold, every mode | slack 0 | +0.302 slow, +0.191 typical, +0.002 fast (+0.112 in scan shift) | top sign-off run |
-| Clock insertion | 2.7 ns from a partition port, 5.1 ns from the block port | 2.06 ns and 3.68 ns slow | `tests/clock_tree` |
-| Clock skew | 0.6 ns a partition, 0.8 ns block-wide | 0.57 ns and 0.74 ns slow (0.37 and 0.52 typical) | `tests/clock_tree` |
-| Partition SRAM clock lead | about 0.3 ns ahead of the mean flop | 0.30 ns slow | partition flow report (`make partition-eco`) |
-| Partition clock ports | within 0.1 ns of each other | 0.06 ns (1.464 to 1.524 ns) | `tests/clock_tree` |
-| Clock-pin slew | 150 ps (sign-off) | partition 75 ps; top pass | sign-off `clocks` |
-| DRC, LVS, antenna, routing | clean | partition: all four pass (0 DRC markers); top: all four pass (0 DRC markers, 862 KLayout rules) | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Static IR drop | 1.5% a level | partition 0.06% on VDD and VSS; top 0.12% VDD, 0.19% VSS | sign-off `ir` |
-| Power, workload at the typical corner | | partition 44.8 mW; top 211.6 mW (all levels) | sign-off `power` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | pass | `tests/topmetal2` |
-| Velocity loop | at most 8 stages from every error register to every phase | 2 to 8 | `tests/velocity_loop` |
-| Flat timing across the partition edge | slack 0 | setup +0.998 ns (scan), +3.85 ns velocity, +4.60 ns neighbor exchange; hold +0.059 ns (register read-back, fast), +0.286 ns velocity, +0.409 ns neighbor exchange, in every mode at slow and fast | `tests/flat_timing` |
-| Sign-off, every level and mode | SIGNOFF PASS | partition SIGNOFF PASS (28 checks pass); top SIGNOFF PASS (30 checks pass) | whole runs above |
-
-The top's hold at the fast corner (+0.002 ns, from the input port
-`cap_data[66]` to `u_capture.beat_data[66]` against the port's minimum input
-delay) has almost no margin; the next capture inputs have +0.031 and
-+0.038 ns.
+| Window replay, full speed and speed-matched | at most 1,100 core cycles | 1,078 and 1,078 (1,078 with gaps between windows) | testbench `workload`, `speed_matched`, `joins` |
+| Testbench on RTL | every run passes | 12 of 12 | CI `bench`, both levels |
+| Coverage | 90% lines and branches | pass | CI `coverage` (top's bench) |
+| Mutants | 85% of 30, 70% of 20 in control | pass | CI `mutants` |
+| Window joins | every tape position once and in order | 0 lost or repeated over 304 windows at +1/256, -1/256 and 0, counts 510 to 515 | `tests/check_window_join.py` |
+| Tracking, no track half a symbol off | none on any case | 271 track-windows off after cold starts near 1/256 (open) | `tests/check_tracking.py` |
+| Four-state run | no unknown control output after reset | none, `det_last` included | `tests/xprop/run.sh`, RTL |
+| Rate switch, 20 switches under traffic | no pulse under 4.348 ns; each within 8 `clk_slow` cycles (104.3 ns) | *previous layout*, with SDF delays on the core clock's cone: no pulse made by a switch, longest switch 52.7 ns; the steady clock's low phase 4.343 ns at the mux output (open) | `tests/rate_switch/run.sh --sdf` |
+| Partition size | about 52,000 cells | 49,238 logic cells | partition synthesis |
+| Top size | about 13,000 cells | 10,471 logic cells | top synthesis |
+| Partition die and core | | 1,660.32 x 1,296.54 um | `make partition-place` |
+| Partition starting utilization | 52% | 51.9% | `tests/check_floorplan.py` in CI |
+| Top die | | 5,321.76 x 3,114.72 um | `make top-place` |
+| Partition setup, full speed | slack 0 at every corner | -0.105 ns slow (7 endpoints), +1.442 typical, +2.108 fast | partition sign-off run, `eco4` |
+| Partition setup, speed-matched and scan shift | slack 0 | slow +1.870 ns and +6.927 ns | partition sign-off run, `eco4` |
+| Partition hold, every mode | slack 0 | +0.223 slow, +0.142 typical, +0.072 fast | partition sign-off run, `eco4` |
+| Partition die and core (`die_area_um2`, `core_area_um2`) | | 2,152,700 and 2,089,300 um2 | partition sign-off run, `eco4` |
+| Partition slew, capacitance, fanout | Liberty and SDC limits | 11 pins over the slew limit behind one `o21ai_1` (2.844 ns against 2.507) | partition sign-off run, `eco4` |
+| Partition DRC, LVS, antenna, routing, grid, IR, clocks, crossings, equivalence | clean or pass | all pass (0 DRC markers) | partition sign-off run, `eco4` |
+| Partition gate-level runs | every run passes from random states | 22 of 24: `test=ring` read an unwritten flop row (testbench since changed) | partition sign-off run, `eco4` |
+| Partition power, workload at the typical corner | | 68.0 mW | partition sign-off run, `eco4` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 checks pass; slack, electrical, gatesim fail) | partition sign-off run, `eco4` |
+| Top timing, clocks, DRC, LVS, IR | every sign-off check | not yet run on this RTL | |
 
 ## How the partition closed
 
-The first routed partition missed setup by 0.568 ns at the slow corner.
-Two sizing ECO rounds took it to -0.349 ns, with every remaining miss in the
-phase loop's offset update, launched by two partition-wide registers
-(`off_shift` and `velocity`) that had 1.7 ns to spare at their own inputs.
-Round three clocks those registers 0.38 ns early from new buffers higher
-in their trees and splits the one long clock wire that broke the slew
-limit; round four clocks the 16 offset flops that still missed 0.13 ns
-later where their own paths allow it; rounds five and six buffer SRAM
-outputs that each new routing left a few tenths of a fF over their 64 fF
-limit. No RTL changed. `runs/partition_eco.rst` has each round's figures.
+The partition was taken from an empty build folder through the base flow
+to a routed layout with no DRC violation, and then through five ECO rounds
+on the routed database (`runs/partition_rebuild.rst`). After routing it
+missed setup by 0.95 ns: the per-track copies of the stage-7 velocity
+register had moved that register away from its port, and the flow left a
+`buf_1` on the whole `vel_v` net, and the reset tree missed recovery by
+0.45 ns. The first two rounds sized those drivers and repaired setup and
+hold against the extracted parasitics (-0.45 ns left), rounds three and
+four clocked the configured offset shift early and the offset registers
+late where their own paths allowed it (-0.105 ns at sign-off), and round
+five leads the pass-start register and buffers three gates that had no
+larger size. The ECO scripts find every register and gate they touch from
+the paths and limits of the database they read.
 
 ## Open items
 
-- A steady speed offset loses or repeats tape positions at window joins,
-  because each window gives exactly 512 beats (`tests/check_window_join.py`
-  fails). Fixing it changes the detector interface and the phase buffer depth.
-- With 3 taps the loop tracks within 0.09 sample on the workload (0.014 with
-  4 taps), and a few tracks lock half a symbol off; `tests/check_slip_offsets.py`
-  and `tests/check_bridge_velocity.py` fail for that reason.
-- Mutant survivors in the partition's run: 0, 4 and 25 (constants of the
-  saturation and of the pass steps) and, among the control mutants, 95 (a
-  phase buffer write stuck at 0); one mutant (18) was set aside and one
-  (102) proved equivalent. At the top one mutant survives, 98 (the overrun
-  synchronizer's first stage inverted), and four (6, 8, 95 and 110) proved
-  equivalent. The survivors need better tests.
-- The netlist rate-switch run has no delays: it shows function and the
-  switch sequence, not the timing of the switch.
-- The locked planned sizes are twice the specification's (34,000 and 26,000
-  against 17,000 and 13,000); the item stays in `signoff/pending`.
-- The top's flow stages (`flow/garua_tre/top.mk`) are rebuilt by file dates,
-  not content, so a new partition view makes `make top-eco` start again from
-  synthesis; the partition's stages are content-stamped.
-- The top's DRC was also run alone (`--only drc`) on the previous top GDS
-  (partition after its second ECO round): no marker.
+- The partition's sign-off: the whole run on round four failed on setup
+  (-0.105 ns), slew and one gate-level run; round five and its run follow.
+- The top was routed and taken through its ECO on the partition's round-four
+  views (5,321.76 x 3,114.72 um, 10,471 logic cells). The ECO's own estimate
+  reads setup +0.102 ns and hold -0.689 ns: the detector bus, now timed
+  against `det_clk` at its pin, changes before `det_clk` arrives there at the
+  fast corner, because `det_clk` leaves the root on a branch of its own to
+  the south-west corner. The forwarded clock is to be taken from the output
+  FIFO's own branch. The top's whole sign-off run and the project scripts on
+  the final layouts (clock tree, flat timing, velocity loop, TopMetal2, scan
+  shift, rate switch with delays, pin table, floorplan) have not run on this
+  RTL.
+- The top's synthesis stamp hashes the partition abstract's path with its
+  content, so a new ECO round with an identical abstract still repeats the
+  top's synthesis (the later stages then see an unchanged netlist and stay).
+- From a cold start at a speed offset near 1/256, the loop leaves some
+  tracks half a symbol off (the detector's error has a second, restoring
+  zero there): 271 track-windows over the test cases, and
+  `tests/check_bridge_velocity.py` fails for the same reason. After
+  acquisition the loop tracks +-1/256 for 300 windows. An acquisition aid is
+  needed; none is designed yet.
+- With SDF delays the rate switch makes no short pulse, but an ideal 50%
+  pad clock leaves the mux output's low phase at 4.343 ns, 5 ps under the
+  literal 4.348 ns.
+- Mutants: partition 0 (a saturation bound that no test reaches) survives;
+  partition 96 (a phase buffer write that shows only when a path read meets
+  a pass write) needs a partition-level test.
+- The ECO's clock step changed after rounds one to three had run (buffer
+  names now carry the round); their stamps were refreshed by hand, so a
+  clean `make signoff` repeats them with the new names.
 
 Every open item with its figure is in `signoff/pending`.
 
@@ -129,8 +134,10 @@ sign-off of both levels.
 
 | Command | Result |
 |---|---|
-| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each, then the project scripts on the final layouts (about four hours on 15 cores) |
-| `make partition-eco partition-eco-views` | partition routed, six ECO rounds, GDS and one timing view a corner |
+| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (about five hours on 15 cores) |
+| `make handoff` | hand-off views of both levels from their sign-off runs, with a manifest (not committed) |
+| `make pin-table pin-order-check` | the top's pin table written from, and checked against, the final layout |
+| `make partition-eco partition-eco-views` | partition routed, its ECO rounds (`PARTITION_ECO_ROUNDS`), GDS and one timing view a corner |
 | `make top-route top-eco` | top routed on the partition's views, its ECO, GDS |
 | `make top-picture` | layout picture of the final top (copied to `runs/garua_tre_routed.png`) |
 | `make top-checks scan-shift rate-switch-netlist` | clock tree, flat timing, velocity loop, TopMetal2, scan shift and rate switch on the final layouts |
