@@ -232,7 +232,7 @@ partition-views: $(PARTITION_VIEWS)
 # targets from the paths of the database it reads. The clock steps of
 # flow/tre_partition/eco_clock.tcl (launch lead, wire split, capture lag) run
 # only in a round that sets them.
-PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5
+PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5 eco6
 PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
   ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
 PARTITION_ECO_SETTINGS_eco =
@@ -254,6 +254,12 @@ PARTITION_ECO_SETTINGS_eco4 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=20 ECO_LAUNCH
 # failing paths or more and buffers that gate.
 PARTITION_ECO_SETTINGS_eco5 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=4 ECO_LAUNCH_MARGIN=0.3 \
   ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
+# Round five's sign-off run missed setup by 0.034 ns on two endpoints from
+# first, and the slew limit by 16 ps at a gate that its session read just
+# under the limit; round six leads every register that launches a failing
+# path and holds slews to 2.3 ns.
+PARTITION_ECO_SETTINGS_eco6 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
+  ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4 ECO_MAX_SLEW=2.3
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)

@@ -20,6 +20,12 @@ set base $::env(ECO_BASE_RESULTS)
 read_db $base/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(GARUA_ROOT)/constraints/tre_partition/full_speed.sdc
+# With ECO_MAX_SLEW set, the session holds every pin to that slew (ns), below
+# the Liberty limit, since sign-off's extraction reads slews a little above
+# this session's.
+if {[info exists ::env(ECO_MAX_SLEW)] && $::env(ECO_MAX_SLEW) ne ""} {
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
