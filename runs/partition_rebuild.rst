@@ -107,6 +107,11 @@ second its estimate after the repair, before routing.
        size buffered
      - -0.105
      - +0.151
+   * - ``eco6``
+     - launch lead of ``first`` and ``track_off_shift[15]``, slews held to
+       2.3 ns in the session, two more gates buffered
+     - +0.052
+     - +0.152
 
 Sign-off's timing (``signoff run ... --only slack``) on ``eco3`` read
 -0.228 ns on 82 endpoints where the flow's own report read -0.04: the worst
@@ -128,4 +133,32 @@ The whole sign-off run of ``eco4`` (``signoff run signoff/tre_partition.toml
   only that such a row does not hold the next window's word.
 
 Everything else passed, LVS, IR, mutants, coverage, equivalence, crossings,
-clocks and hold among them. Round five answers the first two.
+clocks and hold among them. Round five's run (stopped by the machine's
+memory during DRC) read setup -0.034 ns on two endpoints from ``first`` and
+four pins 16 ps over the slew limit behind a gate that its session had read
+just under it; its gate-level runs passed with the changed testbench.
+
+The whole sign-off run of ``eco6`` (``signoff run signoff/tre_partition.toml
+-D final=eco6 -j 10 --record``, configurations of commit ``514fc3b``) ends
+SIGNOFF PASS with 28 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow / typical / fast, ns
+     - Hold slow / typical / fast, ns
+   * - ``full_speed``
+     - +0.077 / +1.438 / +2.103
+     - +0.248 / +0.159 / +0.081
+   * - ``speed_matched``
+     - +1.863 / +3.025 / +3.690
+     - +0.248 / +0.159 / +0.081
+   * - ``scan_shift``
+     - +6.831 / +10.128 / +12.040
+     - +0.248 / +0.159 / +0.081
+
+DRC 0 markers, LVS clean, 24 of 24 gate-level runs, power 68.1 mW. Its first
+attempt failed only because the pending list still named the setup and slew
+misses of round four, which it no longer had; the rows were removed and the
+run repeated.

@@ -17,15 +17,15 @@ garua_tre,wire_length_um,2.55505e+06
 tre_partition,bench_window_cycles,1078
 tre_partition,bench_window_cycles_gaps,1078
 tre_partition,bench_window_cycles_slow,1078
-tre_partition,cell_area_um2,852499
+tre_partition,cell_area_um2,853216
 tre_partition,core_area_um2,2.08933e+06
 tre_partition,die_area_um2,2.15267e+06
 tre_partition,excepted_endpoints,0
 tre_partition,exceptions,5
-tre_partition,hold_slack_ns,0.07193
+tre_partition,hold_slack_ns,0.081199
 tre_partition,period_ns,8.696
-tre_partition,power_mw,67.9858
-tre_partition,setup_slack_ns,-0.104677
+tre_partition,power_mw,68.0967
+tre_partition,setup_slack_ns,0.077257
 tre_partition,synth_cells,101905
 tre_partition,timed_endpoints,35404
-tre_partition,wire_length_um,2.77637e+06
+tre_partition,wire_length_um,2.77693e+06

@@ -22,21 +22,24 @@ its span of the tape, 510 to 515 beats, framed by the new output
 registers that launched the first layout's last setup misses. The detector
 bus is now timed against `det_clk` at its own pin.
 
-**This commit is not signed off.** The new RTL passes its testbench
-(12 runs), coverage, mutants, the model's tests and the window-join check.
-The partition was rebuilt from an empty build and taken through four ECO
-rounds, and its whole sign-off run is recorded below. The top was routed on
-the partition's views; its ECO and sign-off runs, and the project scripts on
-the final layouts, are the next work. RTL freeze has not been declared again.
+**The partition is signed off on this RTL; the top is not.** The new RTL
+passes its testbench (12 runs), coverage, mutants, the model's tests and the
+window-join check. The partition was rebuilt from an empty build, taken
+through six ECO rounds, and its whole sign-off run ends SIGNOFF PASS with 28
+checks (recorded in `runs/signoff.csv`). The top was routed and taken through
+its ECO on the partition's round-four views; its hold on the detector bus,
+its whole sign-off run and the project scripts on the final layouts are the
+next work. RTL freeze has not been declared again.
 
 ![Routed partition](runs/tre_partition_routed.png)
 
 ## Targets and results
 
-Figures for the current RTL come from the CI run of commit `c5717d5`
+Figures for the current RTL come from the CI run of commit `514fc3b`
 (testbench, coverage, mutants, model tests), from the partition's whole
-sign-off run on its fourth ECO round (`build/signoff/tre_partition`, the
-configurations of commit `98b71ef`) and from the flow runs recorded in
+sign-off run on its sixth ECO round (`build/signoff/tre_partition`, the
+configurations of commit `514fc3b`, `signoff run signoff/tre_partition.toml
+-D final=eco6 -j 10 --record`) and from the flow runs recorded in
 `runs/partition_rebuild.rst`. Rows marked *previous layout* are from the
 sign-off of commit `eb6ec98` on the earlier RTL and do not describe this
 one; they stay until the new layouts are measured.
@@ -56,15 +59,16 @@ one; they stay until the new layouts are measured.
 | Partition die and core | | 1,660.32 x 1,296.54 um | `make partition-place` |
 | Partition starting utilization | 52% | 51.9% | `tests/check_floorplan.py` in CI |
 | Top die | | 5,321.76 x 3,114.72 um | `make top-place` |
-| Partition setup, full speed | slack 0 at every corner | -0.105 ns slow (7 endpoints), +1.442 typical, +2.108 fast | partition sign-off run, `eco4` |
-| Partition setup, speed-matched and scan shift | slack 0 | slow +1.870 ns and +6.927 ns | partition sign-off run, `eco4` |
-| Partition hold, every mode | slack 0 | +0.223 slow, +0.142 typical, +0.072 fast | partition sign-off run, `eco4` |
-| Partition die and core (`die_area_um2`, `core_area_um2`) | | 2,152,700 and 2,089,300 um2 | partition sign-off run, `eco4` |
-| Partition slew, capacitance, fanout | Liberty and SDC limits | 11 pins over the slew limit behind one `o21ai_1` (2.844 ns against 2.507) | partition sign-off run, `eco4` |
-| Partition DRC, LVS, antenna, routing, grid, IR, clocks, crossings, equivalence | clean or pass | all pass (0 DRC markers) | partition sign-off run, `eco4` |
-| Partition gate-level runs | every run passes from random states | 22 of 24: `test=ring` read an unwritten flop row (testbench since changed) | partition sign-off run, `eco4` |
-| Partition power, workload at the typical corner | | 68.0 mW | partition sign-off run, `eco4` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 checks pass; slack, electrical, gatesim fail) | partition sign-off run, `eco4` |
+| Partition setup, full speed | slack 0 at every corner | +0.077 ns slow, +1.438 typical, +2.103 fast | partition sign-off run, `eco6` |
+| Partition setup, speed-matched and scan shift | slack 0 | slow +1.863 ns and +6.831 ns | partition sign-off run, `eco6` |
+| Partition hold, every mode | slack 0 | +0.248 slow, +0.159 typical, +0.081 fast | partition sign-off run, `eco6` |
+| Partition die and core (`die_area_um2`, `core_area_um2`) | | 2,152,700 and 2,089,300 um2 | partition sign-off run, `eco6` |
+| Partition slew, capacitance, fanout | Liberty and SDC limits | pass | partition sign-off run, `eco6` |
+| Partition DRC, LVS, antenna, routing, grid, IR, clocks, crossings, equivalence | clean or pass | all pass (0 DRC markers) | partition sign-off run, `eco6` |
+| Partition gate-level runs | every run passes from random states | 24 of 24 | partition sign-off run, `eco6` |
+| Partition coverage and mutants, its own bench of 12 runs | 90%; 85% of 30, 70% of 20 | pass | partition sign-off run, `eco6` |
+| Partition power, workload at the typical corner | | 68.1 mW | partition sign-off run, `eco6` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | partition sign-off run, `eco6` |
 | Top timing, clocks, DRC, LVS, IR | every sign-off check | not yet run on this RTL | |
 
 ## How the partition closed
@@ -78,17 +82,18 @@ register had moved that register away from its port, and the flow left a
 0.45 ns. The first two rounds sized those drivers and repaired setup and
 hold against the extracted parasitics (-0.45 ns left), rounds three and
 four clocked the configured offset shift early and the offset registers
-late where their own paths allowed it (-0.105 ns at sign-off), and round
-five leads the pass-start register and buffers three gates that had no
-larger size. The ECO scripts find every register and gate they touch from
+late where their own paths allowed it (-0.105 ns at sign-off), round five
+buffered three gates that had no larger size (-0.034 ns and one slew 16 ps
+over), and round six led the pass-start register `first` and held the
+session's slews to 2.3 ns, below the 2.507 ns limit that sign-off's
+extraction reaches first. Its sign-off run passes with +0.077 ns of setup
+and +0.081 ns of hold. The ECO scripts find every register and gate they touch from
 the paths and limits of the database they read.
 
 ## Open items
 
-- The partition's sign-off: the whole run on round four failed on setup
-  (-0.105 ns), slew and one gate-level run; round five and its run follow.
 - The top was routed and taken through its ECO on the partition's round-four
-  views (5,321.76 x 3,114.72 um, 10,471 logic cells). The ECO's own estimate
+  views (the abstract is the same in round six, the timing views are not) (5,321.76 x 3,114.72 um, 10,471 logic cells). The ECO's own estimate
   reads setup +0.102 ns and hold -0.689 ns: the detector bus, now timed
   against `det_clk` at its pin, changes before `det_clk` arrives there at the
   fast corner, because `det_clk` leaves the root on a branch of its own to
@@ -109,9 +114,12 @@ the paths and limits of the database they read.
 - With SDF delays the rate switch makes no short pulse, but an ideal 50%
   pad clock leaves the mux output's low phase at 4.343 ns, 5 ps under the
   literal 4.348 ns.
-- Mutants: partition 0 (a saturation bound that no test reaches) survives;
-  partition 96 (a phase buffer write that shows only when a path read meets
-  a pass write) needs a partition-level test.
+- Mutants pass at both levels, with survivors that still need better tests:
+  in the partition's run 0 (a saturation bound that no test reaches); in the
+  top's CI run 8 (a sample-buffer read enable held on tail reads), 27 (one
+  slice-threshold bit stuck), 98 (a neighbour-present input stuck at 1) and
+  103 (the overrun synchronizer's first stage inverted, which only an edge
+  detector reads).
 - The ECO's clock step changed after rounds one to three had run (buffer
   names now carry the round); their stamps were refreshed by hand, so a
   clean `make signoff` repeats them with the new names.
