@@ -146,7 +146,44 @@ One line per run that decided something. Times are at the slow corner in
      - 0 DRC markers
      - block-wide clock skew 0.741 ns slow
 
+   * - window joins and 4 taps, base flow
+     - partition, 1c9a836
+     - GDS
+     - -0.952
+     - -73.4
+     - not read
+     - 0
+     - 0
+     - 49,238 logic cells, die 1,660.32 x 1,296.54 um
+   * - ECO round four, whole sign-off run: SIGNOFF FAIL
+     - partition, 98b71ef
+     - GDS
+     - -0.105
+     - -0.33
+     - +0.072 fast
+     - 0
+     - 0 DRC markers
+     - 11 pins over the slew limit; one gate-level run failed
+   * - ECO round six, whole sign-off run: SIGNOFF PASS
+     - partition, 514fc3b
+     - GDS
+     - +0.077
+     - 0
+     - +0.081 fast
+     - 0
+     - 0 DRC markers
+     - die_area_um2 2,152,700, power 68.1 mW
+   * - top on round-four views, ECO
+     - top, 514fc3b
+     - GDS, no sign-off run
+     - +0.102 (ECO estimate)
+     - not read
+     - -0.689 (det_data against det_clk)
+     - 0
+     - 0 routing violations
+     - die 5,321.76 x 3,114.72 um, 10,471 logic cells
+
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
-``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst`` and
-``top_closure.rst``.
+``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst``,
+``top_closure.rst`` and ``partition_rebuild.rst``.
