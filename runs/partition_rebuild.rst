@@ -1,5 +1,5 @@
 Partition rebuilt for window joins and 4 taps
-============================================
+=============================================
 
 The RTL of the window-join change (tail of the previous window, span on the
 common phase, flop rows 512 to 514) and of 4 taps (two interpolators a track)
