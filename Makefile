@@ -15,11 +15,6 @@ define content_stamp
 endef
 
 # ---------------------------------------------------------------------------
-# Top level: garua_tre. Its targets are kept in flow/garua_tre/top.mk.
-# ---------------------------------------------------------------------------
--include flow/garua_tre/top.mk
-
-# ---------------------------------------------------------------------------
 # Partition: tre_partition
 # ---------------------------------------------------------------------------
 
@@ -270,6 +265,13 @@ partition_eco_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PARTITION_ECO = $(call partition_eco_make,$(PARTITION_FINAL),,$(PARTITION_ECO_SETTINGS_$(PARTITION_FINAL)))
 PARTITION_ECO_VIEWS = $(PARTITION_ECO_RESULTS)/tre_partition.lef \
   $(foreach corner,slow typ fast,$(PARTITION_ECO_RESULTS)/tre_partition_$(corner).lib)
+
+# ---------------------------------------------------------------------------
+# Top level: garua_tre. Its targets are kept in flow/garua_tre/top.mk, which
+# is read once the partition's final round is known, since its rules name the
+# final views.
+# ---------------------------------------------------------------------------
+-include flow/garua_tre/top.mk
 
 # One round: $(1) target variant, $(2) source variant, $(3) settings of
 # this round alone

@@ -49,6 +49,15 @@ top-abstract: $(TOP_PARTITION_VIEWS)/tre_partition.lef
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_PARTITION_LIBS = $(foreach corner,slow typ fast,$(wildcard $(TOP_PARTITION_VIEWS)/tre_partition_$(corner).lib))
 
+# Stamp of the content of $(1) and the text $(2), as content_stamp does. The
+# partition's views are named by file alone, so that a new ECO round that
+# leaves a view unchanged does not rerun the stages that read it.
+define top_content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | sed 's|  $(TOP_PARTITION_VIEWS)/|  partition views: |' && echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stage input changed: $@"; fi
+endef
+
 # Build $@ from its stamp $< by the phony stage $(1), under the top's lock
 define top_stage
 	@mkdir -p $(TOP_BUILD)
@@ -57,7 +66,7 @@ endef
 
 # Synthesis
 $(TOP_STAMPS)/synth: $(TOP_PARTITION_VIEWS)/tre_partition.lef FORCE
-	$(call content_stamp,$(TOP_SOURCES) $(wildcard $(TOP_ROOT)/constraints/garua_tre/*.sdc) $(TOP_SETTINGS) \
+	$(call top_content_stamp,$(TOP_SOURCES) $(wildcard $(TOP_ROOT)/constraints/garua_tre/*.sdc) $(TOP_SETTINGS) \
 	  $(TOP_PARTITION_VIEWS)/tre_partition.lef,$(TOP_SOURCES))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
@@ -73,7 +82,7 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 # floorplan.py sizes the outline from the partition's LEF before ORFS starts,
 # then places partitions, SRAMs, pins and blockages in place of the macro placer.
 $(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW)/floorplan.py \
+	$(call top_content_stamp,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW)/floorplan.py \
 	  $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_pdn.tcl $(TOP_ROOT)/flow/common/make_tracks.tcl \
 	  $(TOP_ROOT)/flow/common/fastroute.tcl $(TOP_SETTINGS))
 
@@ -95,7 +104,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 # Placement
 # Pins are placed by floorplan.py, so the pin placer's step is a copy.
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	$(call top_content_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
 	  $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/free_scan_ports.tcl $(TOP_SETTINGS))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
@@ -117,7 +126,7 @@ top-place: $(TOP_REPORTS)/place_timing.txt
 
 # Clock tree
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW)/clock_trunk.tcl \
+	$(call top_content_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW)/clock_trunk.tcl \
 	  $(TOP_FLOW)/post_cts.tcl $(TOP_SETTINGS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
@@ -130,7 +139,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global route
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW)/pre_global_route.tcl $(TOP_SETTINGS))
+	$(call top_content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW)/pre_global_route.tcl $(TOP_SETTINGS))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(call top_stage,top-stage-grt)
@@ -147,7 +156,7 @@ TOP_SRAM_EMPTY = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 TOP_GDS_EMPTY = $(if $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds),,GDS_ALLOW_EMPTY='tre_partition|$(TOP_SRAM_EMPTY)')
 
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS))
+	$(call top_content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/route
 	$(call top_stage,top-stage-route)
@@ -173,7 +182,7 @@ TOP_ECO_SESSION = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl
 $(TOP_RESULTS)/6_1_fill.odb: | $(TOP_RESULTS)/6_final.gds ;
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
-	$(call content_stamp,$(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl $(TOP_PARTITION_LIBS) $(TOP_SETTINGS),$(TOP_ECO_SETTINGS))
+	$(call top_content_stamp,$(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl $(TOP_PARTITION_LIBS) $(TOP_SETTINGS),$(TOP_ECO_SETTINGS))
 
 $(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_STAMPS)/eco
 	$(call top_stage,top-stage-eco)
@@ -194,7 +203,7 @@ top-stage-eco:
 # The estimate at global route reads setup 0.6 ns worse than the extraction
 # that the ECO closed on, so it repairs nothing there.
 $(TOP_STAMPS)/eco_route: $(TOP_ECO_RESULTS)/4_cts.odb FORCE
-	$(call content_stamp,$(TOP_ECO_RESULTS)/4_cts.odb $(TOP_SETTINGS))
+	$(call top_content_stamp,$(TOP_ECO_RESULTS)/4_cts.odb $(TOP_SETTINGS))
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_STAMPS)/eco_route
 	$(call top_stage,top-stage-eco-route)
@@ -206,7 +215,7 @@ top-stage-eco-route:
 
 # The GDS is merged again whenever the partition's GDS changes.
 $(TOP_STAMPS)/eco_gds: $(TOP_ECO_RESULTS)/6_final.odb FORCE
-	$(call content_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds))
+	$(call top_content_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds))
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_gds
 	$(call top_stage,top-stage-eco-gds)
