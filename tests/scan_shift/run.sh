@@ -114,7 +114,7 @@ broken_case partition_broken partition_scan_tb tre_partition "$partition" $work/
   || { echo "scan shift: the broken partition copy was not caught"; status=1; }
 echo
 echo "== broken top copy"
-broken_case top_broken top_scan_tb garua_tre "$top" $work/top/trace.json --cut 42 --swap 11,12 --gate u_velocity.u_tick_gate.u_cell \
+broken_case top_broken top_scan_tb garua_tre "$top" $work/top/trace.json --cut 54 --swap 11,12 --gate u_velocity.u_tick_gate.u_cell \
   || { echo "scan shift: the broken top copy was not caught"; status=1; }
 
 # Real netlists

@@ -10,9 +10,10 @@ import sys
 import netlist
 
 # Chain plan, by clock root. The top's chains 0 to 31 pass through the partitions.
+PARTITION_CHAINS = 11
 PLAN = {
-    "tre_partition": ["core_clk"] * 7 + ["cap_clk"],
-    "garua_tre": ["u_part%d" % (chain // 8) for chain in range(32)]
+    "tre_partition": ["core_clk"] * (PARTITION_CHAINS - 1) + ["cap_clk"],
+    "garua_tre": ["u_part%d" % (chain // PARTITION_CHAINS) for chain in range(4 * PARTITION_CHAINS)]
     + ["u_core_test_mux.u_cell"] * 10
     + ["u_capture_test_mux.u_cell", "u_ring_test_mux.u_cell"],
 }
@@ -211,7 +212,7 @@ def trace(design, blocks):
         for chain, root in zip(chains, plan):
             if chain["roots"] != [root]:
                 chain["errors"].append("clocked by %s, planned %s" % (" ".join(chain["roots"]), root))
-            if root.startswith("u_part") and chain["segments"] != ["%s chain %d" % (root, chain["chain"] % 8)]:
+            if root.startswith("u_part") and chain["segments"] != ["%s chain %d" % (root, chain["chain"] % PARTITION_CHAINS)]:
                 chain["errors"].append("passes %s" % ", ".join(chain["segments"]))
     for chain in chains:
         if chain["length"] > MAX_LENGTH:
