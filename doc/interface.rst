@@ -257,7 +257,8 @@ Registers
      - ``SLICE_TH``
      - read, write
      - 24
-     - bits 7:0 slicer threshold
+     - bits 7:0 slicer threshold, set before a data set as the
+       specification's section "Acquisition" asks
    * - 0x009
      - ``DROP_LO``
      - read, write
@@ -272,7 +273,8 @@ Registers
      - ``GAINS``
      - read, write
      - 0x0540
-     - bits 3:0 ``KP_SHIFT``, bits 7:4 ``KI_SHIFT``, bits 11:8 ``OFF_SHIFT``
+     - bits 3:0 ``KP_SHIFT``, bits 7:4 ``KI_SHIFT``, bits 11:8 ``OFF_SHIFT``,
+       set before a data set as the specification's section "Acquisition" asks
    * - 0x010
      - ``PATH_SEL``
      - read, write

@@ -19,6 +19,10 @@ register ring node and the clock and reset logic.
 Normal operation
 ----------------
 
+Before the first window of a data set the host sets the slicer threshold
+and the loop gains for acquisition (see "Acquisition"). Every window then
+passes through these steps:
+
 1. Capture writes 512 consecutive ``cap_valid`` beats (one window) into a
    sample buffer on ``cap_clk``. It claims the buffer at the window's first
    beat.
@@ -275,7 +279,9 @@ in units of ``S``, and ``V`` loses 0.47 LSB a window. The loop makes this up
 with a mean error of 7.5 / 16 = 0.47 LSB per track a window, which goes into
 the track phases and not into ``Q``. The tracks therefore move away from
 ``Q`` by one sample in about 8,700 windows (89 ms of replay at full speed).
-A fresh window sets ``Q`` and the track phases back to zero.
+At ``KI_SHIFT`` 2, the acquisition setting, the remainder is 0 to 3 and the
+mean error 1.5 / 16 = 0.094 LSB per track a window, so the walk takes about
+43,700 windows. A fresh window sets ``Q`` and the track phases back to zero.
 
 A forward pass is 538 ticks of the stall enable: 522 read ticks (``r`` = 0
 to 521) and 16 drain ticks. A backward pass is ``N + 26`` ticks: ``N + 6``
@@ -307,11 +313,12 @@ phase, so the next window takes over exactly where this one stops. Every
 partition computes ``Q`` and the span test itself from its own stage 7 ``v``,
 and the top does the same for the sequencer, ``det_last`` and ``BEATS``.
 
-The loop tracks a speed offset of at least 1/256 sample per sample either
-way. A window then covers ``512 / (1 + v)`` positions. At exactly +1/256 the
-count is 510, or 511 when the start phase is below -0.492 sample (512 while
-the velocity is acquired). At -1/256 it is 514, or 515 when the start phase
-is below -0.492 sample, and 513 never occurs. The range is therefore 510 to
+Once acquired as "Acquisition" describes, the loop tracks a speed offset of
+at least 1/256 sample per sample either way. A window then covers
+``512 / (1 + v)`` positions. At exactly +1/256 the count is 510, or 511
+when the start phase is below -0.492 sample (512 while the velocity is
+acquired). At -1/256 it is 514, or 515 when the start phase is below -0.492
+sample, and 513 never occurs. The range is therefore 510 to
 515, and the RTL must work for every ``N`` from 506 to 515.
 
 Beyond the tracked range nothing is clamped and no window is marked. Worked
@@ -384,6 +391,98 @@ The velocity keeps its sign. The backward phase is the negative of the
 forward phase, but the backward stream also runs the other way, so the
 backward phase grows by ``+v`` a step in its own positions, as the forward
 one does.
+
+Acquisition
+-----------
+
+A fresh window starts every track at phase 0 and the velocity at 0, wherever
+the symbol instants of the tape lie, so the loops must find the phase of
+every track and the speed offset within the first window. At the reset
+values of ``SLICE_TH`` and ``GAINS`` they often do not, so the host sets both
+before a data set. Below, ``L`` is the sample level at a symbol instant (90
+in the test cases, 70 in ``config``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Before the first window of a data set
+     - While the data set is tracked
+   * - ``SLICE_TH``
+     - 0.55 L to the nearest code (50 for L = 90, 39 for L = 70)
+     - unchanged
+   * - ``GAINS``
+     - 0x0520 (``KP_SHIFT`` 0, ``KI_SHIFT`` 2, ``OFF_SHIFT`` 5)
+     - 0x0520, or narrower tracking gains once the first window has been
+       replayed
+
+Like every configuration register, both are written only while the core is
+idle with no window waiting, so the sender pauses after the first window if
+the host wants narrower gains (a larger ``KI_SHIFT``, or ``KP_SHIFT`` 1). A
+ring reset returns both registers to their reset values, so the host writes
+them again after a ring reset, before the next window.
+
+The threshold shapes the detector's mean error against the phase offset. At
+the reset value of 24 (0.27 L) the mean error has a second restoring zero at
+half a symbol, behind repelling zeros about 0.375 sample either side, and a
+track that starts or slips further out than that locks half a symbol off
+and stays there. At 0.55 L the zero at half a symbol repels, so every offset
+is pulled back to the symbol instant. The integrator gain matters at a cold
+start near 1/256. The proportional path alone would need a mean error of 16
+codes at ``KP_SHIFT`` 0 to hold that offset, close to the largest that the
+detector gives, so the tracks slip until the integrator has taken up
+most of the offset. ``KI_SHIFT`` 2 takes it up four times faster than the
+reset value of 4.
+
+The tracking and bridge checks apply the procedure with ``SLICE_TH`` at 0.55
+L from window 0 and with ``KP_SHIFT`` 0 and ``KI_SHIFT`` 2 in window 0. From
+window 1 on each case runs with its own gains, so the tracking gains of ``config``
+and ``slow_integrator`` are tested after acquisition too. With
+``--reset-values`` the checks run each case as it is configured, which is the
+reset values in all but those two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Without the procedure
+     - With the procedure
+   * - ``tests/check_tracking.py``, track-windows off lock (of 2,240)
+     - 221
+     - 0
+   * - ``tests/check_bridge_velocity.py``, largest bridged error (limit
+       0.1 sample)
+     - 0.495 forward, 0.502 backward
+     - 0.066 forward, 0.077 backward
+
+Without the procedure a cold start near 1/256 leaves tracks half a symbol
+off for good. In ``speed_offset``, at 0.004 from the first sample, 46 of the
+192 track-windows are off, and a core reset in mid-tape does the same to 40
+of the 160 of ``core_reset``.
+
+The procedure has these limits:
+
+- The threshold must follow the real level. On the test cases the tracking
+  check passes with ``SLICE_TH`` from 0.50 L to 0.62 L, and up to 0.64 L
+  with ``KI_SHIFT`` 2 kept, and it fails at 0.46 L and 0.68 L (option
+  ``--slice-percent``). A threshold set for one level therefore holds only
+  while the level stays within about 10% of it (13% downwards with
+  ``KI_SHIFT`` 2 kept). The block does not measure the level, so the host
+  must know it.
+- The test cases start every track at fixed phases and one level each. No
+  committed check covers cold starts at random phases, offsets and levels,
+  where a few tracks can still be off lock in the first window.
+- ``KI_SHIFT`` 2 lets more noise into the velocity. Kept for tracking, it
+  gives ``offset_plus`` 5 dropout flags more than 64 samples from any
+  dropout (track 8 in window 1, next to a run of 13 samples near zero).
+  With the case's own gains from window 1 on there are none (option
+  ``--keep-gains`` against the default).
+- A window that is fresh later, after a core or capture reset, an overrun
+  or a flush, acquires with the gains that ``GAINS`` then holds. The test
+  cases still lock at 0.55 L with ``KI_SHIFT`` 4 there, but at 0.64 L one
+  track-window of ``core_reset`` does not. A host that has written narrower
+  gains should therefore write 0x0520 again before a reset or flush that it
+  starts.
 
 Smoother and output
 -------------------

@@ -16,6 +16,7 @@ ci-function:
 
 # A directed check exits 1 on a failure of the design and anything else on a
 # fault of its own. A failure passes here only while signoff/pending lists it.
+# Without the start-up procedure the tracking and bridge checks must fail.
 ci-model:
 	python3 tests/test_model.py
 	@for check in check_slip_offsets check_window_join check_bridge_velocity check_tracking; do \
@@ -28,6 +29,11 @@ ci-model:
 	  else \
 	    echo "$$check failed (exit $$status)"; exit 1; \
 	  fi; \
+	done
+	@for check in check_bridge_velocity check_tracking; do \
+	  python3 tests/$$check.py --reset-values > $(CI_OUT)/$$check.reset_values.log 2>&1; status=$$?; \
+	  tail -n 1 $(CI_OUT)/$$check.reset_values.log; \
+	  if [ $$status -ne 1 ]; then echo "$$check --reset-values must fail with exit 1 (exit $$status)"; exit 1; fi; \
 	done
 
 ci-scripts:

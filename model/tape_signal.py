@@ -101,4 +101,5 @@ def from_scenario(entry):
     signal = entry["signal"]
     return TapeSignal(windows=entry["windows"], seed=entry["seed"], skew=list(signal["skew"]),
                       speed=signal["speed"], noise=signal["noise"],
-                      amplitude=signal["amplitude"], dropouts=[list(d) for d in signal["dropouts"]])
+                      amplitude=signal["amplitude"], dropouts=[list(d) for d in signal["dropouts"]],
+                      ramp=signal.get("ramp", 0))

@@ -440,16 +440,19 @@ def backward_position(result, phase=None):
 
 
 def run(capture, config=None, taps=None, dropped=(), core_reset_before=(),
-        capture_reset_before=(), flush_after=()):
+        capture_reset_before=(), flush_after=(), config_before=None):
     """Replay the captured windows in tape order.
 
     capture has shape (windows, 512, 16), sample p of track k at [w, p, k].
     dropped lists the windows that capture discarded, core_reset_before and
     capture_reset_before the windows before which that reset came, and
     flush_after the windows after which the ring requested a flush.
+    config_before maps a capture window to the register writes made while
+    the core is idle before it, which hold from that window on.
     """
     capture = np.asarray(capture, dtype=np.int64)
-    config = load_config(config)
+    written = dict(config or {})
+    config = load_config(written)
     table = coefficient_table(package_taps() if taps is None else taps)
     dropped = set(dropped)
     core_resets = set(core_reset_before)
@@ -499,6 +502,9 @@ def run(capture, config=None, taps=None, dropped=(), core_reset_before=(),
             tail_index = index
 
     for index in range(capture.shape[0]):
+        if config_before and index in config_before:
+            written.update(config_before[index])
+            config = load_config(written)
         if index in core_resets:
             saved = None
             tail = None

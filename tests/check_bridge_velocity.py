@@ -25,18 +25,35 @@ SKEW = [0.0, 0.1, -0.08, 0.15, 0.05, -0.12, 0.2, -0.05,
 FIRST = 512 * 3 + 430
 LENGTH = 332
 
+# start-up procedure at a level of 90
+START = {"SLICE_TH": 50, "KP_SHIFT": 0, "KI_SHIFT": 2}
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--set", action="append", default=[], metavar="REG=VALUE",
-                        help="configuration register override")
+                        help="configuration register override, in every window")
+    parser.add_argument("--reset-values", action="store_true",
+                        help="reset values from window 0, without the start-up procedure")
     args = parser.parse_args()
-    config = dict(item.split("=") for item in args.set)
+    overrides = dict(item.split("=") for item in args.set)
+
+    tracking = tre_model.load_config(overrides)
+    if args.reset_values:
+        config, writes = tracking, {}
+        setting = "reset values"
+    else:
+        config = tre_model.load_config(dict(START, **overrides))
+        writes = {1: {name: tracking[name] for name in ("KP_SHIFT", "KI_SHIFT")}}
+        setting = "start-up procedure"
+    print("%s: SLICE_TH %d, window 0 KP_SHIFT %d KI_SHIFT %d, from window 1 KP_SHIFT %d KI_SHIFT %d" % (
+        setting, config["SLICE_TH"], config["KP_SHIFT"], config["KI_SHIFT"],
+        tracking["KP_SHIFT"], tracking["KI_SHIFT"]))
 
     dropouts = [[track, FIRST, LENGTH] for track in DROPPED]
     signal = tape_signal.TapeSignal(windows=WINDOWS, seed=41, skew=SKEW, speed=SPEED,
                                     noise=1.0, amplitude=90, dropouts=dropouts)
-    results = tre_model.run(signal.capture(), config)
+    results = tre_model.run(signal.capture(), config, config_before=writes)
 
     print(f"tracks 0-3 in dropout from sample {FIRST} for {LENGTH}, speed {SPEED:.6f}")
     print("  window pass      track  bridged  max|err|  mean|err|  usable mean|err|  anchor max|err|")
@@ -72,7 +89,9 @@ def main():
         print(f"{name}: {seen[name]} bridged track-steps, largest error {worst[name]:.3f} "
               f"sample, limit {LIMIT}")
         ok = ok and worst[name] <= LIMIT
-    print("CHECK_BRIDGE_VELOCITY " + ("PASS" if ok else "FAIL"))
+    verdict = "PASS" if ok else "FAIL"
+    print(f"largest bridged error {worst['forward']:.3f} forward and {worst['backward']:.3f} backward "
+          f"against {LIMIT} under the {setting}: CHECK_BRIDGE_VELOCITY {verdict}")
     return 0 if ok else 1
 
 
