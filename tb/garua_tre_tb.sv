@@ -1249,6 +1249,24 @@ module garua_tre_tb;
     expect_scenario(s, 0, s.det_windows);
     wait_windows(windows_closed + s.det_windows);
     check_register(AddrGains, s.gains, "GAINS after the slow integrator windows");
+
+    // Together with the reset value 24, the thresholds 0x47, 0x2E and 0x80 set every bit of SLICE_TH, so a bit
+    // that does not reach one track's slicer changes that track's beats. 0x80 lies above every sample and turns
+    // the slicer off.
+    slice_windows("slice_high");
+    slice_windows("slice_mid");
+    slice_windows("slice_off");
+  endtask
+
+  task automatic slice_windows(input string name);
+    scenario_t s;
+    s = load_scenario(name);
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    apply_config(s, 1'b1);
+    for (int w = 0; w < s.cap_windows; w++) void'(queue_window(s.cap_base + w));
+    expect_scenario(s, 0, s.det_windows);
+    wait_windows(windows_closed + s.det_windows);
+    check_register(AddrSliceTh, s.slice_th, {"SLICE_TH after the ", name, " windows"});
   endtask
 
   // Window 3 wants the buffer of window 1, whose replay a 700-cycle hold-off 40 beats before its end
