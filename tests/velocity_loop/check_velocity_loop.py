@@ -38,7 +38,8 @@ TOP_STAGES = {3: ["u_velocity.received_sum", "u_velocity.received_count"],
 # be found.
 TRACK_PASS_START = ["g_track[{t}].u_track.saved_" + name
                     for name in ("phase", "lower_offset", "upper_offset", "envelope", "dropout", "sample", "decision")]
-TOP_PASS_START = ["u_velocity.saved_velocity", "u_velocity.saved_phase", "u_velocity.phase", "u_velocity.slip"]
+# Synthesis names the slip register after the output that it drives.
+TOP_PASS_START = ["u_velocity.saved_velocity", "u_velocity.saved_phase", "u_velocity.phase", "u_velocity.slip_next"]
 
 # Window span
 # Each partition keeps its own copy of Q from its port register and tests the
