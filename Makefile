@@ -227,7 +227,7 @@ partition-views: $(PARTITION_VIEWS)
 # targets from the paths of the database it reads. The clock steps of
 # flow/tre_partition/eco_clock.tcl (launch lead, wire split, capture lag) run
 # only in a round that sets them.
-PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5 eco6
+PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5 eco6 eco7
 PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
   ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
 PARTITION_ECO_SETTINGS_eco =
@@ -255,6 +255,13 @@ PARTITION_ECO_SETTINGS_eco5 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=4 ECO_LAUNCH_
 # path and holds slews to 2.3 ns.
 PARTITION_ECO_SETTINGS_eco6 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
   ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4 ECO_MAX_SLEW=2.3
+# Round six's layout meets setup and hold, but its leads and lags spread the
+# flops' clock arrivals over 0.766 ns at the slow corner (the clock-tree
+# check), against 0.6 ns in a partition, and the block over 0.840 against 0.8.
+# Round seven weakens launch buffers and strengthens or removes lag buffers
+# while the paths they shorten keep 0.05 ns, to a spread of 0.52 ns in its
+# session (the check adds the 5% late derate and reads the top's extraction).
+PARTITION_ECO_SETTINGS_eco7 = ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.05 ECO_MAX_SLEW=2.3
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)
@@ -279,7 +286,7 @@ define partition_eco_round
 $(PARTITION_WORK)/stamps/$(1)/eco: $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.gds FORCE
 	$$(call content_stamp,$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.odb \
 	  $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.spef \
-	  flow/tre_partition/eco.tcl flow/tre_partition/eco_clock.tcl flow/common/fastroute.tcl $$(PARTITION_ROUTE_SETTINGS),$(PARTITION_ECO_SETTINGS)$(if $(3), $(3)))
+	  flow/tre_partition/eco.tcl flow/tre_partition/eco_clock.tcl flow/tre_partition/eco_skew.tcl flow/common/fastroute.tcl $$(PARTITION_ROUTE_SETTINGS),$(PARTITION_ECO_SETTINGS)$(if $(3), $(3)))
 
 $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/6_final.gds: $(PARTITION_WORK)/stamps/$(1)/eco
 	flock $(PARTITION_WORK)/$(1).lock sh -c '[ $$@ -nt $$< ] || $$(MAKE) --no-print-directory partition-stage-$(1)'

@@ -55,6 +55,13 @@ read_corner_parasitics
 set ::clock_tree_built 1
 source $::env(GARUA_ROOT)/constraints/garua_tre/$mode.sdc
 set_propagated_clock [all_clocks]
+# The detector outputs are timed against det_clk at its pin, a generated
+# clock whose latency this two-corner session mixes: slow data against a
+# fast strobe read -0.69 ns of hold there, which sign-off, one corner at a
+# time, does not see (its worst output hold at the fast corner is +0.23 ns
+# on another port). The repair stopped on them and left a
+# capture input 20 ps short of hold, so they are left to sign-off here.
+set_false_path -to [get_ports {det_data* det_dropout* det_valid det_last}]
 read_corner_parasitics
 
 proc eco_report {label} {

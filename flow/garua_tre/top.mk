@@ -176,13 +176,18 @@ top-route: $(TOP_RESULTS)/6_final.gds
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/garua_tre/eco
 TOP_ECO_LOGS = $(TOP_BUILD)/logs/ihp-sg13g2/garua_tre/eco
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=0.10 ECO_HOLD_MARGIN=0.15 ECO_OUTPUT_REACH=1000
+# Block-wide skew counts from the partitions' earliest flop, which their
+# leads put about as early as the top's earliest register. With a goal of
+# 0.75 ns the top's latest register came 0.80 ns after the partitions'
+# earliest at sign-off (0.84 ns with the late derate, against 0.8).
+TOP_ECO_SKEW_GOAL = 0.66
 TOP_ECO = $(TOP_ORFS) FLOW_VARIANT=eco ECO_SPEF=$(TOP_ECO_RESULTS)/eco_typ.spef $(TOP_ECO_SETTINGS)
 TOP_ECO_SESSION = $(TOP_ECO) run RUN_SCRIPT=$(TOP_FLOW)/eco.tcl
 
 $(TOP_RESULTS)/6_1_fill.odb: | $(TOP_RESULTS)/6_final.gds ;
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/6_final.gds FORCE
-	$(call top_content_stamp,$(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl $(TOP_PARTITION_LIBS) $(TOP_SETTINGS),$(TOP_ECO_SETTINGS))
+	$(call top_content_stamp,$(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/eco.tcl $(TOP_PARTITION_LIBS) $(TOP_SETTINGS),$(TOP_ECO_SETTINGS) ECO_CLOCK_SKEW_GOAL=$(TOP_ECO_SKEW_GOAL))
 
 $(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_STAMPS)/eco
 	$(call top_stage,top-stage-eco)
@@ -190,7 +195,7 @@ $(TOP_ECO_RESULTS)/4_cts.odb: $(TOP_STAMPS)/eco
 top-stage-eco:
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	rm -f $(TOP_ECO_RESULTS)/* $(TOP_ECO_LOGS)/*
-	$(TOP_ECO_SESSION) ECO_MODE=full_speed ECO_SOURCE=$(TOP_RESULTS)/6_1_fill.odb ECO_CLOCK_SKEW_GOAL=0.75 \
+	$(TOP_ECO_SESSION) ECO_MODE=full_speed ECO_SOURCE=$(TOP_RESULTS)/6_1_fill.odb ECO_CLOCK_SKEW_GOAL=$(TOP_ECO_SKEW_GOAL) \
 	  ECO_TARGET=$(TOP_ECO_RESULTS)/4_eco_1.odb RUN_LOG_NAME_STEM=4_eco_1 > /dev/null
 	grep -h "^top eco" $(TOP_ECO_LOGS)/4_eco_1.log; grep -q "^top eco full_speed: done" $(TOP_ECO_LOGS)/4_eco_1.log
 	$(TOP_ECO_SESSION) ECO_MODE=scan_shift ECO_SOURCE=$(TOP_ECO_RESULTS)/4_eco_1.odb \

@@ -159,11 +159,15 @@ foreach inst [$block getInsts] {
 
 # Useful skew and clock wire splits, in the rounds that ask for them
 set clock_steps {}
-foreach name {ECO_LAUNCH_LEAD ECO_CLOCK_SPLIT_UM ECO_CAPTURE_LAG_BELOW} {
+foreach name {ECO_LAUNCH_LEAD ECO_CLOCK_SPLIT_UM ECO_CAPTURE_LAG_BELOW ECO_SKEW_GOAL} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { lappend clock_steps $name }
 }
 if {[llength $clock_steps]} {
   source $::env(GARUA_ROOT)/flow/tre_partition/eco_clock.tcl
+}
+set skew_bound [expr {[info exists ::env(ECO_SKEW_GOAL)] && $::env(ECO_SKEW_GOAL) ne ""}]
+if {$skew_bound} {
+  source $::env(GARUA_ROOT)/flow/tre_partition/eco_skew.tcl
 }
 
 eco_report before
@@ -292,13 +296,26 @@ puts "partition eco electrical: $sized drivers sized up, $pin_buffers pin buffer
 # Setup by sizing and pin swaps, hold with delay cells (scan_en freed as at
 # the clock tree, so that shift paths get hold repair too), then setup again
 # for what the hold cells cost
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+proc eco_repair_timing {} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+}
+eco_repair_timing
+
+# The setup repair leaves room for more skew steps. Up to three more passes
+# of both while the spread is over the goal.
+for {set pass 0} {$skew_bound && $pass < 3} {incr pass} {
+  set rows [eco_flop_arrivals]
+  if {[lindex $rows end 1] - [lindex $rows 0 1] <= $::env(ECO_SKEW_GOAL)} { break }
+  source $::env(GARUA_ROOT)/flow/tre_partition/eco_skew.tcl
+  if {!$skew_steps} { break }
+  eco_repair_timing
+}
 eco_report repaired
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end

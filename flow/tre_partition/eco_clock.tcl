@@ -242,3 +242,4 @@ if {$lag_below ne ""} {
 }
 
 puts "partition eco clock: $launch_buffers launch buffers, $split_buffers split buffers, $lag_buffers lag buffers"
+
