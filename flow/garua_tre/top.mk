@@ -218,24 +218,47 @@ top-stage-eco-route:
 	$(TOP_ECO) NUM_CORES=6 do-5_2_route
 	$(TOP_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# The GDS is merged again whenever the partition's GDS changes.
-$(TOP_STAMPS)/eco_gds: $(TOP_ECO_RESULTS)/6_final.odb FORCE
-	$(call top_content_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds))
+# Final electrical repair
+# The ECO's second routing can leave a net over its load or slew limit that
+# the ECO's session did not see. eco_final.tcl sizes up those drivers on the
+# routed database, keeps every other net's guides and routes again, as
+# variant eco_final.
+TOP_FINAL_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/garua_tre/eco_final
+TOP_FINAL_LOGS = $(TOP_BUILD)/logs/ihp-sg13g2/garua_tre/eco_final
+TOP_FINAL = $(TOP_ORFS) FLOW_VARIANT=eco_final
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_gds
-	$(call top_stage,top-stage-eco-gds)
+$(TOP_STAMPS)/eco_final: $(TOP_ECO_RESULTS)/6_final.odb FORCE
+	$(call top_content_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FLOW)/eco_final.tcl $(TOP_SETTINGS))
 
-top-stage-eco-gds:
-	$(TOP_ECO) do-gds $(TOP_GDS_EMPTY)
+$(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_STAMPS)/eco_final
+	$(call top_stage,top-stage-eco-final)
 
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
-	grep -h "DRT-0198\|Number of violations\|antenna violations" $(TOP_ECO_LOGS)/5_2_route.log | tail -4
+top-stage-eco-final:
+	mkdir -p $(TOP_FINAL_RESULTS) $(TOP_FINAL_LOGS)
+	rm -f $(TOP_FINAL_RESULTS)/* $(TOP_FINAL_LOGS)/*
+	$(TOP_FINAL) run RUN_SCRIPT=$(TOP_FLOW)/eco_final.tcl ECO_SOURCE=$(TOP_ECO_RESULTS)/6_final.odb \
+	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=5_1_eco_final > /dev/null
+	grep -h "^top final eco" $(TOP_FINAL_LOGS)/5_1_eco_final.log; grep -q "^top final eco: done" $(TOP_FINAL_LOGS)/5_1_eco_final.log
+	$(TOP_FINAL) NUM_CORES=6 do-5_2_route
+	$(TOP_FINAL) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_STAMPS)/eco_final_gds: $(TOP_FINAL_RESULTS)/6_final.odb FORCE
+	$(call top_content_stamp,$(TOP_FINAL_RESULTS)/6_final.odb $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds))
+
+$(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_final_gds
+	$(call top_stage,top-stage-eco-final-gds)
+
+top-stage-eco-final-gds:
+	$(TOP_FINAL) do-gds $(TOP_GDS_EMPTY)
+
+top-eco: $(TOP_FINAL_RESULTS)/6_final.gds
+	grep -h "DRT-0198\|Number of violations\|antenna violations" $(TOP_FINAL_LOGS)/5_2_route.log | tail -4
 	for file in 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
-	  cp $(TOP_ECO_RESULTS)/$$file $(TOP_RESULTS)/$$file || exit 1; \
+	  cp $(TOP_FINAL_RESULTS)/$$file $(TOP_RESULTS)/$$file || exit 1; \
 	done
 
 .PHONY: top-eco top-stage-synth top-stage-floorplan top-stage-place top-stage-cts top-stage-grt top-stage-route
-.PHONY: top-stage-eco top-stage-eco-route top-stage-eco-gds
+.PHONY: top-stage-eco top-stage-eco-route top-stage-eco-final top-stage-eco-final-gds
 
 # Floorplan check
 # First on the bad case, which must fail every check that it names, then the

@@ -1,0 +1,173 @@
+# Electrical repair of the routed top after its ECO
+#
+# The ECO's second routing can leave a net longer than its session saw: on
+# the round-seven views the sample-address net behind place10330 (a buf_2
+# to three partitions) came out at 684 fF against 600 at the slow corner.
+# This session reads the routed top with its own extraction at the corners'
+# capacitance, sizes up every driver of a slew or load miss, legalizes only
+# those cells, keeps the guides of every other net and routes again.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Parasitics
+# The extraction of the routed top, with wire capacitance scaled by 1.12 for
+# the slow corner and 0.88 for the fast one, as sign-off reads it.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set target $::env(RESULTS_DIR)/eco_final_$corner.spef
+  set in [open $::env(ECO_SPEF)]
+  set out [open $target w]
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {!$scaled && [regexp {^\*C_UNIT\s+([0-9.]+)\s+(\S+)$} $line -> value unit]} {
+      set line "*C_UNIT [expr {$value * $scale}] $unit"
+      set scaled 1
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {!$scaled} {
+    error "top final eco: no C_UNIT line in $::env(ECO_SPEF)"
+  }
+  read_spef -corner $corner $target
+}
+set ::clock_tree_built 1
+source $::env(GARUA_ROOT)/constraints/garua_tre/full_speed.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+
+proc final_report {label} {
+  puts "top final eco $label:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+final_report before
+
+# Drivers of slew and load misses
+proc miss_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [get_full_name $driver] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc larger_cell {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+    return ""
+  }
+  set best ""
+  set best_size 1000
+  foreach cell [get_lib_cells */${stem}*] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [regexp "^${stem}(\\d+)\$" $name -> other] && $other > $size && $other < $best_size} {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+remove_fillers
+source $::env(GARUA_ROOT)/flow/common/fastroute.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
+global_route -start_incremental
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set sized 0
+foreach round {1 2 3} {
+  set drivers [miss_drivers]
+  if {![llength $drivers]} {
+    break
+  }
+  foreach driver $drivers {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set master [get_property $cell ref_name]
+    set larger [larger_cell $master]
+    if {$larger eq ""} {
+      puts "top final eco: $driver ($master) has no larger size"
+      continue
+    }
+    replace_cell $cell $larger
+    puts "top final eco: $driver $master to $larger"
+    incr sized
+  }
+}
+if {[llength [miss_drivers]]} {
+  error "top final eco: slew or load misses left after sizing"
+}
+final_report sized
+
+# Legalize the sized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr touched
+}
+puts "top final eco: $sized drivers sized, $touched cells resized or moved"
+global_route -end_incremental
+
+# Every signal wire goes, and detailed routing starts again from the guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "top final eco: $cleared signal wires removed"
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+puts "top final eco: done"
