@@ -183,7 +183,35 @@ One line per run that decided something. Times are at the slow corner in
      - 0 routing violations
      - die 5,321.76 x 3,114.72 um, 10,471 logic cells
 
+   * - top on round-six views, ECO, whole sign-off run: SIGNOFF PASS
+     - top, 88df7f8
+     - GDS
+     - +0.191
+     - 0
+     - +0.018 fast
+     - 0
+     - 0 DRC markers
+     - clock-tree check: skew 0.766 ns a partition, 0.840 block-wide (fail)
+   * - ECO round seven (skew bound), whole sign-off run: SIGNOFF PASS
+     - partition, fbcfaf8
+     - GDS
+     - +0.012
+     - 0
+     - +0.083 fast
+     - 0
+     - 0 DRC markers
+     - flops 0.499 ns apart at the slow corner, power 68.0 mW
+   * - top on round-seven views, ECO and final electrical ECO, whole sign-off run: SIGNOFF PASS
+     - top, 458e605
+     - GDS
+     - +0.048
+     - 0
+     - +0.086 fast
+     - 0
+     - 0 DRC markers
+     - skew 0.507 ns a partition, 0.762 block-wide; power 306.8 mW
+
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst``,
-``top_closure.rst`` and ``partition_rebuild.rst``.
+``top_closure.rst``, ``partition_rebuild.rst`` and ``skew_closure.rst``.

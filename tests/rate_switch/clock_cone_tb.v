@@ -199,8 +199,11 @@ module clock_cone_tb;
       @(posedge det_clk);
       det_latency_ns = $realtime - (slow ? slow_rise : fast_rise);
       $display("FIGURE det_latency_%0s_ns %0.3f (SDF path sum %0.3f)", slow ? "slow" : "fast", det_latency_ns, expected);
+      // Each annotated delay is rounded to the 1 ps precision, which along the
+      // path's arcs and wires adds up to a few ps; a path left unannotated is
+      // off by far more.
       if (expected < 0.0) fail("no SDF path sum given");
-      else if (det_latency_ns < expected - 0.002 || det_latency_ns > expected + 0.002)
+      else if (det_latency_ns < expected - 0.005 || det_latency_ns > expected + 0.005)
         fail("det_clk latency differs from the SDF path sum, the delays were not annotated as written");
     end
   endtask
