@@ -12,18 +12,43 @@ the behaviour behind them is given in the Garua-TRE specification. These
 notes cover what the chip has to supply around the block and the rules it
 has to keep.
 
-Figures marked *[final run]* are taken from the sign-off runs of the final
-layouts at both levels when they are made.
+Top figures come from the top's whole sign-off run on the final layout,
+which is routed on the partition's round-seven views and taken through its
+ECO and a final electrical ECO (``signoff run signoff/garua_tre.toml
+-D final=eco7 -j 8 --record``, SIGNOFF PASS with 30 checks). Partition
+figures come from the partition's whole sign-off run of its seventh ECO
+round (``signoff run signoff/tre_partition.toml -D final=eco7 -j 8
+--record``, SIGNOFF PASS with 28 checks), and the partition's release run
+(``--release -j 4``, SIGNOFF PASS with 29 checks) reads the same figures.
+The top's release run (``--release -j 8``) gave SIGNOFF PASS with 31
+checks. Both levels ran the sign-off configurations of commit 458e605 on the RTL of
+commit d05eb1e.
+
+The project's own checks pass on the same layouts: clock tree, flat timing
+across both levels, velocity loop latency (8 stages), TopMetal2 spacing,
+scan shift through every chain, floorplan and the pin table. The rate
+switch with delays is the exception (section Rate switch).
 
 Outline and keep-outs
 ---------------------
 
 The block is an L around the servo controller. Its bounding box is
-5,321.76 x 2,525.04 um, with the origin at the southwest corner. The servo
-controller's corner, from x = 3,192.96 um and y = 1,262.52 um to the
-northeast corner (2,128.80 x 1,262.52 um), holds nothing of the block. It is
-kept out by a placement blockage and an obstruction on every routing layer,
-no standard-cell row enters it, and the block's TopMetal2 straps above it
+5,321.76 x 3,114.72 um, with the origin at the southwest corner. The servo
+controller's corner runs from x = 3,192.96 um and y = 1,557.36 um to the
+northeast corner (2,128.80 x 1,557.36 um) and holds nothing of the block.
+
+Both sizes follow from the partition's outline of 1,660.32 x 1,296.54 um.
+Across the base row there are a 10.08 um margin, a 240 um west strip, three
+partitions with two 20.16 um channels, a 40.32 um east strip and the far
+margin, which gives 5,321.76 um. Up the height, the 11.34 um margin, a
+partition and a band of about 250 um of top logic come to 1,557.36 um on the
+3.78 um row grid, and the west arm above is as tall again. The servo's share
+of the width, 40%, puts its edge at 0.6 x 5,321.76 = 3,193.06 um, rounded
+down to the 0.48 um site grid (3,192.96 um).
+
+Inside the block the servo corner is kept out by a placement blockage and an
+obstruction on every routing layer from Metal1 to TopMetal2, and no
+standard-cell row enters it. The block's TopMetal2 straps in the west arm
 stop at x = 3,190.96 um. The LEF abstract leaves this corner out of its
 obstructions, so the chip can place the servo controller there and route
 over it on every layer.
@@ -36,58 +61,69 @@ servo controller in the northeast corner.
 Pins
 ----
 
-Every signal pin is on the edge of the bounding box. The pin table lists
-each port with its edge, layer, centre and order along the edge. It is
-written from the final layout by ``make pin-table``, and ``make
-pin-order-check`` fails when the committed table differs from the layout.
+Every signal pin is a 0.2 x 1 um rectangle on the edge of the bounding box.
+The pin table (``doc/garua_tre_pins.csv``) lists each pin with its edge,
+layer, centre and order along the edge. It is written from the final top
+layout by ``make pin-table``, and ``make pin-order-check`` fails when the
+committed table differs from the layout. It has 495 rows, 433 signal pins
+and 62 supply straps, and is the reference for every figure below.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Layer
-     - Span
-     - Ports
+     - Pin centres
+     - Pitch
+     - Ports, in order
    * - west
      - Metal3
-     - y = 933.66 to 1,330.14 um
-     - capture (``cap_clk``, ``cap_data``, ``cap_valid``), ring, resets,
-       scan (258 pins)
+     - y = 1,208.34 to 1,624.98 um
+     - 0.84 um (scan), 1.68 um (the rest)
+     - from the south: ``scan_in``, ``scan_out``, ``scan_en``,
+       ``scan_mode``, ``cap_data[63:0]``, ``cap_valid``, ``cap_clk``,
+       ``cap_data[127:64]``, the three resets, then the ring (282 pins)
    * - south
      - Metal4
-     - x = 14.88 to 225.12 um, at the southwest corner
-     - detector (``det_clk``, ``det_data``, ``det_dropout``, ``det_valid``,
-       ``det_last``, ``det_ready``)
+     - x = 14.88 to 226.56 um
+     - 1.44 um
+     - from the west: ``det_data[63:0]``, ``det_valid``, ``det_last``,
+       ``det_clk``, ``det_ready``, ``det_dropout``, ``det_data[127:64]``
+       (148 pins)
    * - north
      - Metal4
-     - x = 2,650.56 to 2,670.56 um, above the hub
+     - x = 2,650.56 to 2,670.56 um
+     - 10 um
      - ``clk_slow``, ``clk_fast``, ``scan_clk``
 
-The three core clocks enter on the north edge of the west arm, next to the
-core clock root, so the chip should bring them in from above the block and
-not around it. The spans above are those of the current layout, and the
-table is the reference.
+The capture pins sit level with the band of top logic, with ``cap_clk`` in
+the middle of its bus, and the detector pins sit at the southwest corner,
+with ``det_clk`` in the middle of its bus. The three core clocks enter on
+the north edge of the west arm, straight above the core clock root, so the
+chip should bring them in from above the block and not around it.
 
 Supply
 ------
 
 The supply pins ``VDD`` and ``VSS`` are the block's horizontal TopMetal2
-straps, 10 um wide and 50 um apart, alternating between the nets (each net
-every 100 um, 25 straps each). South of y = 1,262.52 um they run from
-x = 10.08 to 5,311.68 um, and in the west arm they stop short of the servo
-corner at x = 3,190.96 um. The chip joins its supply to these straps in
-TopMetal2. The partitions carry their own grids on Metal5 and TopMetal1,
-joined to the top grid inside the block.
+straps, 10 um wide on a 50 um pitch (a 40 um gap), alternating between the
+nets, so each net has a strap every 100 um. There are 31 straps of each net.
+The 31 below the servo corner run from x = 10.08 to 5,311.68 um
+(y = 26.34 to 1,536.34 um), and the 31 in the west arm from x = 10.08 to
+3,190.96 um (y = 1,576.34 to 3,086.34 um). The chip joins its supply to
+these straps on TopMetal2. The partitions carry their own grids on Metal5
+and TopMetal1, joined to the top grid inside the block.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's rule TM2.bR). This also holds for chip
 straps or rings laid beside the block's straps.
 
 The specification's static IR-drop limit is 3% a rail. It is shared between
-the levels because their drops add: 1.5% inside each partition and 1.5% in
-the top grid, measured from the block's TopMetal2 straps. The whole 3% is
-therefore used inside the block, and the drop of the chip's own grid up to
-the straps must be budgeted at chip level on top of it.
+the levels because their drops add: 1.5% inside each partition, measured
+from the partition's TopMetal1 supply pins, and 1.5% in the top grid,
+measured from the block's TopMetal2 straps. The whole 3% is therefore
+allocated inside the block, and the drop of the chip's own grid up to the
+straps must be budgeted at chip level on top of it.
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +132,15 @@ the straps must be budgeted at chip level on top of it.
      - Partition (limit 1.5%)
      - Top (limit 1.5%)
    * - ``VDD``
-     - *[final run]*
-     - *[final run]*
+     - 0.064% (0.77 mV)
+     - 0.162% (1.94 mV)
    * - ``VSS``
-     - *[final run]*
-     - *[final run]*
+     - 0.064% (0.76 mV)
+     - 0.131% (1.57 mV)
+
+Both drops are static, at 1.20 V with the activity of the sustained
+workload, on which the block draws 306.8 mW at the typical corner (68.0 mW
+in each partition). Together the two levels use about 0.23% of the 3%.
 
 Clocks
 ------
@@ -139,10 +179,10 @@ Clocks
 
 ``clk_slow``, ``cap_clk`` and ``ring_clk`` are asynchronous to ``clk_fast``
 and to each other. ``CTRL.RATE`` selects the core clock through a
-glitch-free switch, and ``det_clk`` carries the selected clock out beside
-the detector bus. In scan mode a test mux after the switch passes
-``scan_clk`` instead, and ``cap_clk`` and ``ring_clk`` have test muxes of
-their own.
+glitch-free switch. A test mux after the switch passes ``scan_clk`` instead
+in scan mode, and ``det_clk`` is the output of that mux, so it always
+carries the clock of the core logic. ``cap_clk`` and ``ring_clk`` have test
+muxes of their own.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +206,29 @@ their own.
 
 Both ``clk_fast`` and ``clk_slow`` must run in both functional modes,
 because each side of the switch is turned off and on by a synchronizer on
-its own clock.
+its own clock. The Liberty models time every port from the block's clock
+pins, so the core clock's insertion is inside their arcs. The project's
+clock-tree check measures the tree on the final layout at the slow corner
+with the late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core clock
+     - Limit
+     - Final layout
+   * - Insertion from a partition's clock port
+     - 2.7 ns
+     - 2.287 ns
+   * - Insertion from the block's clock pins
+     - 5.1 ns
+     - 4.117 ns
+   * - Skew inside a partition
+     - 0.6 ns
+     - 0.507 ns
+   * - Skew across the block
+     - 0.8 ns
+     - 0.762 ns
 
 Source-synchronous interfaces
 -----------------------------
@@ -178,18 +240,46 @@ before the next rising edge of ``det_clk`` at the pins (3.478 ns at
 115 MHz, 5.215 ns at 76.7 MHz), and they do not change before the edge that
 launched them has reached the ``det_clk`` pin. ``det_ready`` must arrive
 within 40% of the period after a rising edge of ``det_clk`` at its pin, and
-be held until that edge. The chip should route ``det_clk`` and the bus as a
-group, matched in length, so that the relation holds at the detector too.
+hold its value until that edge. The chip should route ``det_clk`` and the
+bus as a group, matched in length, so that the same relation holds at the
+detector. Note that ``det_clk`` leaves the block well after the pad clock.
+At the slow corner it rises 2.296 ns after ``clk_fast`` and 2.278 ns after
+``clk_slow``, and at the fast corner 1.031 ns and 1.024 ns after them (SDF
+delays of the final netlists, ``make rate-switch-sdf``).
 
 The capture bus is timed against ``cap_clk`` at its pin, because the sender
 forwards the clock with the data. ``cap_data`` and ``cap_valid`` may arrive
 up to 45% of the ``cap_clk`` period after the rising edge at the pin (9.0 ns
-at 50 MHz, 13.5 ns at 33.3 MHz) and must be held until that edge. Note that
-the block's hold margin on these inputs is small (*[final run]* at the fast
-corner), so the chip must not add delay to ``cap_clk`` relative to the
-data.
+at 50 MHz, 13.5 ns at 33.3 MHz) and must be held until that edge. The
+block's hold margin on these inputs is only 88 ps at the fast corner, so the
+chip must not add delay to ``cap_clk`` relative to the data.
 
-The ring ports have 20 ns each way against ``ring_clk``.
+The block's margins against these budgets, from the endpoints of the top's
+whole sign-off run, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, ``full_speed``
+     - Setup, slow corner
+     - Hold, fast corner
+   * - ``det_data``, ``det_dropout``, ``det_valid``, ``det_last``
+     - +1.114 ns
+     - +0.766 ns
+   * - ``det_ready``
+     - +0.048 ns
+     - +0.466 ns
+   * - ``cap_data``, ``cap_valid``
+     - +6.697 ns
+     - +0.088 ns
+
+In ``speed_matched`` every setup margin is larger and the hold margins are
+the same. The path from ``det_ready`` into the output FIFO's store is the
+worst setup path of the block.
+
+The ring ports have 20 ns each way, counted from the block's mean
+``ring_clk`` arrival at its ring registers. The reset ports need no timing
+relation to any clock beyond the minimum lengths below.
 
 Resets
 ------
@@ -198,7 +288,8 @@ The three resets are active low. Each is asserted asynchronously and
 released through a two-stage synchronizer on its own clock, so its logic
 leaves reset two cycles after the port rises, and a beat or frame offered in
 those two cycles is ignored. A reset of one domain changes no flop of
-another.
+another. The minimum lengths are those of the Garua-TRE specification
+(section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +306,7 @@ another.
      - 121 ns (four ``cap_clk`` cycles at 33.3 MHz)
      - the window being filled is abandoned, a full window still waiting for
        the core is lost, and the first ``cap_valid`` beat after release
-       starts a new window. The sender must restart its
-       windows.
+       starts a new window. The sender must restart its windows.
    * - ``ring_rst_n``
      - 160 ns (four ``ring_clk`` cycles)
      - a frame in flight is lost without a response. The configuration
@@ -225,10 +315,10 @@ another.
 
 At power-up all clocks must run while the three resets are held low
 together for at least 160 ns. They can then be released in any order. The
-clock switch's enable flops have no reset and settle from the ring reset,
-so ``det_clk`` is only defined once ``ring_rst_n`` has been low for its
-minimum time with both core clocks running. The minimum lengths are set in
-the Garua-TRE specification (section Resets).
+clock switch's enable flops have no reset and settle within three cycles of
+each core clock once ``CTRL.RATE`` is known, so ``det_clk`` is only defined
+once ``ring_rst_n`` has been low for its minimum time with both core clocks
+running.
 
 Rate switch
 -----------
@@ -241,13 +331,52 @@ On ``clk_slow`` the core keeps up only while ``cap_clk`` is at most
 2. To return, clear ``CTRL.RATE`` first and then bring ``cap_clk`` back to
    50 MHz.
 
-The switch completes within 8 ``clk_slow`` cycles (104.3 ns) of the
-register change and gives no ``det_clk`` pulse shorter than half a
-``clk_fast`` period (4.348 ns). ``det_clk`` stays low for up to a few
-``clk_slow`` periods during the switch and then runs at the new rate. A beat
-already offered stays on the bus and transfers once. ``STATUS`` bit 0 shows
-when the core runs on ``clk_slow``. If the order is broken, the window
-caught in the mismatch is dropped and counted in ``OVERRUNS``.
+The switch must complete within 8 ``clk_slow`` cycles (104.3 ns) of the
+register change and give no pulse at the switch output shorter than half
+a ``clk_fast`` period (4.348 ns). ``det_clk`` stays low for a few clock
+periods during the switch and then runs at the new rate. A beat already
+offered stays on the bus and transfers once. ``STATUS`` bit 0 shows when
+the core runs on ``clk_slow``. If the order is broken, the window caught in
+the mismatch is dropped and counted in ``OVERRUNS``.
+
+The rate-switch test makes 20 switches under traffic. It runs on the RTL,
+and ``make rate-switch-sdf`` runs it on the final netlists, with SDF delays
+from the sign-off parasitics at the slow and fast corners on the core
+clock's cone (rate switch, test mux and tree down to ``det_clk``), and
+without delays on the whole design for every detector beat. With delays no
+pulse is cut by a switch, and the longest switch takes 47.2 ns at the switch
+output and 49.1 ns at ``det_clk`` at the slow corner (47.0 ns and 47.8 ns
+fast), well inside 104.3 ns. Without delays every beat is taken once.
+
+The steady clock itself does not meet the literal 4.348 ns. On an ideal 50%
+pad clock the rise and fall delays of the clock cells differ by a few ps a
+stage, so some phases come out shorter than half a ``clk_fast`` period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point, phase
+     - Slow corner
+     - Fast corner
+   * - switch output, low
+     - 4.337 ns
+     - 4.340 ns
+   * - switch output, high
+     - 4.359 ns
+     - 4.356 ns
+   * - ``det_clk`` pin, high
+     - 4.314 ns
+     - 4.342 ns
+   * - ``det_clk`` pin, low
+     - 4.382 ns
+     - 4.354 ns
+   * - shortest phase at any clock pin
+     - 4.230 ns (an SRAM clock pin)
+     - 4.305 ns
+
+This is an open item of the design (below). Any duty-cycle error of the pad
+clocks adds to these phases directly, so the chip should deliver them as
+close to 50% as it can.
 
 Detector framing
 ----------------
@@ -270,7 +399,7 @@ starts fresh. It has nothing to join on its earlier side, so it keeps back
 the 8 positions ahead of its first sample and sends ``N - 8`` beats, 504 at
 zero offset. At the end of a data set the positions after the last span are
 still held in the block. Writing 1 to ``CTRL`` bit 2 (``FLUSH``) sends them
-once the block is idle: a short flush window of about 8 beats, ended by
+once the block is idle, as a short flush window of 7 to 9 beats ended by
 ``det_last`` like any other, after which the next window starts fresh. A
 flush with nothing held only clears the request. ``FLUSH`` always reads 0,
 so a read-modify-write of ``CTRL`` never requests a second flush, and
@@ -297,26 +426,75 @@ being replayed or waiting, that is, once every window sent has been replayed
 or dropped. The frame format and the register map are in the Garua-TRE
 interface.
 
+Before the first window of a data set the host sets ``SLICE_TH`` to 0.55 of
+the sample level at a symbol instant and ``GAINS`` to 0x0520, and it writes
+both again after a ring reset, which returns them to their reset values. At
+the reset values a cold start near a speed offset of 1/256 leaves some
+tracks locked half a symbol off. The procedure and its limits are given in
+the Garua-TRE specification (section Acquisition). For example, at a level
+of 90 the threshold is 50.
+
 Test
 ----
 
-With ``scan_mode`` high every flop shifts on ``scan_clk``. There are 44
-chains today, 8 in each partition and 12 in the top, each of at most 500
-flops. Bits ``8p+7:8p`` of ``scan_in`` and ``scan_out`` belong to
-``u_part<p>`` and bits 43:32 to the top. The chain lengths are *[final run]*.
-The enable flops of the clock switch run on the pad clocks ahead of the test
+With ``scan_mode`` high every flop shifts on ``scan_clk``, and the block
+has 56 chains on as many ``scan_in`` and ``scan_out`` pins. Each partition
+has 11 chains and the top 12. Every chain stays inside one level and one
+functional clock domain. The lengths below are from the scan-stitch reports
+of the partition's base flow and of the top's placement, and the project's
+scan-shift check finds the same lengths when it shifts through all 56
+chains of the final netlists. The longest chain sets a full load at 436
+``scan_clk`` cycles (17.4 us at 25 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Functional clock
+     - Flops a chain
+   * - ``11p`` to ``11p+9``
+     - ``u_part<p>``, 10 chains
+     - core
+     - 435 (six chains) or 436 (four)
+   * - ``11p+10``
+     - ``u_part<p>``, 1 chain
+     - ``cap_clk``
+     - 43
+   * - 44 to 53
+     - top, 10 chains
+     - core
+     - 226 (seven chains) or 227 (three)
+   * - 54
+     - top, 1 chain
+     - ``cap_clk``
+     - 299
+   * - 55
+     - top, 1 chain
+     - ``ring_clk``
+     - 141
+
+That makes 4,397 scan flops in each partition and 2,703 in the top. The
+enable flops of the clock switch run on the pad clocks ahead of the test
 mux, so they are the only flops outside the chains, and the tester must
 hold ``clk_fast`` and ``clk_slow`` low in scan shift so that they stay
 still. In scan mode each reset synchronizer passes its port reset straight
-through, so the tester controls the resets directly.
+through, so the tester controls the resets directly. In ``scan_shift`` the
+test ports are timed on ``scan_clk`` with 16 ns (40% of the period) each
+way. Outside test, the chip must hold ``scan_mode``, ``scan_en`` and
+``scan_in`` low, which the functional constraints assume.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level from its signed-off
-database into one folder per level, with a manifest that gives every file's
-SHA-256, its level, the repository commit and the sign-off run it comes
-from. It fails if the GDS is not the one that the sign-off run judged.
+``make handoff`` writes the views of each level from the database that its
+sign-off run judged into one folder per level, with a manifest that gives
+every file's SHA-256, its level, the repository commit and the sign-off run
+with its verdict. It fails if the GDS is not the one that the sign-off run
+judged. It has written the views of the final layouts of both levels from
+their whole sign-off runs (32 files and the manifest). Its manifest names
+commit 523b1e6 with uncommitted changes, so the views are written again
+from the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -355,22 +533,48 @@ from. It fails if the GDS is not the one that the sign-off run judged.
      - 1.32 V, -40 C
      - 1.32 V, -55 C
 
-Each Liberty model is written in a session with only its own corner loaded,
-because with several corners loaded every model gets the slow
-clock-to-output. The models are written without a driving cell on the clock
-ports, which the model would otherwise count into every arc. The top's
-models treat the partitions as the partition's own models, so they leave
-out paths inside a partition. Paths across the partition edge are timed
-flat in the project's own checks.
+The kit's extraction rules are nominal only, so the slow and fast SPEF take
+the nominal capacitance times 1.12 and 0.88. Each Liberty model is written
+in a session with only its own corner loaded, because with several corners
+loaded every model gets the slow clock-to-output. The models are written
+without a driving cell on the clock ports, which the model would otherwise
+count into every arc. The top's models treat the partitions as the
+partition's own models, so they leave out paths inside a partition. Paths
+across the partition edge are timed flat in the project's own checks.
+
+The mode SDCs take the ring and scan port budgets from the block's mean
+clock arrival through ``at_mean_arrival``, a procedure of the sign-off
+tool's helper script (``/opt/signoff/sdc.tcl``). The chip's timing run must
+provide that script or replace those lines with fixed delays.
 
 Open items
 ----------
 
-The rate switch has been simulated on the RTL and on zero-delay netlists
-only. A run with SDF delays from the sign-off parasitics cannot be built
-with the installed simulators, because Icarus Verilog compiles neither the
-kit's cell models with their timing paths nor the testbench, and Verilator
-reads no SDF. The mode SDCs take their port budgets from a helper script of
-the sign-off tool (``/opt/signoff/sdc.tcl``), which the chip's timing run
-must provide or replace. *[final run]* The remaining items follow from the
-final sign-off runs of both levels.
+- The rate switch with delays meets the switch time and cuts no pulse, but
+  the steady phases of the clock fall up to 0.12 ns under the literal
+  4.348 ns (section Rate switch). It stays listed as a miss of the
+  specification's rate-switch target.
+- The acquisition procedure rests on the host. Under it the tracking check
+  counts 0 of 2,240 track-windows off lock (221 at the reset values), and
+  the largest bridged error is 0.066 sample forward and 0.077 backward
+  against 0.1. The threshold holds only while the level stays within about
+  10% of the one it was set for, and the block does not measure the level.
+  No committed check covers cold starts at random phases, offsets and
+  levels, and no RTL run applies the procedure, because the testbench runs
+  every case at its own configuration.
+- Some mutants survive the sign-off runs. At the top, 8 (the sample
+  buffer's read enabled on tail reads), 98 (a neighbor-present input that
+  the top ties to 1, stuck at 1) and 103 (the overrun synchronizer's first
+  stage inverted) are argued to change no port in the run record Top
+  sign-off and clock skew (section Surviving mutants), which is not a
+  proof. The sign-off tool's equivalence proof of these survivors was
+  stopped when memory ran out. The partition leaves 0 (the phase
+  saturation bound, which no test reaches), 23, 96 and 102, which need
+  better tests.
+- The top's sign-off times the partitions by their Liberty models. Paths
+  inside a partition are left to the partition's own run, and paths across
+  the partition edge to the project's flat timing check, which passes.
+- One ``make signoff`` from a clean checkout has not been run. The stamps
+  of the ECO rounds were refreshed by hand after the scripts changed, so a
+  clean run repeats every round with the current scripts and may not give
+  this layout. It takes about six hours.

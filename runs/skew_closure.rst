@@ -136,7 +136,7 @@ with 30 checks.
      - Final
    * - setup, ``full_speed``, slow / typical / fast, ns
      - +0.191 / +2.192 / +3.210
-     - +0.048 / +2.116 / +3.241
+     - +0.048 / +2.116 / +3.234
    * - setup, ``speed_matched`` and ``scan_shift``, slow, ns
      - +2.646 / +3.513
      - +2.503 / +3.511
@@ -174,9 +174,10 @@ delay to 1 ps, so the bound is now 5 ps.
 Not run or not judged
 ---------------------
 
-Both sign-off runs tried their surviving mutants for equivalence, and the
-prover was stopped by the kernel when memory ran out each time (exit -9);
-the notes say so. A clean ``make signoff`` was not run (see the README).
+The top's sign-off runs tried their surviving mutants for equivalence, and
+the prover was stopped by the kernel when memory ran out each time (exit
+-9); the notes say so. The partition's run proved one survivor equivalent
+and left four. A clean ``make signoff`` was not run (see the README).
 
 Surviving mutants
 -----------------
@@ -207,6 +208,27 @@ hand to a copy of the RTL and the whole testbench run on it.
   later edge is the same; the one extra edge falls in the first cycles,
   while ``OVERRUNS`` ignores edges until its settle count reaches 7.
 
-These three are argued, not proved. The partition's phase saturation bound
-(survivor 0) matters only when a saved phase less the slip lands within
-three counts of 32,767, and no input found reaches it.
+The partition's run left 0, 23, 96 and 102. Each was applied by hand to
+its instance, and every bench run passed on each.
+
+- 23, track 3's ``saved_decision`` never reset: it is read only at tick 0
+  of a forward pass that is not fresh. The first window after a core reset
+  is always fresh, and its forward pass saves at tick 530 before any later
+  load; a reset that cuts that pass short makes the next window fresh
+  again. In the bench, 37 core resets fell while the register was nonzero,
+  and no stale value was read in 648 loads.
+- 96, phase bank 0 read enabled during writes: the memory model then
+  writes through, so the bank's read output shows each written row. The
+  read at tick 526, or the flop rows for 513 beats and more, replace it
+  before backward tick 0, and ring path reads use the other bank.
+- 102, track 0 saving on every forward tick but 530: the saved values are
+  read only at load ticks, and their sources stop changing after tick 523,
+  so the last extra save before a read holds what the tick-530 save holds.
+- 0, the phase saturation bound at 32,763: a path read of row 0 of a
+  window whose track 10 starts 7.5 to 8.5 samples ahead of the common
+  phase would read 0x7FFF instead of 0x7FFC to 0x7FFE. No stimulus found
+  reaches it (the bench's largest non-fresh start phase was 10,419), so it
+  stays a weakness.
+
+The arguments for 8, 23, 96, 98, 102 and 103 rest on the present sequencer
+and register core and are not proved.

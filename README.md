@@ -11,120 +11,128 @@ two more SRAMs at the top.
 
 ![Routed top level](runs/garua_tre_routed.png)
 
-The first design was signed off at both levels (SIGNOFF PASS, commit
-`eb6ec98`), but three directed checks of its algorithm failed: a steady
-speed offset lost or repeated tape positions at every window join, and with
-3 interpolator taps some tracks locked half a symbol off. The RTL was
-therefore reopened after that freeze for three reasons, each named in its
-commit: window joins (each window now gives one beat for each position in
-its span of the tape, 510 to 515 beats, framed by the new output
-`det_last`), 4 taps (the planned value), and per-track copies of the
-registers that launched the first layout's last setup misses. The detector
-bus is now timed against `det_clk` at its own pin.
+**Both levels are signed off on one layout.** The partition after its
+seventh ECO round and the top on that partition's views each end their
+whole sign-off run with SIGNOFF PASS, and every project script passes on
+the final layouts (clock tree, flat timing, velocity loop, TopMetal2, scan
+shift, floorplan, pin table) except the rate switch with delays: no switch
+cuts a pulse, but the steady clock's phases fall up to 0.12 ns under the
+literal half period of 4.348 ns (Open items). RTL
+freeze is declared again at commit `d05eb1e`, the RTL that both sign-off
+runs read; later commits change the flow, the tests, the model and the
+documents, not the RTL. The release runs (`signoff run --release`) pass at
+both levels on these layouts and `make handoff` builds every view, but
+release 1.0 is not cut: it waits for one `make signoff` from a clean
+checkout (see Open items).
 
-**The partition is signed off on this RTL; the top is not.** The new RTL
-passes its testbench (12 runs), coverage, mutants, the model's tests and the
-window-join check. The partition was rebuilt from an empty build, taken
-through six ECO rounds, and its whole sign-off run ends SIGNOFF PASS with 28
-checks (recorded in `runs/signoff.csv`). The top was routed and taken through
-its ECO on the partition's round-four views; its hold on the detector bus,
-its whole sign-off run and the project scripts on the final layouts are the
-next work. RTL freeze has not been declared again.
+The RTL was reopened after the first sign-off for window joins (each window
+gives one beat for each tape position in its span, 510 to 515 beats, framed
+by `det_last`), 4 interpolator taps and per-track copies of the registers
+that launched the first layout's last setup misses. A cold start near a
+speed offset of 1/256 locked some tracks half a symbol off at the reset
+slicer threshold. The specification now gives a start-up procedure
+(`SLICE_TH` at 0.55 of the signal level and `GAINS` 0x0520 before a data
+set) under which the tracking and bridge checks pass; no RTL changed for it.
 
 ![Routed partition](runs/tre_partition_routed.png)
 
 ## Targets and results
 
-Figures for the current RTL come from the CI run of commit `514fc3b`
-(testbench, coverage, mutants, model tests), from the partition's whole
-sign-off run on its sixth ECO round (`build/signoff/tre_partition`, the
-configurations of commit `514fc3b`, `signoff run signoff/tre_partition.toml
--D final=eco6 -j 10 --record`) and from the flow runs recorded in
-`runs/partition_rebuild.rst`. Rows marked *previous layout* are from the
-sign-off of commit `eb6ec98` on the earlier RTL and do not describe this
-one; they stay until the new layouts are measured.
+Figures come from the whole sign-off runs of both levels on the final
+layouts (`signoff run signoff/NAME.toml -D final=eco7 -j 8 --record`, the
+configurations of commit `458e605`, recorded in `runs/signoff.csv`), the
+project scripts on those layouts, and the CI run of commit `fbcfaf8`
+(testbench, coverage, mutants, model tests and directed checks). The run
+record is `runs/skew_closure.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Window replay, full speed and speed-matched | at most 1,100 core cycles | 1,078 and 1,078 (1,078 with gaps between windows) | testbench `workload`, `speed_matched`, `joins` |
-| Testbench on RTL | every run passes | 12 of 12 | CI `bench`, both levels |
-| Coverage | 90% lines and branches | pass | CI `coverage` (top's bench) |
-| Mutants | 85% of 30, 70% of 20 in control | pass | CI `mutants` |
+| Testbench on RTL | every run passes | 12 of 12 | sign-off `bench`, both levels |
 | Window joins | every tape position once and in order | 0 lost or repeated over 304 windows at +1/256, -1/256 and 0, counts 510 to 515 | `tests/check_window_join.py` |
-| Tracking, no track half a symbol off | none on any case | 271 track-windows off after cold starts near 1/256 (open) | `tests/check_tracking.py` |
+| Tracking, no track half a symbol off | none on any case | 0 of 2,240 track-windows under the start-up procedure (221 at the reset values) | `tests/check_tracking.py` |
+| Velocity bridging | bridged error under 0.1 sample | 0.066 forward, 0.077 backward | `tests/check_bridge_velocity.py` |
 | Four-state run | no unknown control output after reset | none, `det_last` included | `tests/xprop/run.sh`, RTL |
-| Rate switch, 20 switches under traffic | no pulse under 4.348 ns; each within 8 `clk_slow` cycles (104.3 ns) | *previous layout*, with SDF delays on the core clock's cone: no pulse made by a switch, longest switch 52.7 ns; the steady clock's low phase 4.343 ns at the mux output (open) | `tests/rate_switch/run.sh --sdf` |
+| Rate switch, 20 switches under traffic | no pulse under 4.348 ns; each within 8 `clk_slow` cycles (104.3 ns) | no pulse cut by a switch, longest switch 49.1 ns; steady low phase at the mux output 4.337 slow and 4.340 fast ns (open) | `make rate-switch-sdf`, SDF at slow and fast |
 | Partition size | about 52,000 cells | 49,238 logic cells | partition synthesis |
 | Top size | about 13,000 cells | 10,471 logic cells | top synthesis |
-| Partition die and core | | 1,660.32 x 1,296.54 um | `make partition-place` |
+| Partition die (`die_area_um2`, `core_area_um2`) | | 1,660.32 x 1,296.54 um (2,152,700 and 2,089,300 um2) | partition sign-off |
 | Partition starting utilization | 52% | 51.9% | `tests/check_floorplan.py` in CI |
-| Top die | | 5,321.76 x 3,114.72 um | `make top-place` |
-| Partition setup, full speed | slack 0 at every corner | +0.077 ns slow, +1.438 typical, +2.103 fast | partition sign-off run, `eco6` |
-| Partition setup, speed-matched and scan shift | slack 0 | slow +1.863 ns and +6.831 ns | partition sign-off run, `eco6` |
-| Partition hold, every mode | slack 0 | +0.248 slow, +0.159 typical, +0.081 fast | partition sign-off run, `eco6` |
-| Partition die and core (`die_area_um2`, `core_area_um2`) | | 2,152,700 and 2,089,300 um2 | partition sign-off run, `eco6` |
-| Partition slew, capacitance, fanout | Liberty and SDC limits | pass | partition sign-off run, `eco6` |
-| Partition DRC, LVS, antenna, routing, grid, IR, clocks, crossings, equivalence | clean or pass | all pass (0 DRC markers) | partition sign-off run, `eco6` |
-| Partition gate-level runs | every run passes from random states | 24 of 24 | partition sign-off run, `eco6` |
-| Partition coverage and mutants, its own bench of 12 runs | 90%; 85% of 30, 70% of 20 | pass | partition sign-off run, `eco6` |
-| Partition power, workload at the typical corner | | 68.1 mW | partition sign-off run, `eco6` |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | partition sign-off run, `eco6` |
-| Top timing, clocks, DRC, LVS, IR | every sign-off check | not yet run on this RTL | |
+| Top die (`die_area_um2`, `core_area_um2`) | | 5,321.76 x 3,114.72 um (16,575,800 and 16,392,800 um2) | top sign-off |
+| Partition setup, full speed (recovery and outputs included) | slack 0 at every corner | +0.012 ns slow, +1.442 typical, +2.106 fast | partition sign-off |
+| Partition setup, speed-matched and scan shift, slow | slack 0 | +1.867 and +6.817 ns | partition sign-off |
+| Partition hold, every mode | slack 0 | +0.259 slow, +0.160 typical, +0.083 fast | partition sign-off |
+| Top setup, full speed (recovery and outputs included) | slack 0 at every corner | +0.048 ns slow, +2.116 typical, +3.234 fast | top sign-off |
+| Top setup, speed-matched and scan shift, slow | slack 0 | +2.503 and +3.511 ns | top sign-off |
+| Top hold, every mode | slack 0 | +0.274 slow, +0.162 typical, +0.086 fast | top sign-off |
+| Clock insertion | 2.7 ns from a partition port, 5.1 ns from the block port | 2.29 and 4.12 ns (slow, late derate) | `make top-clock-tree` |
+| Clock skew | 0.6 ns in a partition, 0.8 ns block-wide | 0.507 and 0.762 ns (slow, late derate) | `make top-clock-tree` |
+| Velocity loop | at most 8 register stages | 8 | `make velocity-loop` |
+| Flat timing across both levels | slack 0 | pass, every mode and corner | `make top-flat-timing` |
+| Scan shift | every chain shifts | 11 chains a partition, 56 at the top, all pass | `tests/scan_shift/run.sh` |
+| IR drop | 1.5% a level | 0.162% at the top, 0.064% in the partition | sign-off `ir` |
+| Slew, capacitance, fanout, DRC, LVS, antenna, routing, grid, crossings, equivalence, gate-level runs | clean or pass | all pass at both levels, 0 DRC markers, 24 of 24 gate-level runs | sign-off, both levels |
+| Coverage and mutants | 90%; 85% of 30, 70% of 20 in control | pass at both levels (see Open items for survivors) | sign-off, both levels |
+| Power, workload at the typical corner | | 68.0 mW a partition, 306.8 mW in all | sign-off `power` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels (28 and 30 checks) | whole sign-off runs |
 
-## How the partition closed
+## How the layouts closed
 
-The partition was taken from an empty build folder through the base flow
-to a routed layout with no DRC violation, and then through five ECO rounds
-on the routed database (`runs/partition_rebuild.rst`). After routing it
-missed setup by 0.95 ns: the per-track copies of the stage-7 velocity
-register had moved that register away from its port, and the flow left a
-`buf_1` on the whole `vel_v` net, and the reset tree missed recovery by
-0.45 ns. The first two rounds sized those drivers and repaired setup and
-hold against the extracted parasitics (-0.45 ns left), rounds three and
-four clocked the configured offset shift early and the offset registers
-late where their own paths allowed it (-0.105 ns at sign-off), round five
-buffered three gates that had no larger size (-0.034 ns and one slew 16 ps
-over), and round six led the pass-start register `first` and held the
-session's slews to 2.3 ns, below the 2.507 ns limit that sign-off's
-extraction reaches first. Its sign-off run passes with +0.077 ns of setup
-and +0.081 ns of hold. The ECO scripts find every register and gate they touch from
-the paths and limits of the database they read.
+The partition was rebuilt from an empty build folder for the new RTL and
+taken through seven ECO rounds on its routed database
+(`runs/partition_rebuild.rst`, `runs/skew_closure.rst`). Rounds one and two
+sized the drivers that the per-track register copies left weak and repaired
+setup and hold against the extracted parasitics. Rounds three to six
+clocked the offset-update registers early and their captures late, which
+met setup (+0.077 ns) but spread the flops' clock arrivals over 0.766 ns at
+the slow corner, against 0.6. Round seven takes those steps back where the
+paths allow it, weakening launch buffers and strengthening or removing lag
+buffers while each shortened path keeps 0.05 ns, and repeats after each
+setup repair: the spread fell to 0.507 ns and setup to +0.012 ns.
+
+The top was routed once on the partition's abstract and is repaired on each
+new set of partition views by its ECO (three sessions and a second routing)
+and a final electrical ECO, which sizes up any driver that the second
+routing leaves over its load limit. Its ECO now pulls its latest registers
+to 0.66 ns after its earliest, which brought block-wide skew from 0.840 to
+0.762 ns.
 
 ## Open items
 
-- The top was routed and taken through its ECO on the partition's round-four
-  views (the abstract is the same in round six, the timing views are not) (5,321.76 x 3,114.72 um, 10,471 logic cells). The ECO's own estimate
-  reads setup +0.102 ns and hold -0.689 ns: the detector bus, now timed
-  against `det_clk` at its pin, changes before `det_clk` arrives there at the
-  fast corner, because `det_clk` leaves the root on a branch of its own to
-  the south-west corner. The forwarded clock is to be taken from the output
-  FIFO's own branch. The top's whole sign-off run and the project scripts on
-  the final layouts (clock tree, flat timing, velocity loop, TopMetal2, scan
-  shift, rate switch with delays, pin table, floorplan) have not run on this
-  RTL.
-- The top's synthesis stamp hashes the partition abstract's path with its
-  content, so a new ECO round with an identical abstract still repeats the
-  top's synthesis (the later stages then see an unchanged netlist and stay).
-- From a cold start at a speed offset near 1/256, the loop leaves some
-  tracks half a symbol off (the detector's error has a second, restoring
-  zero there): 271 track-windows over the test cases, and
-  `tests/check_bridge_velocity.py` fails for the same reason. After
-  acquisition the loop tracks +-1/256 for 300 windows. An acquisition aid is
-  needed; none is designed yet.
-- With SDF delays the rate switch makes no short pulse, but an ideal 50%
-  pad clock leaves the mux output's low phase at 4.343 ns, 5 ps under the
-  literal 4.348 ns.
-- Mutants pass at both levels, with survivors that still need better tests:
-  in the partition's run 0 (a saturation bound that no test reaches); in the
-  top's CI run 8 (a sample-buffer read enable held on tail reads), 27 (one
-  slice-threshold bit stuck), 98 (a neighbour-present input stuck at 1) and
-  103 (the overrun synchronizer's first stage inverted, which only an edge
-  detector reads).
-- The ECO's clock step changed after rounds one to three had run (buffer
-  names now carry the round); their stamps were refreshed by hand, so a
-  clean `make signoff` repeats them with the new names.
+- Release 1.0 is not cut. On the final layouts `signoff run --release`
+  ends SIGNOFF PASS at both levels (partition 29 checks, top 31), and
+  `make handoff` builds the 32 views of both levels with their manifest;
+  `doc/release_notes.rst` is the draft of the release notes.
+- One `make signoff` from a clean checkout has not been run on this RTL.
+  The ECO scripts changed after their rounds had run (the round's name in
+  new cell names after rounds one to three, the skew step before round
+  seven), and the stamps of rounds one to six were refreshed by hand, so a
+  clean run repeats every round with the current scripts and may not give
+  this layout. A clean rebuild of both levels takes about six hours.
+- Rate switch with SDF delays on the final netlists: no pulse is cut by a
+  switch and every beat is taken once, but an ideal 50% pad clock leaves
+  steady phases under the literal 4.348 ns: the mux output's low phase is 4.337 ns at the slow corner and 4.340 ns at the fast one, `det_clk`'s high phase 4.314 and 4.342 ns, and the shortest phase at a clock pin 4.230 ns (an SRAM clock pin, slow). The rise and fall
+  delays of the clock cells differ by a few ps a stage.
+- Start-up procedure: the threshold must follow the signal level (the
+  tracking check passes from 0.50 to 0.62 of the level), and the block does
+  not measure the level. No committed check covers cold starts at random
+  phases, offsets and levels. The testbench runs every case at its own
+  configuration, so no RTL run applies the procedure. Kept for tracking,
+  `KI_SHIFT` 2 gives `offset_plus` 5 dropout flags far from any dropout.
+- Mutant survivors. The partition's sign-off run leaves 0, 23 (`saved_decision` never reset), 96 (a phase bank read during its writes) and 102 (saves on every forward tick); 23, 96 and 102 change no port by the reasoning in `runs/skew_closure.rst`, and 0 (the phase saturation bound) is reached by no test. In
+  the top's runs, 27 (a slice-threshold bit stuck at 0) is now caught by the
+  `config` run's threshold cases; 8 (the sample buffer read enabled on tail
+  reads), 98 (`u_part2`'s lower neighbour-present input stuck at 1, which
+  the top ties to 1) and 103 (the overrun synchronizer's first stage
+  inverted, whose only extra edge falls in the settle time after a core
+  reset) change no port by the reasoning in `runs/skew_closure.rst`, which is
+  not a proof; the top's sign-off proof of its survivors was stopped when
+  memory ran out.
+- The top's ECO session loads the slow and fast corners together, which
+  mixes the latency of the generated clock `det_clk`; the session leaves
+  the detector outputs to sign-off, which judges them one corner at a time.
 
-Every open item with its figure is in `signoff/pending`.
+Every open item of a check with its figure is in `signoff/pending`.
 
 ## Tools
 
@@ -142,11 +150,11 @@ sign-off of both levels.
 
 | Command | Result |
 |---|---|
-| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (about five hours on 15 cores) |
+| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (about six hours on 15 cores) |
 | `make handoff` | hand-off views of both levels from their sign-off runs, with a manifest (not committed) |
 | `make pin-table pin-order-check` | the top's pin table written from, and checked against, the final layout |
 | `make partition-eco partition-eco-views` | partition routed, its ECO rounds (`PARTITION_ECO_ROUNDS`), GDS and one timing view a corner |
-| `make top-route top-eco` | top routed on the partition's views, its ECO, GDS |
+| `make top-route top-eco` | top routed on the partition's views, its ECO and final electrical ECO, GDS |
 | `make top-picture` | layout picture of the final top (copied to `runs/garua_tre_routed.png`) |
 | `make top-checks scan-shift rate-switch-netlist` | clock tree, flat timing, velocity loop, TopMetal2, scan shift and rate switch on the final layouts |
 | `make partition-place` | partition synthesized, floorplanned and placed |
