@@ -41,7 +41,7 @@ set) under which the tracking and bridge checks pass; no RTL changed for it.
 Figures come from the whole sign-off runs of both levels on the final
 layouts (`signoff run signoff/NAME.toml -D final=eco7 -j 8 --record`, the
 configurations of commit `458e605`, recorded in `runs/signoff.csv`), the
-project scripts on those layouts, and the CI run of commit `fbcfaf8`
+project scripts on those layouts, and the CI run of commit `b999904`
 (testbench, coverage, mutants, model tests and directed checks). The run
 record is `runs/skew_closure.rst`.
 
@@ -119,15 +119,18 @@ to 0.66 ns after its earliest, which brought block-wide skew from 0.840 to
   phases, offsets and levels. The testbench runs every case at its own
   configuration, so no RTL run applies the procedure. Kept for tracking,
   `KI_SHIFT` 2 gives `offset_plus` 5 dropout flags far from any dropout.
-- Mutant survivors. The partition's sign-off run leaves 0, 23 (`saved_decision` never reset), 96 (a phase bank read during its writes) and 102 (saves on every forward tick); 23, 96 and 102 change no port by the reasoning in `runs/skew_closure.rst`, and 0 (the phase saturation bound) is reached by no test. In
-  the top's runs, 27 (a slice-threshold bit stuck at 0) is now caught by the
-  `config` run's threshold cases; 8 (the sample buffer read enabled on tail
-  reads), 98 (`u_part2`'s lower neighbour-present input stuck at 1, which
-  the top ties to 1) and 103 (the overrun synchronizer's first stage
-  inverted, whose only extra edge falls in the settle time after a core
-  reset) change no port by the reasoning in `runs/skew_closure.rst`, which is
-  not a proof; the top's sign-off proof of its survivors was stopped when
-  memory ran out.
+- Mutant survivors. The partition's sign-off run leaves 0, 23
+  (`saved_decision` never reset), 96 (a phase bank read during its writes)
+  and 102 (saves on every forward tick); 23, 96 and 102 change no port by
+  the reasoning in `runs/skew_closure.rst`, and 0 (the phase saturation
+  bound) is reached by no test. In the top's runs, 27 (a slice-threshold bit
+  stuck at 0) is now caught by the `config` run's threshold cases; 8 (the
+  sample buffer read enabled on tail reads), 98 (`u_part2`'s lower
+  neighbour-present input stuck at 1, which the top ties to 1) and 103 (the
+  overrun synchronizer's first stage inverted, whose only extra edge falls
+  in the settle time after a core reset) change no port by the reasoning in
+  `runs/skew_closure.rst`, which is not a proof; the top's sign-off proof of
+  its survivors was stopped when memory ran out.
 - The top's ECO session loads the slow and fast corners together, which
   mixes the latency of the generated clock `det_clk`; the session leaves
   the detector outputs to sign-off, which judges them one corner at a time.
