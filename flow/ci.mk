@@ -16,24 +16,28 @@ ci-function:
 
 # A directed check exits 1 on a failure of the design and anything else on a
 # fault of its own. A failure passes here only while signoff/pending lists it.
-# Without the start-up procedure the tracking and bridge checks must fail.
+# A listed miss or an expected failure counts only with the check's own FAIL
+# verdict as its last line (a crash also exits 1). Without the start-up
+# procedure the tracking, bridge and cold-start checks must fail.
 ci-model:
 	python3 tests/test_model.py
-	@for check in check_slip_offsets check_window_join check_bridge_velocity check_tracking; do \
+	@for check in check_slip_offsets check_window_join check_bridge_velocity check_tracking check_cold_start; do \
 	  python3 tests/$$check.py > $(CI_OUT)/$$check.log 2>&1; status=$$?; \
 	  tail -n 1 $(CI_OUT)/$$check.log; \
 	  if [ $$status -eq 0 ]; then \
 	    if grep -q "^$$check " signoff/pending; then echo "$$check passes: remove its pending row"; exit 1; fi; \
-	  elif [ $$status -eq 1 ] && grep -q "^$$check " signoff/pending; then \
+	  elif [ $$status -eq 1 ] && tail -n 1 $(CI_OUT)/$$check.log | grep -q "CHECK_[A-Z_]* FAIL$$" \
+	      && grep -q "^$$check " signoff/pending; then \
 	    echo "$$check: listed miss"; \
 	  else \
 	    echo "$$check failed (exit $$status)"; exit 1; \
 	  fi; \
 	done
-	@for check in check_bridge_velocity check_tracking; do \
+	@for check in check_bridge_velocity check_tracking check_cold_start; do \
 	  python3 tests/$$check.py --reset-values > $(CI_OUT)/$$check.reset_values.log 2>&1; status=$$?; \
 	  tail -n 1 $(CI_OUT)/$$check.reset_values.log; \
-	  if [ $$status -ne 1 ]; then echo "$$check --reset-values must fail with exit 1 (exit $$status)"; exit 1; fi; \
+	  if [ $$status -ne 1 ] || ! tail -n 1 $(CI_OUT)/$$check.reset_values.log | grep -q "CHECK_[A-Z_]* FAIL$$"; then \
+	    echo "$$check --reset-values must fail with exit 1 and its FAIL verdict (exit $$status)"; exit 1; fi; \
 	done
 
 ci-scripts:
