@@ -559,9 +559,11 @@ Open items
   the largest bridged error is 0.066 sample forward and 0.077 backward
   against 0.1. The threshold holds only while the level stays within about
   10% of the one it was set for, and the block does not measure the level.
-  No committed check covers cold starts at random phases, offsets and
-  levels, and no RTL run applies the procedure, because the testbench runs
-  every case at its own configuration.
+  Over 96 cold starts at random phases, offsets within 1/256 and levels
+  from 60 to 120 (``tests/check_cold_start.py``), 7 of 6,144 track-windows
+  are off lock, all in the first window while the loops acquire; the later
+  windows are all locked. No RTL run applies the procedure, because the
+  testbench runs every case at its own configuration.
 - Some mutants survive the sign-off runs. At the top, 8 (the sample
   buffer's read enabled on tail reads), 98 (a neighbor-present input that
   the top ties to 1, stuck at 1) and 103 (the overrun synchronizer's first

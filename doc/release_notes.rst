@@ -152,8 +152,10 @@ Open items
   2,240 track-windows off lock (221 at the reset values), and the bridged
   error is 0.066 sample forward and 0.077 backward against 0.1. The
   threshold must follow the signal level, which the block does not
-  measure, and no committed check covers cold starts at random phases,
-  offsets and levels.
+  measure. Over 96 cold starts at random phases, offsets within 1/256 and
+  levels from 60 to 120 (``tests/check_cold_start.py``, a listed miss), 7
+  of 6,144 track-windows are off lock, all in the first window while the
+  loops acquire; the later windows are all locked.
 - Surviving mutants. The top's sign-off run leaves 8 (a sample-buffer read
   enable held on tail reads), 98 (a neighbor-present input stuck at 1) and
   103 (the overrun synchronizer's first stage inverted). They are argued to

@@ -469,9 +469,15 @@ The procedure has these limits:
   while the level stays within about 10% of it (13% downwards with
   ``KI_SHIFT`` 2 kept). The block does not measure the level, so the host
   must know it.
-- The test cases start every track at fixed phases and one level each. No
-  committed check covers cold starts at random phases, offsets and levels,
-  where a few tracks can still be off lock in the first window.
+- The test cases start every track at fixed phases and one level each.
+  ``tests/check_cold_start.py`` replays 96 fresh data sets of 4 windows
+  from fixed seeds, each track's symbol instants at a random offset of up
+  to half a sample, the speed offset within 1/256, the level from 60 to 120
+  and the noise from 1 to 3 codes. Under the procedure 7 of its 6,144
+  track-windows are off lock, all in window 0 while the loops acquire
+  (worst mean distance 0.328 sample), and windows 1 to 3 are all locked; at
+  the reset values 1,986 are off. A few tracks therefore still take most of
+  the first window to lock after a cold start.
 - ``KI_SHIFT`` 2 lets more noise into the velocity. Kept for tracking, it
   gives ``offset_plus`` 5 dropout flags more than 64 samples from any
   dropout (track 8 in window 1, next to a run of 13 samples near zero).

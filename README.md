@@ -51,6 +51,7 @@ record is `runs/skew_closure.rst`.
 | Testbench on RTL | every run passes | 12 of 12 | sign-off `bench`, both levels |
 | Window joins | every tape position once and in order | 0 lost or repeated over 304 windows at +1/256, -1/256 and 0, counts 510 to 515 | `tests/check_window_join.py` |
 | Tracking, no track half a symbol off | none on any case | 0 of 2,240 track-windows under the start-up procedure (221 at the reset values) | `tests/check_tracking.py` |
+| Cold starts, no track off lock | none (the tracking check's criterion) | 7 of 6,144 track-windows off lock, all in window 0 of 96 random cold starts (1,986 at the reset values); open | `tests/check_cold_start.py` |
 | Velocity bridging | bridged error under 0.1 sample | 0.066 forward, 0.077 backward | `tests/check_bridge_velocity.py` |
 | Four-state run | no unknown control output after reset | none, `det_last` included | `tests/xprop/run.sh`, RTL |
 | Rate switch, 20 switches under traffic | no pulse under 4.348 ns; each within 8 `clk_slow` cycles (104.3 ns) | no pulse cut by a switch, longest switch 49.1 ns; steady low phase at the mux output 4.337 slow and 4.340 fast ns (open) | `make rate-switch-sdf`, SDF at slow and fast |
@@ -115,8 +116,11 @@ to 0.66 ns after its earliest, which brought block-wide skew from 0.840 to
   delays of the clock cells differ by a few ps a stage.
 - Start-up procedure: the threshold must follow the signal level (the
   tracking check passes from 0.50 to 0.62 of the level), and the block does
-  not measure the level. No committed check covers cold starts at random
-  phases, offsets and levels. The testbench runs every case at its own
+  not measure the level. The cold-start check (`tests/check_cold_start.py`,
+  96 fresh data sets at random phases, offsets within 1/256 and levels from
+  60 to 120) finds 7 of 6,144 track-windows off lock, all in the first
+  window while the loops acquire; it is a listed miss in `signoff/pending`.
+  The testbench runs every case at its own
   configuration, so no RTL run applies the procedure. Kept for tracking,
   `KI_SHIFT` 2 gives `offset_plus` 5 dropout flags far from any dropout.
 - Mutant survivors. The partition's sign-off run leaves 0, 23
