@@ -227,7 +227,7 @@ partition-views: $(PARTITION_VIEWS)
 # targets from the paths of the database it reads. The clock steps of
 # flow/tre_partition/eco_clock.tcl (launch lead, wire split, capture lag) run
 # only in a round that sets them.
-PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5 eco6 eco7
+PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5 eco6 eco7 eco8
 PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
   ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
 PARTITION_ECO_SETTINGS_eco =
@@ -262,6 +262,19 @@ PARTITION_ECO_SETTINGS_eco6 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_
 # while the paths they shorten keep 0.05 ns, to a spread of 0.52 ns in its
 # session (the check adds the 5% late derate and reads the top's extraction).
 PARTITION_ECO_SETTINGS_eco7 = ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.05 ECO_MAX_SLEW=2.3
+# A clean rebuild's round seven left +0.152 ns in its session and -0.073 at
+# sign-off (9 endpoints from track_off_shift[15], launched 0.16 ns after their
+# capture), and one buffer of the scan-enable tree 0.9 fF over its load limit
+# in scan_shift: each round's rerouting and sign-off's extraction cost 0.1
+# to 0.2 ns of what the session reads, and the session holds scan_en at 0.
+# Round eight leads every register that launches a failing path by up to
+# 0.4 ns, bounds the flops' spread again with 0.15 ns kept on the paths it
+# shortens, repairs setup to 0.25 ns and checks loads with scan_en free.
+# Run on that rebuild's round seven, its whole sign-off run passed (setup
+# +0.039 ns, hold +0.074 ns). With a lead of 0.2 ns the spread was smaller,
+# but the rerouting left one net over the antenna ratio.
+PARTITION_ECO_SETTINGS_eco8 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
+  ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.15 ECO_MAX_SLEW=2.3 ECO_SETUP_MARGIN=0.25 ECO_SCAN_LOADS=1
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)

@@ -197,9 +197,16 @@ proc larger_cell {master} {
 }
 
 proc electrical_drivers {} {
+  # With ECO_SCAN_LOADS set, scan_en is freed for the check, as in
+  # scan_shift: held at 0, its fanout tree is a constant net whose loads go
+  # unchecked (a clean rebuild's round seven left one of its buffers 0.9 fF
+  # over 300 at sign-off).
+  set scan_loads [expr {[info exists ::env(ECO_SCAN_LOADS)] && $::env(ECO_SCAN_LOADS) eq "1"}]
+  if {$scan_loads} { unset_case_analysis [get_ports scan_en] }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
+  if {$scan_loads} { set_case_analysis 0 [get_ports scan_en] }
   set drivers {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} { continue }
