@@ -576,7 +576,9 @@ Open items
 - The top's sign-off times the partitions by their Liberty models. Paths
   inside a partition are left to the partition's own run, and paths across
   the partition edge to the project's flat timing check, which passes.
-- One ``make signoff`` from a clean checkout has not been run. The stamps
-  of the ECO rounds were refreshed by hand after the scripts changed, so a
-  clean run repeats every round with the current scripts and may not give
-  this layout. It takes about six hours.
+- The views come from the layouts of record, which the committed flow does
+  not rebuild. A clean ``make -k signoff`` of commit 15ce6fe ended its
+  partition 0.073 ns short of setup (SIGNOFF FAIL). Round eight, added
+  after it, passed the partition's whole sign-off run on that rebuild, but
+  no clean run with it, no top on its views and no project check on them
+  has been run.

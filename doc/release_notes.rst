@@ -171,11 +171,16 @@ Open items
 Not run
 -------
 
-One
-``make signoff`` from a clean checkout has not been run. The stamps of the
-ECO rounds were refreshed by hand after the scripts changed, so a clean run
-repeats every round with the current scripts and may not give this layout
-(about six hours). The top's sign-off run could not try its surviving
+One ``make -k signoff`` from a clean checkout (commit 15ce6fe, empty build
+folder) rebuilt the partition's base flow exactly, but its ECO rounds,
+run with the final scripts, ended 0.073 ns short of setup and one
+scan-enable buffer 0.9 fF over its load limit (partition SIGNOFF FAIL); the
+make was stopped before the top's sign-off. A round eight added to the flow
+passed the partition's whole sign-off run on that rebuild (setup +0.039
+ns, hold +0.074 ns, flops 0.581 ns apart at the slow corner). A clean run
+with round eight, the top on its views and the project's checks on them
+have not been run, so the views above are those of the layouts of record,
+which the committed flow does not rebuild. The top's sign-off run could not try its surviving
 mutants for equivalence, because the prover was stopped by the kernel when
 memory ran out (exit status -9). The top's sign-off times the partitions by
 their Liberty models, checks DRC and LVS with the partitions and SRAMs as

@@ -211,7 +211,45 @@ One line per run that decided something. Times are at the slow corner in
      - 0 DRC markers
      - skew 0.507 ns a partition, 0.762 block-wide; power 306.8 mW
 
+   * - clean rebuild (``make -k signoff``), partition whole sign-off run: SIGNOFF FAIL
+     - partition, 15ce6fe
+     - GDS
+     - -0.073
+     - -0.370
+     - +0.081 fast
+     - 0
+     - 0 DRC markers
+     - base flow identical to the layout of record; ECO rounds diverge from round one; one scan-enable buffer 300.9 fF against 300
+   * - round eight (lead 0.4 ns) on the clean rebuild's round seven, whole sign-off run: SIGNOFF PASS
+     - partition, 15ce6fe with the round added
+     - GDS
+     - +0.039
+     - 0
+     - +0.074 fast
+     - 0
+     - 0 DRC markers
+     - flops 0.581 ns apart at the slow corner (0.499 on the layout of record); not recorded
+   * - round eight (lead 0.2 ns) on the same, whole sign-off run: SIGNOFF FAIL
+     - partition, 15ce6fe with the round added
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - antenna: one net at 262 against 200
+     - not recorded
+   * - stricter antenna deck on the top's merged GDS
+     - top, 458e605 layout
+     - GDS
+     -
+     -
+     -
+     -
+     - 0 markers (1,576 with the top's diodes deleted)
+     - 22 min, 4.1 GB
+
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst``,
-``top_closure.rst``, ``partition_rebuild.rst`` and ``skew_closure.rst``.
+``top_closure.rst``, ``partition_rebuild.rst``, ``skew_closure.rst``,
+``clean_rebuild.rst`` and ``antenna_strict.rst``.

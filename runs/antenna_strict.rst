@@ -1,0 +1,42 @@
+Antenna check with a stricter deck
+==================================
+
+Sign-off's antenna check and the kit's antenna deck count a net as
+protected when a diode joins it on any layer, even one that is routed above
+the metal that charges the gate. The partitions' abstracts carry no antenna
+values, so a net that crosses a partition edge can break the rule in the GDS
+while both pass. The top therefore places an ``sg13g2_antennanp`` beside
+each partition input and each gate that a partition drives before global
+routing.
+
+To see whether that holds in the merged GDS, the kit's ``antenna.drc`` was
+run in a copy edited so that a diode protects a net only in the ratio of the
+layer that joins it (the diode presence term set to 0 and each layer's ratio
+set to 0 where a diode of more than 0.16 um2 is on the net). The copy is
+made at run time and is not committed:
+
+.. code-block:: sh
+
+   D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+   sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+       -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+   klayout -b -r strict.drc -rd input=6_final.gds -rd topcell=garua_tre -rd threads=4 -rd report=top.lyrdb
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Markers
+     - Time, memory
+   * - Top GDS of the layout of record (final electrical ECO, partitions
+       and SRAMs merged)
+     - 0
+     - 22 min, 4.1 GB, 4 threads
+   * - The same GDS with the top's 1,352 ``sg13g2_antennanp`` instances
+       deleted (the deck's bad input)
+     - 1,576 (Ant.b on Metal2 to TopMetal2)
+     - 22 min
+
+The deck thus finds the edge nets without their diodes and finds none on
+the layout of record. The partition's own GDS was checked only as part of
+the merged top; the clean rebuild's layout was not checked.

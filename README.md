@@ -11,10 +11,11 @@ two more SRAMs at the top.
 
 ![Routed top level](runs/garua_tre_routed.png)
 
-**Both levels are signed off on one layout.** The partition after its
-seventh ECO round and the top on that partition's views each end their
-whole sign-off run with SIGNOFF PASS, and every project script passes on
-the final layouts (clock tree, flat timing, velocity loop, TopMetal2, scan
+**Both levels are signed off on one layout, which the committed flow does
+not yet rebuild.** The partition after the seventh ECO round of an earlier
+build and the top on that partition's views each end their whole sign-off
+run with SIGNOFF PASS, and every project script passes on these layouts of
+record (clock tree, flat timing, velocity loop, TopMetal2, scan
 shift, floorplan, pin table) except the rate switch with delays: no switch
 cuts a pulse, but the steady clock's phases fall up to 0.12 ns under the
 literal half period of 4.348 ns (Open items). RTL
@@ -22,8 +23,13 @@ freeze is declared again at commit `d05eb1e`, the RTL that both sign-off
 runs read; later commits change the flow, the tests, the model and the
 documents, not the RTL. The release runs (`signoff run --release`) pass at
 both levels on these layouts and `make handoff` builds every view, but
-release 1.0 is not cut: it waits for one `make signoff` from a clean
-checkout (see Open items).
+release 1.0 is not cut. One `make -k signoff` from a clean checkout of
+commit `15ce6fe` rebuilt the partition's base flow exactly, but its ECO
+rounds ended on another layout that missed setup by 0.073 ns (partition
+SIGNOFF FAIL, `runs/clean_rebuild.rst`). A round eight now in the flow
+passed the partition's whole sign-off on that rebuild (setup +0.039 ns,
+hold +0.074 ns); a clean run with it, and the top on its views, have not
+been run (see Open items).
 
 The RTL was reopened after the first sign-off for window joins (each window
 gives one beat for each tape position in its span, 510 to 515 beats, framed
@@ -38,8 +44,8 @@ set) under which the tracking and bridge checks pass; no RTL changed for it.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels on the final
-layouts (`signoff run signoff/NAME.toml -D final=eco7 -j 8 --record`, the
+Figures come from the whole sign-off runs of both levels on the layouts of
+record (`signoff run signoff/NAME.toml -D final=eco7 -j 8 --record`, the
 configurations of commit `458e605`, recorded in `runs/signoff.csv`), the
 project scripts on those layouts, and the CI run of commit `b999904`
 (testbench, coverage, mutants, model tests and directed checks). The run
@@ -73,6 +79,7 @@ record is `runs/skew_closure.rst`.
 | Scan shift | every chain shifts | 11 chains a partition, 56 at the top, all pass | `tests/scan_shift/run.sh` |
 | IR drop | 1.5% a level | 0.162% at the top, 0.064% in the partition | sign-off `ir` |
 | Slew, capacitance, fanout, DRC, LVS, antenna, routing, grid, crossings, equivalence, gate-level runs | clean or pass | all pass at both levels, 0 DRC markers, 24 of 24 gate-level runs | sign-off, both levels |
+| Antenna, stricter copy of the kit's deck on the top's merged GDS | no marker | 0 markers (1,576 with the top's diodes deleted) | `runs/antenna_strict.rst` |
 | Coverage and mutants | 90%; 85% of 30, 70% of 20 in control | pass at both levels (see Open items for survivors) | sign-off, both levels |
 | Power, workload at the typical corner | | 68.0 mW a partition, 306.8 mW in all | sign-off `power` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels (28 and 30 checks) | whole sign-off runs |
@@ -89,7 +96,11 @@ met setup (+0.077 ns) but spread the flops' clock arrivals over 0.766 ns at
 the slow corner, against 0.6. Round seven takes those steps back where the
 paths allow it, weakening launch buffers and strengthening or removing lag
 buffers while each shortened path keeps 0.05 ns, and repeats after each
-setup repair: the spread fell to 0.507 ns and setup to +0.012 ns.
+setup repair: the spread fell to 0.507 ns and setup to +0.012 ns. A clean
+rebuild showed that these rounds, run again with the final scripts, end
+0.073 ns short of setup; round eight, added to the flow after it, leads the
+launching registers once more within a new skew bound and passed the
+partition's sign-off on that rebuild (`runs/clean_rebuild.rst`).
 
 The top was routed once on the partition's abstract and is repaired on each
 new set of partition views by its ECO (three sessions and a second routing)
@@ -100,16 +111,26 @@ to 0.66 ns after its earliest, which brought block-wide skew from 0.840 to
 
 ## Open items
 
-- Release 1.0 is not cut. On the final layouts `signoff run --release`
+- Release 1.0 is not cut. On the layouts of record `signoff run --release`
   ends SIGNOFF PASS at both levels (partition 29 checks, top 31), and
   `make handoff` builds the 32 views of both levels with their manifest;
   `doc/release_notes.rst` is the draft of the release notes.
-- One `make signoff` from a clean checkout has not been run on this RTL.
-  The ECO scripts changed after their rounds had run (the round's name in
-  new cell names after rounds one to three, the skew step before round
-  seven), and the stamps of rounds one to six were refreshed by hand, so a
-  clean run repeats every round with the current scripts and may not give
-  this layout. A clean rebuild of both levels takes about six hours.
+- The committed flow has not rebuilt a signed-off layout. `make -k signoff`
+  from a clean checkout of `15ce6fe` (empty build folder) rebuilt the
+  partition's base flow line for line as before, but round one of the ECO
+  already differs (the ECO scripts changed after the rounds of the layout
+  of record had run, whose stamps were refreshed by hand), and round seven
+  ended with setup -0.073 ns on 9 endpoints and one scan-enable buffer at
+  300.9 fF against 300: partition SIGNOFF FAIL, and the make was stopped
+  before the top's sign-off. Each round's rerouting and sign-off's
+  extraction cost 0.1 to 0.2 ns of the setup margin that the ECO session
+  reads, and the session held `scan_en` at 0. Round eight (launch lead, a
+  new skew bound, setup repaired to 0.25 ns, loads checked with `scan_en`
+  free) passed the partition's whole sign-off run on that rebuild's round
+  seven, with the flops 0.581 ns apart at the slow corner against 0.499 on
+  the layout of record, close to the clock-tree check's 0.6 ns. A clean
+  run with round eight takes about seven hours and was not run; nor were
+  the top on round eight's views and the project's checks.
 - Rate switch with SDF delays on the final netlists: no pulse is cut by a
   switch and every beat is taken once, but an ideal 50% pad clock leaves
   steady phases under the literal 4.348 ns: the mux output's low phase is 4.337 ns at the slow corner and 4.340 ns at the fast one, `det_clk`'s high phase 4.314 and 4.342 ns, and the shortest phase at a clock pin 4.230 ns (an SRAM clock pin, slow). The rise and fall
@@ -157,7 +178,7 @@ sign-off of both levels.
 
 | Command | Result |
 |---|---|
-| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (about six hours on 15 cores) |
+| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (about seven hours on 15 cores) |
 | `make handoff` | hand-off views of both levels from their sign-off runs, with a manifest (not committed) |
 | `make pin-table pin-order-check` | the top's pin table written from, and checked against, the final layout |
 | `make partition-eco partition-eco-views` | partition routed, its ECO rounds (`PARTITION_ECO_ROUNDS`), GDS and one timing view a corner |
