@@ -272,7 +272,7 @@ PARTITION_ECO_SETTINGS_eco7 = ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.05 ECO_MAX_SLE
 # shortens, repairs setup to 0.25 ns and checks loads with scan_en free.
 # Run on that rebuild's round seven, its whole sign-off run passed (setup
 # +0.039 ns, hold +0.074 ns). With a lead of 0.2 ns the spread was smaller,
-# but the rerouting left one net over the antenna ratio.
+# but setup missed by 0.0006 ns and one net broke the antenna ratio.
 PARTITION_ECO_SETTINGS_eco8 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
   ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.15 ECO_MAX_SLEW=2.3 ECO_SETUP_MARGIN=0.25 ECO_SCAN_LOADS=1
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))

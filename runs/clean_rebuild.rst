@@ -134,8 +134,11 @@ free.
    * - ``eco8b``: lead 0.2 ns (to 2.050 ns), run at ``-j 6``
      - setup +0.215 ns, spread 0.561 ns
      - not read
-     - SIGNOFF FAIL: the rerouting left ``seq_addr[2]`` over the antenna
-       ratio on Metal2 (262 against 200)
+     - two checks failed before the run was stopped by the kernel when
+       memory ran out (exit 137, after 17 minutes, beside a CI run): setup
+       -0.0006 ns on one endpoint (track 2's dropout flag into its phase)
+       and ``seq_addr[2]`` over the antenna ratio on Metal2 (262 against
+       200). DRC, gate-level runs and mutants did not finish.
 
 The committed flow takes ``eco8``'s settings as round eight
 (``PARTITION_ECO_SETTINGS_eco8``, with ``ECO_SCAN_LOADS=1`` for the load

@@ -229,14 +229,14 @@ One line per run that decided something. Times are at the slow corner in
      - 0
      - 0 DRC markers
      - flops 0.581 ns apart at the slow corner (0.499 on the layout of record); not recorded
-   * - round eight (lead 0.2 ns) on the same, whole sign-off run: SIGNOFF FAIL
+   * - round eight (lead 0.2 ns) on the same, whole sign-off run: stopped when memory ran out, slack and antenna failed
      - partition, 15ce6fe with the round added
      - GDS
-     - not read
-     - not read
+     - -0.0006
+     - -0.0006
      - not read
      - 0
-     - antenna: one net at 262 against 200
+     - not finished; antenna: one net at 262 against 200
      - not recorded
    * - stricter antenna deck on the top's merged GDS
      - top, 458e605 layout
