@@ -126,9 +126,9 @@ reason = "Configuration registers 0x008 to 0x00B may be written only while no wi
 [[crossing]]
 scheme = "other"
 modes = ["full_speed", "speed_matched"]
-from = ["u_part*.scan_out", "u_capture.smp_data"]
+from = ["u_part*.scan_out", "u_capture.*", "u_ring_node.*"]
 to = ["scan_out"]
-reason = "Outside shift, scan_out shows the last flop of each chain, which has no function there; the chains are timed on scan_clk in scan_shift. The ring chain's last flop (a configuration register in the current stitch) is taken by the static entry above."
+reason = "Outside shift, scan_out shows the last flop of each chain, which has no function there; the chains are timed on scan_clk in scan_shift. The capture and ring chains end on whichever of their flops the stitch puts last, which follows the placement, so both domains are named here; only a chain's last flop reaches scan_out."
 
 # Scan
 [[inserted]]

@@ -1,11 +1,12 @@
-# Electrical repair of the routed top after its ECO
+# Electrical and setup repair of the routed top after its ECO
 #
 # The ECO's second routing can leave a net longer than its session saw: on
 # the round-seven views the sample-address net behind place10330 (a buf_2
 # to three partitions) came out at 684 fF against 600 at the slow corner.
 # This session reads the routed top with its own extraction at the corners'
-# capacitance, sizes up every driver of a slew or load miss, legalizes only
-# those cells, keeps the guides of every other net and routes again.
+# capacitance, sizes up every driver of a slew or load miss and the slowest
+# stage of every path short of setup, legalizes only those cells, keeps the
+# guides of every other net and routes again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -122,6 +123,107 @@ foreach round {1 2 3} {
     incr sized
   }
 }
+
+# Setup on the routed top
+# The ECO closes setup on its own extraction, where changed nets fall back
+# to the placement estimate, and its second routing can take that margin
+# back: on round eight's views the paths from det_ready into the output
+# FIFO lost 0.3 ns there and missed by 0.12 ns at sign-off. Here each path
+# under ECO_FINAL_SETUP_MARGIN at the slow corner has its slowest stage sized
+# up, once a round. A sized cell whose paths would fall under
+# ECO_FINAL_HOLD_MARGIN of hold at the fast corner goes back to its old
+# size. Output ports are left to sign-off, since det_clk's latency is mixed
+# in a session with both corners; the paths from det_ready, timed against
+# the slow corner alone, read as sign-off reads them.
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+
+proc stage_to_size {path} {
+  set best ""
+  set best_delay 0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && ![$pin is_top_level_port] && [$pin is_driver]} {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set delay [expr {$arrival - $previous}]
+      set sequential [expr {[string match *df* $master] || [string match *_dl* $master]}]
+      if {!$sequential && [larger_cell $master] ne "" && $delay > $best_delay} {
+        set best $cell
+        set best_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  return $best
+}
+
+proc worst_hold_through {cell} {
+  set worst INF
+  foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+    foreach path [find_timing_paths -path_delay min -corner fast -through $pin -group_path_count 20 -endpoint_path_count 1] {
+      if {[[get_property $path endpoint] is_top_level_port]} {
+        continue
+      }
+      set slack [get_property $path slack]
+      if {$worst eq "INF" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+set setup_margin $::env(ECO_FINAL_SETUP_MARGIN)
+set hold_margin $::env(ECO_FINAL_HOLD_MARGIN)
+set setup_sized 0
+foreach round {1 2 3 4 5 6 7 8} {
+  set picks {}
+  set misses 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    if {[[get_property $path endpoint] is_top_level_port]} {
+      continue
+    }
+    incr misses
+    set cell [stage_to_size $path]
+    if {$cell ne ""} {
+      dict set picks [get_full_name $cell] $cell
+    }
+  }
+  puts "top final eco setup round $round: $misses endpoints under $setup_margin ns, [dict size $picks] stages to size"
+  if {![dict size $picks]} {
+    break
+  }
+  set changed 0
+  dict for {name cell} $picks {
+    set master [get_property $cell ref_name]
+    set larger [larger_cell $master]
+    replace_cell $cell $larger
+    set hold [worst_hold_through $cell]
+    if {$hold ne "INF" && $hold < $hold_margin} {
+      replace_cell $cell $master
+      puts [format "top final eco: %s kept at %s (hold %.3f ns at %s)" $name $master $hold $larger]
+      continue
+    }
+    puts [format "top final eco: %s %s to %s for setup" $name $master $larger]
+    incr setup_sized
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+set worst_setup INF
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {![[get_property $path endpoint] is_top_level_port] && ($worst_setup eq "INF" || $slack < $worst_setup)} {
+    set worst_setup $slack
+  }
+}
+puts [format "top final eco: %d stages sized for setup, worst register setup at the slow corner %.3f ns" $setup_sized $worst_setup]
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+
 if {[llength [miss_drivers]]} {
   error "top final eco: slew or load misses left after sizing"
 }
@@ -151,7 +253,7 @@ foreach inst [$block getInsts] {
   }
   incr touched
 }
-puts "top final eco: $sized drivers sized, $touched cells resized or moved"
+puts "top final eco: $sized drivers sized for slew and load, $setup_sized for setup, $touched cells resized or moved"
 global_route -end_incremental
 
 # Every signal wire goes, and detailed routing starts again from the guides.

@@ -218,17 +218,19 @@ top-stage-eco-route:
 	$(TOP_ECO) NUM_CORES=6 do-5_2_route
 	$(TOP_ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# Final electrical repair
-# The ECO's second routing can leave a net over its load or slew limit that
-# the ECO's session did not see. eco_final.tcl sizes up those drivers on the
-# routed database, keeps every other net's guides and routes again, as
-# variant eco_final.
+# Final electrical and setup repair
+# The ECO's second routing can leave a net over its load or slew limit, or a
+# path short of setup, that the ECO's session did not see. eco_final.tcl
+# sizes up those drivers and stages on the routed database, keeps every
+# other net's guides and routes again, as variant eco_final. Its setup
+# margin covers the second routing and the sign-off's extraction.
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/garua_tre/eco_final
 TOP_FINAL_LOGS = $(TOP_BUILD)/logs/ihp-sg13g2/garua_tre/eco_final
 TOP_FINAL = $(TOP_ORFS) FLOW_VARIANT=eco_final
+TOP_FINAL_SETTINGS = ECO_FINAL_SETUP_MARGIN=0.25 ECO_FINAL_HOLD_MARGIN=0.1
 
 $(TOP_STAMPS)/eco_final: $(TOP_ECO_RESULTS)/6_final.odb FORCE
-	$(call top_content_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FLOW)/eco_final.tcl $(TOP_SETTINGS))
+	$(call top_content_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FLOW)/eco_final.tcl $(TOP_SETTINGS),$(TOP_FINAL_SETTINGS))
 
 $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_STAMPS)/eco_final
 	$(call top_stage,top-stage-eco-final)
@@ -236,7 +238,7 @@ $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_STAMPS)/eco_final
 top-stage-eco-final:
 	mkdir -p $(TOP_FINAL_RESULTS) $(TOP_FINAL_LOGS)
 	rm -f $(TOP_FINAL_RESULTS)/* $(TOP_FINAL_LOGS)/*
-	$(TOP_FINAL) run RUN_SCRIPT=$(TOP_FLOW)/eco_final.tcl ECO_SOURCE=$(TOP_ECO_RESULTS)/6_final.odb \
+	$(TOP_FINAL) run RUN_SCRIPT=$(TOP_FLOW)/eco_final.tcl ECO_SOURCE=$(TOP_ECO_RESULTS)/6_final.odb $(TOP_FINAL_SETTINGS) \
 	  ECO_SPEF=$(TOP_ECO_RESULTS)/6_final.spef RUN_LOG_NAME_STEM=5_1_eco_final > /dev/null
 	grep -h "^top final eco" $(TOP_FINAL_LOGS)/5_1_eco_final.log; grep -q "^top final eco: done" $(TOP_FINAL_LOGS)/5_1_eco_final.log
 	$(TOP_FINAL) NUM_CORES=6 do-5_2_route
