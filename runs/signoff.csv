@@ -2,31 +2,31 @@ name,figure,value
 garua_tre,bench_window_cycles,1078
 garua_tre,bench_window_cycles_gaps,1078
 garua_tre,bench_window_cycles_slow,1078
-garua_tre,cell_area_um2,361782
+garua_tre,cell_area_um2,359610
 garua_tre,core_area_um2,1.63928e+07
 garua_tre,die_area_um2,1.65758e+07
-garua_tre,excepted_endpoints,2908
+garua_tre,excepted_endpoints,2916
 garua_tre,exceptions,57
-garua_tre,hold_slack_ns,0.086357
+garua_tre,hold_slack_ns,0.079703
 garua_tre,max_delays_ns,61.734
 garua_tre,period_ns,8.696
-garua_tre,power_mw,306.834
-garua_tre,setup_slack_ns,0.048111
+garua_tre,power_mw,306.335
+garua_tre,setup_slack_ns,0.279277
 garua_tre,synth_cells,11367
-garua_tre,timed_endpoints,24619
-garua_tre,wire_length_um,2.90725e+06
+garua_tre,timed_endpoints,24623
+garua_tre,wire_length_um,2.93931e+06
 tre_partition,bench_window_cycles,1078
 tre_partition,bench_window_cycles_gaps,1078
 tre_partition,bench_window_cycles_slow,1078
-tre_partition,cell_area_um2,852877
+tre_partition,cell_area_um2,852989
 tre_partition,core_area_um2,2.08933e+06
 tre_partition,die_area_um2,2.15267e+06
 tre_partition,excepted_endpoints,0
 tre_partition,exceptions,5
-tre_partition,hold_slack_ns,0.083013
+tre_partition,hold_slack_ns,0.073503
 tre_partition,period_ns,8.696
-tre_partition,power_mw,67.9616
-tre_partition,setup_slack_ns,0.011885
+tre_partition,power_mw,67.9361
+tre_partition,setup_slack_ns,0.038588
 tre_partition,synth_cells,101905
 tre_partition,timed_endpoints,35404
-tre_partition,wire_length_um,2.77682e+06
+tre_partition,wire_length_um,2.77735e+06
