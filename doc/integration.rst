@@ -12,17 +12,16 @@ the behaviour behind them is given in the Garua-TRE specification. These
 notes cover what the chip has to supply around the block and the rules it
 has to keep.
 
-Top figures come from the top's whole sign-off run on the final layout,
-which is routed on the partition's round-seven views and taken through its
-ECO and a final electrical ECO (``signoff run signoff/garua_tre.toml
--D final=eco7 -j 8 --record``, SIGNOFF PASS with 30 checks). Partition
-figures come from the partition's whole sign-off run of its seventh ECO
-round (``signoff run signoff/tre_partition.toml -D final=eco7 -j 8
---record``, SIGNOFF PASS with 28 checks), and the partition's release run
-(``--release -j 4``, SIGNOFF PASS with 29 checks) reads the same figures.
-The top's release run (``--release -j 8``) gave SIGNOFF PASS with 31
-checks. Both levels ran the sign-off configurations of commit 458e605 on the RTL of
-commit d05eb1e.
+Figures come from one clean ``make -k signoff`` of commit 2737bbe, which
+rebuilt both levels from the RTL with an empty build folder. The top is
+routed on the partition's round-eight views and taken through its ECO and
+its final ECO (``signoff run signoff/garua_tre.toml -D final=eco8 -j 8
+--record``, SIGNOFF PASS with 30 checks). The partition figures come from its whole
+sign-off run after its eighth ECO round (``signoff run
+signoff/tre_partition.toml -D final=eco8 -j 8 --record``,
+SIGNOFF PASS with 28 checks). The release runs (``--release``) of both levels gave
+SIGNOFF PASS on the same databases, with 29 checks for the partition and
+31 checks for the top. The RTL is that of commit d05eb1e.
 
 The project's own checks pass on the same layouts: clock tree, flat timing
 across both levels, velocity loop latency (8 stages), TopMetal2 spacing,
@@ -219,16 +218,16 @@ with the late derate:
      - Final layout
    * - Insertion from a partition's clock port
      - 2.7 ns
-     - 2.287 ns
+     - 2.370 ns
    * - Insertion from the block's clock pins
      - 5.1 ns
-     - 4.117 ns
+     - 4.093 ns
    * - Skew inside a partition
      - 0.6 ns
-     - 0.507 ns
+     - 0.589 ns
    * - Skew across the block
      - 0.8 ns
-     - 0.762 ns
+     - 0.754 ns
 
 Source-synchronous interfaces
 -----------------------------
@@ -243,15 +242,15 @@ within 40% of the period after a rising edge of ``det_clk`` at its pin, and
 hold its value until that edge. The chip should route ``det_clk`` and the
 bus as a group, matched in length, so that the same relation holds at the
 detector. Note that ``det_clk`` leaves the block well after the pad clock.
-At the slow corner it rises 2.296 ns after ``clk_fast`` and 2.278 ns after
-``clk_slow``, and at the fast corner 1.031 ns and 1.024 ns after them (SDF
+At the slow corner it rises 2.327 ns after ``clk_fast`` and 2.331 ns after
+``clk_slow``, and at the fast corner 1.008 ns and 1.009 ns after them (SDF
 delays of the final netlists, ``make rate-switch-sdf``).
 
 The capture bus is timed against ``cap_clk`` at its pin, because the sender
 forwards the clock with the data. ``cap_data`` and ``cap_valid`` may arrive
 up to 45% of the ``cap_clk`` period after the rising edge at the pin (9.0 ns
 at 50 MHz, 13.5 ns at 33.3 MHz) and must be held until that edge. The
-block's hold margin on these inputs is only 88 ps at the fast corner, so the
+block's hold margin on these inputs is only 80 ps at the fast corner, so the
 chip must not add delay to ``cap_clk`` relative to the data.
 
 The block's margins against these budgets, from the endpoints of the top's
@@ -264,18 +263,18 @@ whole sign-off run, are:
      - Setup, slow corner
      - Hold, fast corner
    * - ``det_data``, ``det_dropout``, ``det_valid``, ``det_last``
-     - +1.114 ns
-     - +0.766 ns
+     - +0.883 ns
+     - +0.799 ns
    * - ``det_ready``
-     - +0.048 ns
-     - +0.466 ns
+     - +0.429 ns
+     - +0.441 ns
    * - ``cap_data``, ``cap_valid``
-     - +6.697 ns
-     - +0.088 ns
+     - +6.623 ns
+     - +0.080 ns
 
 In ``speed_matched`` every setup margin is larger and the hold margins are
-the same. The path from ``det_ready`` into the output FIFO's store is the
-worst setup path of the block.
+the same. The worst setup path of the block runs from the output FIFO's
+read pointer into the ``det_data`` register (+0.279 ns).
 
 The ring ports have 20 ns each way, counted from the block's mean
 ``ring_clk`` arrival at its ring registers. The reset ports need no timing
@@ -360,19 +359,19 @@ stage, so some phases come out shorter than half a ``clk_fast`` period:
      - Fast corner
    * - switch output, low
      - 4.337 ns
-     - 4.340 ns
+     - 4.341 ns
    * - switch output, high
      - 4.359 ns
-     - 4.356 ns
+     - 4.355 ns
    * - ``det_clk`` pin, high
-     - 4.314 ns
-     - 4.342 ns
+     - 4.297 ns
+     - 4.336 ns
    * - ``det_clk`` pin, low
-     - 4.382 ns
-     - 4.354 ns
+     - 4.399 ns
+     - 4.360 ns
    * - shortest phase at any clock pin
-     - 4.230 ns (an SRAM clock pin)
-     - 4.305 ns
+     - 4.218 ns (a velocity register's clock pin)
+     - 4.302 ns
 
 This is an open item of the design (below). Any duty-cycle error of the pad
 clocks adds to these phases directly, so the chip should deliver them as
@@ -551,7 +550,7 @@ Open items
 ----------
 
 - The rate switch with delays meets the switch time and cuts no pulse, but
-  the steady phases of the clock fall up to 0.12 ns under the literal
+  the steady phases of the clock fall up to 0.13 ns under the literal
   4.348 ns (section Rate switch). It stays listed as a miss of the
   specification's rate-switch target.
 - The acquisition procedure rests on the host. Under it the tracking check
@@ -576,9 +575,6 @@ Open items
 - The top's sign-off times the partitions by their Liberty models. Paths
   inside a partition are left to the partition's own run, and paths across
   the partition edge to the project's flat timing check, which passes.
-- The views come from the layouts of record, which the committed flow does
-  not rebuild. A clean ``make -k signoff`` of commit 15ce6fe ended its
-  partition 0.073 ns short of setup (SIGNOFF FAIL). Round eight, added
-  after it, passed the partition's whole sign-off run on that rebuild, but
-  no clean run with it, no top on its views and no project check on them
-  has been run.
+- The partition's setup margin is +0.039 ns at the slow corner and its
+  flops lie 0.589 ns apart against 0.6 ns. The top's hold margin on the
+  capture inputs is +0.080 ns at the fast corner.

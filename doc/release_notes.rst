@@ -1,5 +1,5 @@
-Garua-TRE release 1.0 (draft)
-=============================
+Garua-TRE release 1.0
+=====================
 
 Garua-TRE is the timing-recovery replay engine of the tape drive
 controller, in IHP SG13G2 at 115 MHz. It replays the stored samples of all
@@ -9,26 +9,26 @@ joins. Each window now gives one beat for each tape position in its own
 span (510 to 515 beats at an offset of 1/256 sample per sample), and the new
 output ``det_last`` marks the last beat. The interpolators have 4 taps, the
 velocity integrator carries its remainder from step to step, and the
-detector bus is timed against ``det_clk`` at its own pin. Release 1.0 is
-not cut yet, so *[commit]* marks its commit until it is.
+detector bus is timed against ``det_clk`` at its own pin.
 
 Contents
 --------
 
-Release 1.0 is commit *[commit]*. It holds the RTL of both levels (frozen
-at commit d05eb1e), the reference model, the top testbench and directed
-checks, one SDC per level and mode, the flow, ECO and hand-off scripts, the
-sign-off configurations, and the documents with the top's pin table (495
-rows, checked against the final layout). The views are built from it and are not part of the
-repository.
+Release 1.0 is the commit that adds these notes. Its design files are
+those of commit 2737bbe, from which one ``make -k signoff`` with an empty
+build folder rebuilt and signed off both levels. It holds the RTL of both
+levels (frozen at commit d05eb1e), the reference model, the top testbench
+and directed checks, one SDC per level and mode, the flow, ECO and hand-off
+scripts, the sign-off configurations, and the documents with the top's pin
+table (495 rows, checked against the final layout). The views are built
+from it and are not part of the repository.
 
 Sign-off
 --------
 
-Both levels are signed off on the final layouts, the partition after its
-seventh ECO round and the top on that partition's views after its ECO and a
-final electrical ECO. Every run below used the sign-off configurations of
-commit 458e605.
+Both levels are signed off on the layouts of that run: the partition after
+its eighth ECO round, and the top on that partition's views after its ECO
+and its final ECO.
 
 .. list-table::
    :header-rows: 1
@@ -37,17 +37,23 @@ commit 458e605.
      - Run
      - Verdict
    * - ``tre_partition``
-     - ``signoff run signoff/tre_partition.toml -D final=eco7 -j 8 --record``
+     - ``signoff run signoff/tre_partition.toml -D final=eco8 -j 8 --record``
      - SIGNOFF PASS, 28 checks
    * - ``tre_partition``
-     - the same with ``--release -j 4``
+     - ``--release -j 4`` (see below)
      - SIGNOFF PASS, 29 checks
    * - ``garua_tre``
-     - ``signoff run signoff/garua_tre.toml -D final=eco7 -j 8 --record``
+     - ``signoff run signoff/garua_tre.toml -D final=eco8 -j 8 --record``
      - SIGNOFF PASS, 30 checks
    * - ``garua_tre``
-     - the same with ``--release -j 8``
+     - ``--release -j 8`` (see below)
      - SIGNOFF PASS, 31 checks
+
+The release runs read the databases of a build that the clean run repeated
+exactly, with the sign-off configurations of commit 2737bbe: the earlier
+rebuild's round eight and the top built on its views in a separate folder.
+The clean run's GDS, DEF, netlists and parasitics of both levels have the
+same checksums as theirs (``runs/clean_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +63,11 @@ commit 458e605.
      - ``garua_tre``
    * - Worst slack at the slow corner in ``full_speed``, ``speed_matched``
        and ``scan_shift`` (setup, recovery and outputs)
-     - +0.012, +1.867 and +6.817 ns
-     - +0.048, +2.503 and +3.511 ns
+     - +0.039, +1.866 and +6.900 ns
+     - +0.279, +2.884 and +3.527 ns
    * - Hold, slow, typical and fast corners
-     - +0.259, +0.160 and +0.083 ns
-     - +0.274, +0.162 and +0.086 ns
+     - +0.249, +0.154 and +0.074 ns
+     - +0.306, +0.165 and +0.080 ns
    * - Die and logic cells
      - 1,660.32 x 1,296.54 um, 49,238
      - 5,321.76 x 3,114.72 um, 10,471 (207,423 in all)
@@ -69,11 +75,11 @@ commit 458e605.
      - 0 markers, clean, 0, 0
      - 0 markers, clean, 0, 0
    * - Static IR drop, worst rail (limit 1.5%)
-     - 0.064%
-     - 0.162%
+     - 0.065%
+     - 0.137%
    * - Power, workload, typical corner
-     - 68.0 mW
-     - 306.8 mW, partitions included
+     - 67.9 mW
+     - 306.3 mW, partitions included
    * - Gate-level runs from random states
      - 24 of 24
      - 24 of 24
@@ -81,11 +87,10 @@ commit 458e605.
      - 99.6%, 98.4%, 93.3%, 90%
      - 99.1%, 97.3%, 96.7%, 90%
 
-The partition's figures are the same in its whole run and its release run.
-The top's worst setup path is ``det_ready`` into the output FIFO's store,
-and its worst hold the capture bus and one scan input at the fast corner.
-At both levels the testbench passes its 12 runs, and a window is replayed
-in 1,078 core cycles of the 1,100 allowed, at full speed, speed-matched and
+The top's worst setup path runs from the output FIFO's read pointer into
+``det_data``, and its worst hold is a capture input at the fast corner. At
+both levels the testbench passes its 12 runs, and a window is replayed in
+1,078 core cycles of the 1,100 allowed, at full speed, speed-matched and
 with gaps between windows.
 
 The project's own checks pass on the final layouts:
@@ -98,10 +103,10 @@ The project's own checks pass on the final layouts:
      - Result
    * - Clock insertion, slow corner with the late derate
      - 2.7 ns from a partition port, 5.1 ns from the block port
-     - 2.287 and 4.117 ns
+     - 2.370 and 4.093 ns
    * - Clock skew, slow corner with the late derate
      - 0.6 ns in a partition, 0.8 ns block-wide
-     - 0.507 and 0.762 ns
+     - 0.589 and 0.754 ns
    * - Velocity loop
      - 8 register stages
      - 8
@@ -132,19 +137,20 @@ Hand-off views
 supply pins, SPEF at the slow, typical and fast corners, a Liberty model for
 each functional mode and corner, and the three mode SDCs of each level,
 with a manifest that ties every file to its sign-off run and commit and
-refuses a GDS that the run did not judge. It has written the views of
-both final layouts from their whole sign-off runs (32 files, exit status
-0), but its manifest names commit 523b1e6 with uncommitted changes. The
-views of the release are written again from commit *[commit]*.
+refuses a GDS that the run did not judge. From the clean run's two whole
+sign-off runs it wrote the 32 files of both levels in 3 minutes (exit
+status 0). The manifest names commit 5e5c199, which is 2737bbe with the
+figures that those runs recorded, and each level's run with its verdict.
+The views are not committed.
 
 Open items
 ----------
 
 - Rate switch: the steady low phase at the switch output is 4.337 ns slow
-  and 4.340 ns fast, ``det_clk``'s high phase 4.314 and 4.342 ns, and the
-  shortest phase at any clock pin 4.230 ns (an SRAM clock pin, slow) and
-  4.305 ns (fast), against the literal 4.348 ns. The rise and fall delays
-  of the clock cells differ by a few ps a stage.
+  and 4.341 ns fast, ``det_clk``'s high phase 4.297 and 4.336 ns, and the
+  shortest phase at any clock pin 4.218 ns (slow) and 4.302 ns (fast), at
+  clock pins of velocity registers, against the literal 4.348 ns. The rise
+  and fall delays of the clock cells differ by a few ps a stage.
 - Acquisition: the host must apply the start-up procedure of the Garua-TRE
   specification (section Acquisition), ``SLICE_TH`` at 0.55 of the signal
   level and ``GAINS`` 0x0520 before the first window of a data set, both
@@ -160,34 +166,28 @@ Open items
   enable held on tail reads), 98 (a neighbor-present input stuck at 1) and
   103 (the overrun synchronizer's first stage inverted). They are argued to
   change no port in the run record Top sign-off and clock skew (section
-  Surviving mutants), not proved. Mutant 27 (a slice-threshold bit stuck at
-  0) is now caught by the ``config`` run's ``SLICE_TH`` cases. The
-  partition's run leaves 0 (a saturation bound that no test reaches), 23
-  (``saved_decision`` never reset), 96 (a phase buffer's write held at 0 on
-  its read path) and 102 (the save tick inverted); 23, 96 and 102 change no
-  port by the reasoning in the run record, which is not a proof, and 0 is
-  reached by no test.
+  Surviving mutants), not proved. The partition's run leaves 0 (a
+  saturation bound that no test reaches), 23 (``saved_decision`` never
+  reset), 96 (a phase buffer's write held at 0 on its read path) and 102
+  (the save tick inverted); 23, 96 and 102 change no port by the reasoning
+  in the run record, which is not a proof, and 0 is reached by no test.
+- Thin margins: the partition's setup is +0.039 ns at the slow corner, its
+  flops lie 0.589 ns apart against 0.6, and the top's hold on the capture
+  inputs is +0.080 ns at the fast corner.
 
 Not run
 -------
 
-One ``make -k signoff`` from a clean checkout (commit 15ce6fe, empty build
-folder) rebuilt the partition's base flow exactly, but its ECO rounds,
-run with the final scripts, ended 0.073 ns short of setup and one
-scan-enable buffer 0.9 fF over its load limit (partition SIGNOFF FAIL); the
-make was stopped before the top's sign-off. A round eight added to the flow
-passed the partition's whole sign-off run on that rebuild (setup +0.039
-ns, hold +0.074 ns, flops 0.581 ns apart at the slow corner). A clean run
-with round eight, the top on its views and the project's checks on them
-have not been run, so the views above are those of the layouts of record,
-which the committed flow does not rebuild. The top's sign-off run could not try its surviving
-mutants for equivalence, because the prover was stopped by the kernel when
-memory ran out (exit status -9). The top's sign-off times the partitions by
-their Liberty models, checks DRC and LVS with the partitions and SRAMs as
-black boxes, and finds no antenna data for the partitions' inputs. No run
-checks density, the partition's release run left out the kit's extra DRC
-rules, and the SRAM macros are black boxes to DRC and LVS at both levels.
-Power leaves out glitches, because its activity comes from a run without
-cell delays, and equivalence is proved with scan off. The kit's extraction
-rules are nominal only, so the slow and fast corners scale the capacitance
-by 1.12 and 0.88.
+The top's sign-off run could not try its surviving mutants for
+equivalence, because the prover was stopped by the kernel when memory ran
+out (exit status -9). The top's sign-off times the partitions by their
+Liberty models, checks DRC and LVS with the partitions and SRAMs as black
+boxes, and finds no antenna data for the partitions' inputs. The stricter
+antenna deck flags one net of the top (a cumulative ratio of 202.5 against
+200 between two hold buffers), which the kit's deck passes. No run checks
+density, the partition's release run left out the kit's extra DRC rules,
+and the SRAM macros are black boxes to DRC and LVS at both levels. Power
+leaves out glitches, because its activity comes from a run without cell
+delays, and equivalence is proved with scan off. The kit's extraction
+rules are nominal only, so the slow and fast corners scale the
+capacitance by 1.12 and 0.88.

@@ -36,7 +36,18 @@ made at run time and is not committed:
        deleted (the deck's bad input)
      - 1,576 (Ant.b on Metal2 to TopMetal2)
      - 22 min
+   * - Top GDS of the final layouts (clean run of commit 2737bbe, same
+       checksum as the build it was run on)
+     - 8, all on one net: ``net12660``, from ``hold12661`` to
+       ``hold12323`` (two ``sg13g2_dlygate4sd3_1`` of the hold repair),
+       cumulative ratio 202.5 against 200 on Metal4 to TopMetal2, 179.8 of
+       it on Metal3
+     - 25 min, 4.0 GB
 
 The deck thus finds the edge nets without their diodes and finds none on
-the layout of record. The partition's own GDS was checked only as part of
-the merged top; the clean rebuild's layout was not checked.
+the layout of record. On the final layouts it flags one net inside the top,
+driven by a top cell and not by a partition. No diode sits on it, and the
+kit's deck, which counts the driver's diffusion as protection, passes it
+(sign-off's ``antenna`` check passes at both levels). It is listed as open:
+an ECO would put a diode beside ``hold12323`` or split the Metal3 run. The
+partition's own GDS was checked only as part of the merged top.

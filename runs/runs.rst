@@ -238,6 +238,60 @@ One line per run that decided something. Times are at the slow corner in
      - 0
      - not finished; antenna: one net at 262 against 200
      - not recorded
+   * - top on the earlier rebuild's round-eight views (prediction build), whole sign-off run: SIGNOFF FAIL, slack and crossings
+     - top, d205148
+     - GDS
+     - -0.121
+     - -0.415
+     - +0.080 fast
+     - 0
+     - not read: the run was stopped for the ECO change (its LVS found no partition sign-off in that folder)
+     - ``det_ready`` into the output FIFO; ring chain now ends on ``u_ring_node.response[11]``; not recorded
+   * - the same with the final ECO's setup step and the corrected crossing entry, whole sign-off run: SIGNOFF PASS
+     - top, 2737bbe
+     - GDS
+     - +0.279
+     - 0
+     - +0.080 fast
+     - 0
+     - 0 DRC markers
+     - 13 stages sized; skew 0.589 ns a partition, 0.754 block-wide; power 306.3 mW
+   * - release runs on the same files: partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (31 checks)
+     - both, 2737bbe
+     - GDS
+     - +0.039 and +0.279
+     - 0
+     - +0.074 and +0.080 fast
+     - 0
+     - 0 DRC markers
+     - the partition's recorded run beside the top's failed ``rtl`` when the kernel stopped its Yosys for memory
+   * - clean run (``make -k signoff``), partition whole sign-off run: SIGNOFF PASS
+     - partition, 2737bbe
+     - GDS
+     - +0.039
+     - 0
+     - +0.074 fast
+     - 0
+     - 0 DRC markers
+     - rounds one to eight repeat the earlier rebuild file for file; flops 0.589 ns apart with the late derate; 62,421 placed cells; 67.9 mW
+   * - clean run, top whole sign-off run: SIGNOFF PASS
+     - top, 2737bbe
+     - GDS
+     - +0.279
+     - 0
+     - +0.080 fast
+     - 0
+     - 0 DRC markers
+     - skew 0.589 ns a partition, 0.754 block-wide; 19,654 placed cells; 306.3 mW
+   * - stricter antenna deck on the final top's merged GDS
+     - top, 2737bbe layout
+     - GDS
+     -
+     -
+     -
+     -
+     - 8 markers on one net (ratio 202.5 against 200)
+     - 25 min, 4.0 GB
    * - stricter antenna deck on the top's merged GDS
      - top, 458e605 layout
      - GDS
@@ -252,4 +306,4 @@ Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst``,
 ``top_closure.rst``, ``partition_rebuild.rst``, ``skew_closure.rst``,
-``clean_rebuild.rst`` and ``antenna_strict.rst``.
+``clean_rebuild.rst``, ``antenna_strict.rst`` and ``clean_signoff.rst``.

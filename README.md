@@ -11,25 +11,21 @@ two more SRAMs at the top.
 
 ![Routed top level](runs/garua_tre_routed.png)
 
-**Both levels are signed off on one layout, which the committed flow does
-not yet rebuild.** The partition after the seventh ECO round of an earlier
-build and the top on that partition's views each end their whole sign-off
-run with SIGNOFF PASS, and every project script passes on these layouts of
-record (clock tree, flat timing, velocity loop, TopMetal2, scan
+**Release 1.0. Both levels are signed off from one clean `make -k
+signoff` of commit `2737bbe`**, which rebuilt every layout from committed
+files with an empty build folder (`runs/clean_signoff.rst`). The partition
+after its eighth ECO round and the top on that partition's views each end
+their whole sign-off run with SIGNOFF PASS, and every project script passes
+on these layouts (clock tree, flat timing, velocity loop, TopMetal2, scan
 shift, floorplan, pin table) except the rate switch with delays: no switch
-cuts a pulse, but the steady clock's phases fall up to 0.12 ns under the
-literal half period of 4.348 ns (Open items). RTL
-freeze is declared again at commit `d05eb1e`, the RTL that both sign-off
-runs read; later commits change the flow, the tests, the model and the
-documents, not the RTL. The release runs (`signoff run --release`) pass at
-both levels on these layouts and `make handoff` builds every view, but
-release 1.0 is not cut. One `make -k signoff` from a clean checkout of
-commit `15ce6fe` rebuilt the partition's base flow exactly, but its ECO
-rounds ended on another layout that missed setup by 0.073 ns (partition
-SIGNOFF FAIL, `runs/clean_rebuild.rst`). A round eight now in the flow
-passed the partition's whole sign-off on that rebuild (setup +0.039 ns,
-hold +0.074 ns); a clean run with it, and the top on its views, have not
-been run (see Open items).
+cuts a pulse, but the steady clock's phases fall up to 0.13 ns under the
+literal half period of 4.348 ns (Open items). RTL freeze is declared again
+at commit `d05eb1e`, the RTL that both sign-off runs read; later commits
+change the flow, the tests, the model and the documents, not the RTL.
+The release runs (`signoff run --release`) pass at both levels (29 and 31
+checks) on a build that the clean run repeated file for file, and `make
+handoff` writes the views of both levels from the clean run's sign-off runs
+(`doc/release_notes.rst`).
 
 The RTL was reopened after the first sign-off for window joins (each window
 gives one beat for each tape position in its span, 510 to 515 beats, framed
@@ -44,12 +40,12 @@ set) under which the tracking and bridge checks pass; no RTL changed for it.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels on the layouts of
-record (`signoff run signoff/NAME.toml -D final=eco7 -j 8 --record`, the
-configurations of commit `458e605`, recorded in `runs/signoff.csv`), the
-project scripts on those layouts, and the CI run of commit `b999904`
-(testbench, coverage, mutants, model tests and directed checks). The run
-record is `runs/skew_closure.rst`.
+Figures come from the clean run of commit `2737bbe`: the whole sign-off
+runs of both levels (`signoff run signoff/NAME.toml -D final=eco8 -j 8
+--record`, recorded in `runs/signoff.csv`) and the project scripts that
+`make -k signoff` ran on the final layouts, with the function figures from
+the CI run of commit `b999904` (testbench, coverage, mutants, model tests
+and directed checks). The run record is `runs/clean_signoff.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,80 +56,65 @@ record is `runs/skew_closure.rst`.
 | Cold starts, no track off lock | none (the tracking check's criterion) | 7 of 6,144 track-windows off lock, all in window 0 of 96 random cold starts (1,986 at the reset values); open | `tests/check_cold_start.py` |
 | Velocity bridging | bridged error under 0.1 sample | 0.066 forward, 0.077 backward | `tests/check_bridge_velocity.py` |
 | Four-state run | no unknown control output after reset | none, `det_last` included | `tests/xprop/run.sh`, RTL |
-| Rate switch, 20 switches under traffic | no pulse under 4.348 ns; each within 8 `clk_slow` cycles (104.3 ns) | no pulse cut by a switch, longest switch 49.1 ns; steady low phase at the mux output 4.337 slow and 4.340 fast ns (open) | `make rate-switch-sdf`, SDF at slow and fast |
+| Rate switch, 20 switches under traffic | no pulse under 4.348 ns; each within 8 `clk_slow` cycles (104.3 ns) | no pulse cut by a switch, longest switch 49.1 ns; steady low phase at the mux output 4.337 slow and 4.341 fast ns (open) | `make rate-switch-sdf`, SDF at slow and fast |
 | Partition size | about 52,000 cells | 49,238 logic cells | partition synthesis |
 | Top size | about 13,000 cells | 10,471 logic cells | top synthesis |
 | Partition die (`die_area_um2`, `core_area_um2`) | | 1,660.32 x 1,296.54 um (2,152,700 and 2,089,300 um2) | partition sign-off |
 | Partition starting utilization | 52% | 51.9% | `tests/check_floorplan.py` in CI |
 | Top die (`die_area_um2`, `core_area_um2`) | | 5,321.76 x 3,114.72 um (16,575,800 and 16,392,800 um2) | top sign-off |
-| Partition setup, full speed (recovery and outputs included) | slack 0 at every corner | +0.012 ns slow, +1.442 typical, +2.106 fast | partition sign-off |
-| Partition setup, speed-matched and scan shift, slow | slack 0 | +1.867 and +6.817 ns | partition sign-off |
-| Partition hold, every mode | slack 0 | +0.259 slow, +0.160 typical, +0.083 fast | partition sign-off |
-| Top setup, full speed (recovery and outputs included) | slack 0 at every corner | +0.048 ns slow, +2.116 typical, +3.234 fast | top sign-off |
-| Top setup, speed-matched and scan shift, slow | slack 0 | +2.503 and +3.511 ns | top sign-off |
-| Top hold, every mode | slack 0 | +0.274 slow, +0.162 typical, +0.086 fast | top sign-off |
-| Clock insertion | 2.7 ns from a partition port, 5.1 ns from the block port | 2.29 and 4.12 ns (slow, late derate) | `make top-clock-tree` |
-| Clock skew | 0.6 ns in a partition, 0.8 ns block-wide | 0.507 and 0.762 ns (slow, late derate) | `make top-clock-tree` |
+| Partition setup, full speed (recovery and outputs included) | slack 0 at every corner | +0.039 ns slow, +1.437 typical, +2.100 fast | partition sign-off |
+| Partition setup, speed-matched and scan shift, slow | slack 0 | +1.866 and +6.900 ns | partition sign-off |
+| Partition hold, every mode | slack 0 | +0.249 slow, +0.154 typical, +0.074 fast | partition sign-off |
+| Top setup, full speed (recovery and outputs included) | slack 0 at every corner | +0.279 ns slow, +2.283 typical, +3.187 fast | top sign-off |
+| Top setup, speed-matched and scan shift, slow | slack 0 | +2.884 and +3.527 ns | top sign-off |
+| Top hold, every mode | slack 0 | +0.306 slow, +0.165 typical, +0.080 fast | top sign-off |
+| Clock insertion | 2.7 ns from a partition port, 5.1 ns from the block port | 2.37 and 4.09 ns (slow, late derate) | `make top-clock-tree` |
+| Clock skew | 0.6 ns in a partition, 0.8 ns block-wide | 0.589 and 0.754 ns (slow, late derate) | `make top-clock-tree` |
 | Velocity loop | at most 8 register stages | 8 | `make velocity-loop` |
 | Flat timing across both levels | slack 0 | pass, every mode and corner | `make top-flat-timing` |
 | Scan shift | every chain shifts | 11 chains a partition, 56 at the top, all pass | `tests/scan_shift/run.sh` |
-| IR drop | 1.5% a level | 0.162% at the top, 0.064% in the partition | sign-off `ir` |
+| IR drop | 1.5% a level | 0.137% at the top, 0.065% in the partition | sign-off `ir` |
 | Slew, capacitance, fanout, DRC, LVS, antenna, routing, grid, crossings, equivalence, gate-level runs | clean or pass | all pass at both levels, 0 DRC markers, 24 of 24 gate-level runs | sign-off, both levels |
-| Antenna, stricter copy of the kit's deck on the top's merged GDS | no marker | 0 markers (1,576 with the top's diodes deleted) | `runs/antenna_strict.rst` |
+| Antenna, stricter copy of the kit's deck on the top's merged GDS | no marker | one net over, 202.5 against 200, between two hold buffers of the top (open); 0 on the earlier layout of record, 1,576 there with the top's diodes deleted | `runs/antenna_strict.rst` |
 | Coverage and mutants | 90%; 85% of 30, 70% of 20 in control | pass at both levels (see Open items for survivors) | sign-off, both levels |
-| Power, workload at the typical corner | | 68.0 mW a partition, 306.8 mW in all | sign-off `power` |
+| Power, workload at the typical corner | | 67.9 mW a partition, 306.3 mW in all | sign-off `power` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels (28 and 30 checks) | whole sign-off runs |
 
 ## How the layouts closed
 
-The partition was rebuilt from an empty build folder for the new RTL and
-taken through seven ECO rounds on its routed database
-(`runs/partition_rebuild.rst`, `runs/skew_closure.rst`). Rounds one and two
-sized the drivers that the per-track register copies left weak and repaired
-setup and hold against the extracted parasitics. Rounds three to six
-clocked the offset-update registers early and their captures late, which
-met setup (+0.077 ns) but spread the flops' clock arrivals over 0.766 ns at
-the slow corner, against 0.6. Round seven takes those steps back where the
-paths allow it, weakening launch buffers and strengthening or removing lag
-buffers while each shortened path keeps 0.05 ns, and repeats after each
-setup repair: the spread fell to 0.507 ns and setup to +0.012 ns. A clean
-rebuild showed that these rounds, run again with the final scripts, end
-0.073 ns short of setup; round eight, added to the flow after it, leads the
-launching registers once more within a new skew bound and passed the
-partition's sign-off on that rebuild (`runs/clean_rebuild.rst`).
+`make -k signoff` builds the partition from the RTL to GDS and takes it
+through eight ECO rounds on its routed database (`runs/partition_rebuild.rst`,
+`runs/skew_closure.rst`, `runs/clean_rebuild.rst`). Rounds one and two size
+the drivers that the per-track register copies left weak and repair setup
+and hold against the extracted parasitics. Rounds three to six clock the
+offset-update registers early and their captures late, which meets setup
+but spreads the flops' clock arrivals beyond 0.6 ns at the slow corner.
+Round seven takes those steps back where the paths allow it, weakening
+launch buffers and strengthening or removing lag buffers. Each round
+reroutes every signal net and loses 0.1 to 0.2 ns of the setup that its
+session reads, so round seven alone ended 0.073 ns short at sign-off. Round
+eight leads every register that launches a failing path by up to 0.4 ns,
+bounds the spread again while keeping 0.15 ns on the paths it shortens, and
+repairs setup to 0.25 ns. The final partition has setup +0.039 ns and its
+flops 0.589 ns apart with the late derate.
 
-The top was routed once on the partition's abstract and is repaired on each
-new set of partition views by its ECO (three sessions and a second routing)
-and a final electrical ECO, which sizes up any driver that the second
-routing leaves over its load limit. Its ECO now pulls its latest registers
-to 0.66 ns after its earliest, which brought block-wide skew from 0.840 to
-0.762 ns.
+The top is routed on the partition's abstract and repaired on the final
+views by its ECO (three sessions and a second routing), which pulls its
+latest registers to 0.66 ns after its earliest, and by a final ECO on the
+routed database. The final ECO sizes up any driver over its load or slew
+limit and the slowest stage of every path under 0.25 ns of setup. On round
+eight's views the second routing had left the paths from `det_ready` into
+the output FIFO at -0.121 ns; the final ECO sized 13 stages and the top
+ends at +0.279 ns.
 
 ## Open items
 
-- Release 1.0 is not cut. On the layouts of record `signoff run --release`
-  ends SIGNOFF PASS at both levels (partition 29 checks, top 31), and
-  `make handoff` builds the 32 views of both levels with their manifest;
-  `doc/release_notes.rst` is the draft of the release notes.
-- The committed flow has not rebuilt a signed-off layout. `make -k signoff`
-  from a clean checkout of `15ce6fe` (empty build folder) rebuilt the
-  partition's base flow line for line as before, but round one of the ECO
-  already differs (the ECO scripts changed after the rounds of the layout
-  of record had run, whose stamps were refreshed by hand), and round seven
-  ended with setup -0.073 ns on 9 endpoints and one scan-enable buffer at
-  300.9 fF against 300: partition SIGNOFF FAIL, and the make was stopped
-  before the top's sign-off. Each round's rerouting and sign-off's
-  extraction cost 0.1 to 0.2 ns of the setup margin that the ECO session
-  reads, and the session held `scan_en` at 0. Round eight (launch lead, a
-  new skew bound, setup repaired to 0.25 ns, loads checked with `scan_en`
-  free) passed the partition's whole sign-off run on that rebuild's round
-  seven, with the flops 0.581 ns apart at the slow corner against 0.499 on
-  the layout of record, close to the clock-tree check's 0.6 ns. A clean
-  run with round eight takes about seven hours and was not run; nor were
-  the top on round eight's views and the project's checks.
 - Rate switch with SDF delays on the final netlists: no pulse is cut by a
   switch and every beat is taken once, but an ideal 50% pad clock leaves
-  steady phases under the literal 4.348 ns: the mux output's low phase is 4.337 ns at the slow corner and 4.340 ns at the fast one, `det_clk`'s high phase 4.314 and 4.342 ns, and the shortest phase at a clock pin 4.230 ns (an SRAM clock pin, slow). The rise and fall
+  steady phases under the literal 4.348 ns. The mux output's low phase is
+  4.337 ns at the slow corner and 4.341 ns at the fast one, `det_clk`'s
+  high phase 4.297 and 4.336 ns, and the shortest phase at a clock pin
+  4.218 ns (a velocity register's clock pin, slow). The rise and fall
   delays of the clock cells differ by a few ps a stage.
 - Start-up procedure: the threshold must follow the signal level (the
   tracking check passes from 0.50 to 0.62 of the level), and the block does
@@ -156,9 +137,19 @@ to 0.66 ns after its earliest, which brought block-wide skew from 0.840 to
   in the settle time after a core reset) change no port by the reasoning in
   `runs/skew_closure.rst`, which is not a proof; the top's sign-off proof of
   its survivors was stopped when memory ran out.
-- The top's ECO session loads the slow and fast corners together, which
-  mixes the latency of the generated clock `det_clk`; the session leaves
-  the detector outputs to sign-off, which judges them one corner at a time.
+- Thin margins on the final layouts: partition setup +0.039 ns at the
+  slow corner, its flops 0.589 ns apart against 0.6 ns, and the top's hold
+  on the capture inputs +0.080 ns at the fast corner.
+- The stricter antenna deck (`runs/antenna_strict.rst`), which counts a
+  diode only on the layers it joins, flags one net of the final top: from
+  `hold12661` to `hold12323`, two delay cells of the hold repair, with a
+  cumulative ratio of 202.5 against 200 and no diode. Sign-off's antenna
+  check and the kit's deck pass it, since they count the driver's
+  diffusion.
+- The top's ECO sessions load the slow and fast corners together, which
+  mixes the latency of the generated clock `det_clk`. They leave the
+  detector outputs to sign-off, which judges them one corner at a time, and
+  the final ECO reads the paths from `det_ready` at the slow corner alone.
 
 Every open item of a check with its figure is in `signoff/pending`.
 
