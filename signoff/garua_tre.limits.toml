@@ -91,3 +91,8 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_window_cycles"
 max = 1100
+
+# Outline at the declared RTL freeze: the L die around the servo region
+[[goal]]
+figure = "die_area_um2"
+max = 16575800

@@ -104,9 +104,9 @@ reason = "Each port reset asserts at once and is released through two flops of i
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.rate_slow", "u_clock_switch.fast_enable", "u_clock_switch.slow_enable"]
-to = ["u_clock_switch.fast_meta", "u_clock_switch.slow_meta"]
-reason = "Glitch-free clock switch: each side's first enable stage takes the rate select and the other side's enable, so that a side enables only after the other has stopped. Two stages on the falling edge of each clock; the rate-switch test checks it with 20 switches under traffic (design review R9)."
+from = ["u_ring_node.rate_slow", "u_clock_switch.fast_busy", "u_clock_switch.slow_busy"]
+to = ["u_clock_switch.fast_meta", "u_clock_switch.slow_meta", "u_clock_switch.fast_busy", "u_clock_switch.slow_busy"]
+reason = "Glitch-free clock switch: each side's first enable stage and busy flag take the rate select and the other side's busy flag, which is high while either of that side's two enable stages is high, so a side starts to enable only once the other has no enable in either stage, also when a ring reset reverses a switch half way. Two stages on the falling edge of each clock; the rate-switch test checks 20 switches under traffic and the ring_reset_switch run reverses a switch at every offset from 0 to 150 ns (design review R9)."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,9 +119,10 @@ from = ["u_ring_node.register_select", "u_ring_node.path_address", "u_ring_node.
 reason = "Two-phase toggle handshake: the ring node holds select and address from its request toggle until the synchronized acknowledge toggle, and the register core holds read data from its acknowledge toggle until the next request"
 
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["u_ring_node.slice_th", "u_ring_node.drop_lo", "u_ring_node.drop_hi", "u_ring_node.kp_shift", "u_ring_node.ki_shift", "u_ring_node.off_shift"]
-reason = "Configuration registers 0x008 to 0x00B may be written only while no window is replayed and no full buffer waits, and the core uses them directly (interface, Registers)"
+to = ["u_config_copy.stage1"]
+reason = "Configuration registers 0x008 to 0x00B pass a two-flop synchronizer bit by bit. The core's copy takes them only while no window is replayed and two samples in a row agree, so a value caught in the middle of a write or a ring reset never reaches the copy, and a window runs throughout at the copy it started with (ring_reset_config run)."
 
 [[crossing]]
 scheme = "other"

@@ -46,3 +46,8 @@ name = "cap_clk"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
+
+# Outline at the declared RTL freeze: the die that 52% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 2152700

@@ -109,8 +109,8 @@ set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_fast] -to [get_c
 # Buffer ownership: no hold between clk_fast and cap_clk
 set_false_path -hold -from [get_clocks clk_fast] -to [get_clocks cap_clk]
 
-# Ring registers into the core: configuration written only between windows,
-# CTRL and path read requests
+# Ring registers into the core: the configuration copy's synchronizer, the
+# CTRL and flush synchronizers and the held path read requests
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_fast]
 # Ring registers into the core: no hold between ring_clk and clk_fast
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_fast]
@@ -124,12 +124,12 @@ set_max_delay 13.038 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_
 # CTRL.RATE: no hold between ring_clk and clk_slow
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_slow]
 
-# Rate switch: the slow enable synchronizer samples the fast enable
+# Rate switch: the slow side's first stage and busy flag sample the fast busy flag
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_fast] -to [get_clocks clk_slow]
 # Rate switch: no hold between clk_fast and clk_slow
 set_false_path -hold -from [get_clocks clk_fast] -to [get_clocks clk_slow]
-# Rate switch: the fast enable synchronizer and the STATUS synchronizer in
-# the core sample the slow enable
+# Rate switch: the fast side's first stage and busy flag sample the slow busy
+# flag, and the STATUS synchronizer in the core samples the slow enable
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_slow] -to [get_clocks clk_fast]
 # Rate switch: no hold between clk_slow and clk_fast
 set_false_path -hold -from [get_clocks clk_slow] -to [get_clocks clk_fast]

@@ -86,11 +86,11 @@ set_max_delay 13.038 -ignore_clock_latency -from [get_clocks clk_slow] -to [get_
 # The slow enable: no hold between clk_slow and scan_clk
 set_false_path -hold -from [get_clocks clk_slow] -to [get_clocks scan_clk]
 
-# Rate switch: the slow enable synchronizer samples the fast enable
+# Rate switch: the slow side's first stage and busy flag sample the fast busy flag
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_fast] -to [get_clocks clk_slow]
 # Rate switch: no hold between clk_fast and clk_slow
 set_false_path -hold -from [get_clocks clk_fast] -to [get_clocks clk_slow]
-# Rate switch: the fast enable synchronizer samples the slow enable
+# Rate switch: the fast side's first stage and busy flag sample the slow busy flag
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_slow] -to [get_clocks clk_fast]
 # Rate switch: no hold between clk_slow and clk_fast
 set_false_path -hold -from [get_clocks clk_slow] -to [get_clocks clk_fast]

@@ -109,8 +109,8 @@ set_max_delay 13.038 -ignore_clock_latency -from [get_clocks clk_slow] -to [get_
 # Buffer ownership: no hold between clk_slow and cap_clk
 set_false_path -hold -from [get_clocks clk_slow] -to [get_clocks cap_clk]
 
-# Ring registers into the core: configuration written only between windows,
-# CTRL and path read requests, and CTRL.RATE into the slow side of the switch
+# Ring registers into the core: the configuration copy's synchronizer, the
+# CTRL and flush synchronizers and the held path read requests, and CTRL.RATE into the slow side of the switch
 set_max_delay 13.038 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_slow]
 # Ring registers into the core: no hold between ring_clk and clk_slow
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_slow]
@@ -124,11 +124,11 @@ set_max_delay 8.696 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_c
 # CTRL.RATE: no hold between ring_clk and clk_fast
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_fast]
 
-# Rate switch: the slow enable synchronizer samples the fast enable
+# Rate switch: the slow side's first stage and busy flag sample the fast busy flag
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_fast] -to [get_clocks clk_slow]
 # Rate switch: no hold between clk_fast and clk_slow
 set_false_path -hold -from [get_clocks clk_fast] -to [get_clocks clk_slow]
-# Rate switch: the fast enable synchronizer samples the slow enable
+# Rate switch: the fast side's first stage and busy flag sample the slow busy flag
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_slow] -to [get_clocks clk_fast]
 # Rate switch: no hold between clk_slow and clk_fast
 set_false_path -hold -from [get_clocks clk_slow] -to [get_clocks clk_fast]

@@ -76,8 +76,7 @@ module tre_partition
   logic              common_clk;
   logic [TRACKS-1:0] track_clk;
 
-  logic        write_enable;
-  logic        write_buffer;
+  logic [1:0]  write_enable;
   logic [8:0]  write_address;
   logic [31:0] write_data;
 
@@ -115,6 +114,7 @@ module tre_partition
   logic              phase_write;
   logic [9:0]        phase_address;
 
+  logic [1:0]             sample_read_enable;
   logic [1:0][31:0]       sample_read_data;
   logic [1:0][31:0]       sample_word;
   logic                   buffer_delayed;
@@ -126,9 +126,16 @@ module tre_partition
   logic [TAIL_LENGTH-1:0] tail_capture;
   logic [31:0]            buffer_word;
 
+  logic             phase_access_next;
+  logic             phase_write_next;
+  logic             pass_bank_next;
+  logic             phase_flop_row_next;
+  logic [1:0]       phase_pass_next;
+  logic [1:0]       phase_path_next;
   logic [1:0]       phase_enable;
   logic [1:0]       phase_pass;
   logic [1:0]       phase_port_write;
+  logic [1:0]       phase_port_read;
   logic [1:0][8:0]  phase_port_address;
   logic [63:0]      phase_write_data;
   logic [1:0][63:0] phase_read_data;
@@ -313,18 +320,25 @@ module tre_partition
     .stored_bank  (stored_bank),
     .phase_access (phase_access),
     .phase_write  (phase_write),
-    .phase_address(phase_address)
+    .phase_address(phase_address),
+    .advance      (adv),
+    .phase_access_next  (phase_access_next),
+    .phase_write_next   (phase_write_next),
+    .pass_bank_next     (pass_bank_next),
+    .phase_flop_row_next(phase_flop_row_next)
   );
 
   // Sample write
+  // Every enable of a macro comes from a flop of its own that a reset
+  // clears, because a decode of several flops can pulse while a reset clears
+  // them in turn, and a pulse into a buffer in replay writes a word into it.
   always_ff @(posedge cap_clk or negedge cap_rst_n) begin
     if (!cap_rst_n) begin
-      write_enable <= 1'b0;
-      write_buffer <= 1'b0;
+      write_enable <= '0;
       write_address <= '0;
     end else begin
-      write_enable <= smp_we;
-      write_buffer <= smp_buf;
+      write_enable[0] <= smp_we && !smp_buf;
+      write_enable[1] <= smp_we && smp_buf;
       write_address <= smp_addr;
     end
   end
@@ -334,14 +348,23 @@ module tre_partition
   end
 
   // Sample buffers
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_read_enable <= '0;
+    end else begin
+      sample_read_enable[0] <= seq_adv && seq_rd && !seq_tail && !seq_sbuf;
+      sample_read_enable[1] <= seq_adv && seq_rd && !seq_tail && seq_sbuf;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_sample_buffer
     tre_sample_ram u_ram (
       .write_clk    (cap_clk),
-      .write_enable (write_enable && write_buffer == 1'(b)),
+      .write_enable (write_enable[b]),
       .write_address(write_address),
       .write_data   (write_data),
       .read_clk     (core_clk),
-      .read_enable  (adv && read && !tail_read && sample_buffer == 1'(b)),
+      .read_enable  (sample_read_enable[b]),
       .read_address (read_address),
       .read_data    (sample_read_data[b])
     );
@@ -373,20 +396,43 @@ module tre_partition
 
   // Phase buffers. A pass access takes the macro when a path read meets it in
   // the same cycle. Rows 512 to 514 are flops, and the macros never see them.
+  // The enables are decoded a cycle ahead from the pass control's next state
+  // and the incoming commands, so that each macro pin comes from a flop. A
+  // first command reads step 0, which never accesses the buffer.
   for (genvar t = 0; t < TRACKS; t++) begin : g_phase_data
     assign phase_write_data[16*t+:16] = track_phase[t];
   end
 
+  for (genvar b = 0; b < 2; b++) begin : g_phase_enable
+    assign phase_pass_next[b] = seq_adv && !seq_first && phase_access_next && pass_bank_next == 1'(b)
+                                && !phase_flop_row_next;
+    assign phase_path_next[b] = reg_rd && reg_bank == 1'(b) && !reg_addr[9];
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      phase_pass <= '0;
+      phase_enable <= '0;
+      phase_port_write <= '0;
+      phase_port_read <= '0;
+    end else begin
+      phase_pass <= phase_pass_next;
+      phase_enable <= phase_pass_next | phase_path_next;
+      for (int b = 0; b < 2; b++) begin
+        phase_port_write[b] <= phase_pass_next[b] && phase_write_next;
+        phase_port_read[b] <= (phase_pass_next[b] || phase_path_next[b]) && !(phase_pass_next[b] && phase_write_next);
+      end
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_phase_buffer
-    assign phase_pass[b] = adv && phase_access && pass_bank == 1'(b) && !phase_address[9];
-    assign phase_enable[b] = phase_pass[b] || (path_read && path_bank == 1'(b) && !path_address[9]);
-    assign phase_port_write[b] = phase_pass[b] && phase_write;
     assign phase_port_address[b] = phase_pass[b] ? phase_address[8:0] : path_address[8:0];
 
     tre_phase_ram u_ram (
       .clk       (core_clk),
       .enable    (phase_enable[b]),
       .write     (phase_port_write[b]),
+      .read      (phase_port_read[b]),
       .address   (phase_port_address[b]),
       .write_data(phase_write_data),
       .read_data (phase_read_data[b])

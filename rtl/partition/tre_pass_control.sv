@@ -31,7 +31,12 @@ module tre_pass_control (
   output logic               stored_bank,
   output logic               phase_access,
   output logic               phase_write,
-  output logic [9:0]         phase_address
+  output logic [9:0]         phase_address,
+  input  logic               advance,
+  output logic               phase_access_next,
+  output logic               phase_write_next,
+  output logic               pass_bank_next,
+  output logic               phase_flop_row_next
 );
 
   localparam logic [9:0] PASS_TICKS = 10'd538;
@@ -56,14 +61,24 @@ module tre_pass_control (
   logic               in_span_next;
   logic [9:0]         beats;
   logic               in_span;
+  logic [9:0]         count_step;
+  logic [9:0]         beats_step;
+  logic [9:0]         count_next;
+  logic [9:0]         beats_next;
+  logic               backward_next;
+  logic               in_span_ahead;
+  logic               step_ahead;
+  logic               read_ahead;
+  logic [9:0]         address_ahead;
 
   assign read_step = first ? 10'd0 : count;
+  assign count_step = read_step < PASS_TICKS ? read_step + 10'd1 : count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= PASS_TICKS;
-    end else if (read_step < PASS_TICKS) begin
-      count <= read_step + 10'd1;
+    end else begin
+      count <= count_step;
     end
   end
 
@@ -165,13 +180,21 @@ module tre_pass_control (
   end
 
   // Beat count of the forward pass
+  always_comb begin
+    if (load_forward) begin
+      beats_step = '0;
+    end else if (step && !backward && in_span) begin
+      beats_step = read_step - 10'd5;
+    end else begin
+      beats_step = beats;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beats <= '0;
-    end else if (load_forward) begin
-      beats <= '0;
-    end else if (step && !backward && in_span) begin
-      beats <= read_step - 10'd5;
+    end else begin
+      beats <= beats_step;
     end
   end
 
@@ -192,5 +215,31 @@ module tre_pass_control (
       phase_address = read_step - 10'd6;
     end
   end
+
+  // Buffer access of the next core cycle, for the partition's enable flops.
+  // The gated clock ticks at the next edge only while advance is high, and a
+  // first command at the next cycle reads step 0, which the partition decodes.
+  assign count_next = advance ? count_step : count;
+  assign beats_next = advance ? beats_step : beats;
+  assign backward_next = advance && first ? direction : backward;
+  assign pass_bank_next = advance && first ? bank : pass_bank;
+  assign in_span_ahead = advance ? in_span_next : in_span;
+  assign step_ahead = count_next >= 10'd6 && count_next <= LAST_STEP_TICK;
+  assign read_ahead = backward_next ? (count_next >= 10'd4 && count_next < beats_next + 10'd4)
+                                    : count_next == STORED_READ_TICK;
+  assign phase_write_next = !backward_next && step_ahead && in_span_ahead;
+  assign phase_access_next = phase_write_next || read_ahead;
+
+  always_comb begin
+    if (backward_next) begin
+      address_ahead = beats_next + 10'd3 - count_next;
+    end else if (count_next == STORED_READ_TICK) begin
+      address_ahead = beats_next - 10'd1;
+    end else begin
+      address_ahead = count_next - 10'd6;
+    end
+  end
+
+  assign phase_flop_row_next = address_ahead[9];
 
 endmodule

@@ -3,6 +3,7 @@ module tre_phase_ram (
   input  logic        clk,
   input  logic        enable,
   input  logic        write,
+  input  logic        read,
   input  logic [8:0]  address,
   input  logic [63:0] write_data,
   output logic [63:0] read_data
@@ -12,7 +13,7 @@ module tre_phase_ram (
     .A_CLK      (clk),
     .A_MEN      (enable),
     .A_WEN      (write),
-    .A_REN      (!write),
+    .A_REN      (read),
     .A_ADDR     (address),
     .A_DIN      (write_data),
     .A_DLY      (1'b1),

@@ -106,6 +106,12 @@ module garua_tre (
   logic         flush;
   logic         flush_done;
   logic         flush_pending;
+  logic [7:0]   ring_slice_th;
+  logic [7:0]   ring_drop_lo;
+  logic [7:0]   ring_drop_hi;
+  logic [3:0]   ring_kp_shift;
+  logic [3:0]   ring_ki_shift;
+  logic [3:0]   ring_off_shift;
   logic [7:0]   slice_th;
   logic [7:0]   drop_lo;
   logic [7:0]   drop_hi;
@@ -308,12 +314,30 @@ module garua_tre (
     .hold           (hold),
     .flush          (flush),
     .flush_done     (flush_done),
-    .slice_th       (slice_th),
-    .drop_lo        (drop_lo),
-    .drop_hi        (drop_hi),
-    .kp_shift       (kp_shift),
-    .ki_shift       (ki_shift),
-    .off_shift      (off_shift)
+    .slice_th       (ring_slice_th),
+    .drop_lo        (ring_drop_lo),
+    .drop_hi        (ring_drop_hi),
+    .kp_shift       (ring_kp_shift),
+    .ki_shift       (ring_ki_shift),
+    .off_shift      (ring_off_shift)
+  );
+
+  tre_config_copy u_config_copy (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .replaying     (replaying),
+    .ring_slice_th (ring_slice_th),
+    .ring_drop_lo  (ring_drop_lo),
+    .ring_drop_hi  (ring_drop_hi),
+    .ring_kp_shift (ring_kp_shift),
+    .ring_ki_shift (ring_ki_shift),
+    .ring_off_shift(ring_off_shift),
+    .slice_th      (slice_th),
+    .drop_lo       (drop_lo),
+    .drop_hi       (drop_hi),
+    .kp_shift      (kp_shift),
+    .ki_shift      (ki_shift),
+    .off_shift     (off_shift)
   );
 
   tre_register_core u_register_core (
