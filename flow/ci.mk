@@ -40,7 +40,15 @@ ci-model:
 	    echo "$$check --reset-values must fail with exit 1 and its FAIL verdict (exit $$status)"; exit 1; fi; \
 	done
 
+# The macro pin check must fail on its bad case, with its own FAIL verdict.
 ci-scripts:
+	python3 tests/macro_pins/check_macro_pins.py --work $(CI_OUT)/macro_pins > $(CI_OUT)/macro_pins.log 2>&1 || \
+	  { tail -40 $(CI_OUT)/macro_pins.log; exit 1; }
+	tail -n 2 $(CI_OUT)/macro_pins.log
+	@python3 tests/macro_pins/check_macro_pins.py --bad-case --work $(CI_OUT)/macro_pins_bad > $(CI_OUT)/macro_pins_bad.log 2>&1; status=$$?; \
+	  tail -n 1 $(CI_OUT)/macro_pins_bad.log; \
+	  if [ $$status -ne 1 ] || ! tail -n 1 $(CI_OUT)/macro_pins_bad.log | grep -q "^CHECK_MACRO_PINS FAIL$$"; then \
+	    echo "check_macro_pins must fail on its bad case with exit 1 and its FAIL verdict (exit $$status)"; exit 1; fi
 	tests/xprop/run.sh > $(CI_OUT)/xprop.log 2>&1 || { tail -20 $(CI_OUT)/xprop.log; exit 1; }
 	tail -n 3 $(CI_OUT)/xprop.log
 	tests/rate_switch/run.sh
