@@ -126,7 +126,7 @@ covers a case yet, the row says so.
      - low
      - They are left out of scan, with the reason written down (Scan).
      - scan shift simulation with ``clk_fast`` and ``clk_slow`` held low
-       (passes: 8 partition chains and 44 top chains, every length as
+       (passes: 11 chains a partition and 56 at the top, every length as
        traced)
    * - R11
      - Two 512x64 macros side by side are 1,568.96 um wide, which left 31 um

@@ -309,15 +309,16 @@ another. The minimum lengths are those of the Garua-TRE specification
    * - ``ring_rst_n``
      - 160 ns (four ``ring_clk`` cycles)
      - a frame in flight is lost without a response. The configuration
-       returns to its reset values, ``HOLD`` is cleared and the core moves
-       to ``clk_fast``.
+       returns to its reset values, ``HOLD`` is cleared, a flush request
+       that has not started is dropped and the core moves to ``clk_fast``.
+       A window in replay finishes at the configuration it started with.
 
 At power-up all clocks must run while the three resets are held low
 together for at least 160 ns. They can then be released in any order. The
-clock switch's enable flops have no reset and settle within three cycles of
-each core clock once ``CTRL.RATE`` is known, so ``det_clk`` is only defined
-once ``ring_rst_n`` has been low for its minimum time with both core clocks
-running.
+clock switch's enable and busy flops have no reset and settle within four
+cycles of each core clock once ``CTRL.RATE`` is known, so ``det_clk`` is
+only defined once ``ring_rst_n`` has been low for its minimum time with both
+core clocks running.
 
 Rate switch
 -----------
@@ -397,15 +398,16 @@ The first window after a core reset, a dropped window or a capture reset
 starts fresh. It has nothing to join on its earlier side, so it keeps back
 the 8 positions ahead of its first sample and sends ``N - 8`` beats, 504 at
 zero offset. At the end of a data set the positions after the last span are
-still held in the block. Writing 1 to ``CTRL`` bit 2 (``FLUSH``) sends them
-once the block is idle, as a short flush window of 7 to 9 beats ended by
-``det_last`` like any other, after which the next window starts fresh. A
-flush with nothing held only clears the request. ``FLUSH`` always reads 0,
-so a read-modify-write of ``CTRL`` never requests a second flush, and
-``STATUS`` bit 3 shows a request that has not started. When it requests a
-flush, the host must leave at least 400 core cycles (3.5 us at full speed)
-between the last capture beat of a data set and the first of the next, or
-the third window of the next data set is dropped.
+still held in the block. Writing 1 to ``CTRL`` bit 2 (``FLUSH``) once the
+last window of the data set has been captured sends them when the block is
+idle, as a short flush window of 7 to 9 beats ended by ``det_last`` like any
+other, after which the next window starts fresh. A flush with nothing held
+only clears the request. ``FLUSH`` always reads 0, so a read-modify-write
+of ``CTRL`` never requests a second flush, and ``STATUS`` bit 3 shows a
+request that has not started. When it requests a flush, the host must leave
+at least 400 core cycles (3.5 us at full speed) between the last capture
+beat of a data set and the first of the next, or the third window of the
+next data set is dropped.
 
 ``det_dropout[k]`` is high when track k is in dropout at that beat. The
 track's sample was then re-timed at a phase bridged from its neighbors, or,
@@ -419,19 +421,21 @@ The block answers node 0 of a register ring on ``ring_clk``. A frame is a
 header and a data word. The ring master keeps one frame at a time on the
 ring and sends the next only after the previous one has come back. A request
 for node 0 is answered within 64 ``ring_clk`` cycles of its data word, and
-frames for other nodes pass through two cycles late. The configuration
-registers (``SLICE_TH`` to ``GAINS``) may be written only while no window is
-being replayed or waiting, that is, once every window sent has been replayed
-or dropped. The frame format and the register map are in the Garua-TRE
-interface.
+frames for other nodes pass through two cycles late. The core takes the
+configuration registers (``SLICE_TH`` to ``GAINS``) into its own copy only
+between windows, so a window always runs at the values it started with. The
+host writes them while no window is being replayed or waiting, that is,
+once every window sent has been replayed or dropped, so that it knows which
+window takes them. The frame format and the register map are in the
+Garua-TRE interface.
 
 Before the first window of a data set the host sets ``SLICE_TH`` to 0.55 of
 the sample level at a symbol instant and ``GAINS`` to 0x0520, and it writes
-both again after a ring reset, which returns them to their reset values. At
-the reset values a cold start near a speed offset of 1/256 leaves some
-tracks locked half a symbol off. The procedure and its limits are given in
-the Garua-TRE specification (section Acquisition). For example, at a level
-of 90 the threshold is 50.
+both again after a ring reset, which returns them to their reset values,
+before the next window. At the reset values a cold start near a speed
+offset of 1/256 leaves some tracks locked half a symbol off. The procedure
+and its limits are given in the Garua-TRE specification (section
+Acquisition). For example, at a level of 90 the threshold is 50.
 
 Test
 ----
@@ -474,8 +478,8 @@ chains of the final netlists. The longest chain sets a full load at 436
      - 141
 
 That makes 4,397 scan flops in each partition and 2,703 in the top. The
-enable flops of the clock switch run on the pad clocks ahead of the test
-mux, so they are the only flops outside the chains, and the tester must
+enable and busy flops of the clock switch run on the pad clocks ahead of the
+test mux, so they are the only flops outside the chains, and the tester must
 hold ``clk_fast`` and ``clk_slow`` low in scan shift so that they stay
 still. In scan mode each reset synchronizer passes its port reset straight
 through, so the tester controls the resets directly. In ``scan_shift`` the
@@ -560,9 +564,12 @@ Open items
   10% of the one it was set for, and the block does not measure the level.
   Over 96 cold starts at random phases, offsets within 1/256 and levels
   from 60 to 120 (``tests/check_cold_start.py``), 7 of 6,144 track-windows
-  are off lock, all in the first window while the loops acquire; the later
-  windows are all locked. No RTL run applies the procedure, because the
-  testbench runs every case at its own configuration.
+  are off lock, all in the first window while the loops acquire, and the
+  later windows of those starts are all locked. That does not hold for
+  every start. A track that starts close to half a symbol off, even at zero
+  speed offset, can stay off lock through the second window, and rarely
+  into the third. No RTL run applies the procedure, because the testbench
+  runs every case at its own configuration.
 - Some mutants survive the sign-off runs. At the top, 8 (the sample
   buffer's read enabled on tail reads), 98 (a neighbor-present input that
   the top ties to 1, stuck at 1) and 103 (the overrun synchronizer's first

@@ -121,11 +121,11 @@ Top ports
      - shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 44 each
+     - 56 each
      - ``scan_clk``
      - west
-     - chains; bits ``8p+7:8p`` belong to ``u_part<p>``, bits 43:32 to the
-       top
+     - chains; bits ``11p+10:11p`` belong to ``u_part<p>``, bits 55:44 to
+       the top
 
 A beat transfers on a rising edge of ``det_clk`` at which ``det_valid`` and
 ``det_ready`` are both high. ``det_valid`` stays high and ``det_data``,
@@ -157,7 +157,10 @@ varies with the speed offset, so the detector frames windows by
 
 A capture beat is taken on each rising edge of ``cap_clk`` at which
 ``cap_valid`` is high and the capture logic is out of reset. Beats are
-counted in windows of 512.
+counted in windows of 512. ``cap_clk`` must give at least 4 more rising
+edges after the edge that takes a window's last beat, which hand the window
+to the core. With fewer, the window stays in capture until ``cap_clk`` runs
+again.
 
 Register ring
 -------------
@@ -183,11 +186,13 @@ is two words, a header and a data word, in consecutive or separate cycles.
      - register address
 
 A frame for another node, or any frame with bit 11 set, leaves on
-``ring_out`` unchanged, two cycles after each of its words arrives. A request
-for node 0 is carried out and answered with a response frame on ``ring_out``:
-the same header with bit 11 set, then the register's value after the
-access. For a write this is the written value, except that ``FLUSH`` always
-reads 0. The ring master
+``ring_out`` unchanged. A word sampled on ``ring_in_data`` at a ``ring_clk``
+rising edge is sampled by the next node two edges later. A request for node
+0 is carried out and answered with a response frame on ``ring_out``: the
+same header with bit 11 set, then the register's value after the access. A
+write is answered with what the register kept. Bits outside its fields and
+``FLUSH`` read 0, and a write to a read-only or unused address changes
+nothing (a write to ``PATH_DATA`` leaves ``PATH_ADDR``). The ring master
 keeps one frame at a time on the ring, and sends the next only after the
 previous has come back. The response to a request for node 0 leaves within
 64 ``ring_clk`` cycles of the request's data word.
@@ -227,7 +232,7 @@ Registers
      - read
      - 0
      - replay number of the window in the held bank, counted from 0 at the
-       core reset
+       core reset, kept while ``HOLD`` is clear (0 after a core reset)
    * - 0x004
      - ``WINDOWS``
      - read
@@ -238,7 +243,8 @@ Registers
      - read
      - 0
      - windows discarded by capture at their first beat since the later of
-       the core and capture resets, held at 65,535
+       the core and capture resets, held at 65,535. A window dropped within
+       10 core cycles after ``core_rst_n`` rises may not be counted.
    * - 0x006
      - ``SLIP``
      - read
@@ -257,18 +263,18 @@ Registers
      - ``SLICE_TH``
      - read, write
      - 24
-     - bits 7:0 slicer threshold, set before a data set as the
+     - bits 7:0 slicer threshold, unsigned, set before a data set as the
        specification's section "Acquisition" asks
    * - 0x009
      - ``DROP_LO``
      - read, write
      - 10
-     - bits 7:0 dropout entry threshold
+     - bits 7:0 dropout entry threshold, unsigned
    * - 0x00A
      - ``DROP_HI``
      - read, write
      - 20
-     - bits 7:0 dropout exit threshold
+     - bits 7:0 dropout exit threshold, unsigned
    * - 0x00B
      - ``GAINS``
      - read, write
@@ -280,7 +286,8 @@ Registers
      - read, write
      - 0
      - bits 4:0: 0 to 15 a track's stored phase path, 16 the low 16 bits of
-       the velocity path, 17 its high 16 bits (``{3'b0, K, V[23:16]}``)
+       the velocity path, 17 its high 16 bits (``{3'b0, K, V[23:16]}``),
+       and 18 to 31 a path that reads 0
    * - 0x011
      - ``PATH_ADDR``
      - read, write
@@ -295,12 +302,27 @@ Registers
        earlier window wrote (a core reset clears the velocity path's rows 512
        to 514, not the phase path's), and rows 515 to 1,023 read 0.
 
-Other addresses read 0 and ignore writes. The core uses the configuration
-registers (0x008 to 0x00B) directly, so they may be written only while no
-window is in replay or waiting for it. ``STATUS`` bit 2 shows a replay, but
-no register shows a full buffer that waits, so the host must also know that
-every window it has sent has been replayed or dropped (``WINDOWS`` and
-``OVERRUNS`` count them, with flush windows in ``WINDOWS``).
+Other addresses read 0. While ``core_rst_n`` is low, the core registers
+(``STATUS`` to ``BEATS``, and ``PATH_DATA``) read 0.
+
+The core computes from its own copy of the configuration registers (0x008
+to 0x00B). Each bit passes a two-flop synchronizer on the core clock, and
+the copy takes the synchronized value only while no window is replayed and
+two samples in a row agree. A window is therefore computed throughout at the
+configuration it started with, whatever the ring does. A value written
+while the core is idle with no window waiting reaches the copy a few core
+cycles after the ring takes the data word. A ring write or a ring reset
+during a replay reaches the copy when the replay ends, and takes effect at
+the next window, or, if a full buffer waits, at the next window or the one
+after. A core reset sets the copy to the reset values, and the copy takes
+the ring's values again before a window can start.
+
+The host writes the configuration between windows, while no window is in
+replay or waiting for it, so that it knows which window takes the new
+values. ``STATUS`` bit 2 shows a replay, but no register shows a full
+buffer that waits, so the host must also know that every window it has sent
+has been replayed or dropped (``WINDOWS`` and ``OVERRUNS`` count them, with
+flush windows in ``WINDOWS``).
 
 Where requests meet
 -------------------
@@ -351,11 +373,24 @@ Where requests meet
        before it sees ``full`` fall, the window is replayed whole.
    * - ``ring_rst_n`` during a frame
      - The frame is lost and no response is sent. ``RATE`` returns to fast.
+   * - ``ring_rst_n`` during a replay
+     - The window finishes at the configuration it started with. Later
+       windows take the reset values, as they would take a write, unless
+       the host writes the configuration again first.
+   * - ``ring_rst_n`` while the switch to ``clk_slow`` is under way
+     - The switch turns back. Every ``det_clk`` phase belongs to one clock,
+       and the core runs on ``clk_fast`` again within 8 ``clk_slow``
+       cycles of the reset's assertion.
+   * - ``ring_rst_n`` with a flush requested
+     - A request whose flush window has not started is dropped, and
+       ``STATUS`` bit 3 falls. A flush window that has started finishes.
    * - ``FLUSH`` written during a window
      - The request waits, with ``STATUS`` bit 3 high. Once the core is idle
        with no full buffer, the flush window is replayed from the tail of
        the last window. A buffer that fills first is replayed first, and the
-       flush then follows it.
+       flush then follows it. Write ``FLUSH`` once the last window of the
+       data set has been captured. A window still being captured is
+       replayed after the flush window, fresh.
    * - ``FLUSH`` with no tail held
      - After a core reset or another flush nothing is replayed, and
        ``STATUS`` bit 3 falls.
@@ -463,7 +498,8 @@ other side, so every path between the levels runs from flop to flop.
      - 8, 8, 8, 4, 4
      - core
      - north
-     - static configuration
+     - configuration from the core's copy, which changes only while no
+       window is replayed
    * - ``reg_rd``, ``reg_bank``, ``reg_addr``, ``reg_track``
      - in
      - 1, 1, 10, 2
@@ -491,7 +527,7 @@ other side, so every path between the levels runs from flop to flop.
      - upper neighbor, the same for the partition's last track
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 8, 8
+     - 1, 1, 11, 11
      - ``scan_clk``
      - north
      - scan

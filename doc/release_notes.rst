@@ -161,7 +161,10 @@ Open items
   measure. Over 96 cold starts at random phases, offsets within 1/256 and
   levels from 60 to 120 (``tests/check_cold_start.py``, a listed miss), 7
   of 6,144 track-windows are off lock, all in the first window while the
-  loops acquire; the later windows are all locked.
+  loops acquire, and the later windows of those starts are locked. That
+  does not hold for every start: a track that starts close to half a
+  symbol off, even at zero speed offset, can stay off lock through the
+  second window, and rarely into the third.
 - Surviving mutants. The top's sign-off run leaves 8 (a sample-buffer read
   enable held on tail reads), 98 (a neighbor-present input stuck at 1) and
   103 (the overrun synchronizer's first stage inverted). They are argued to

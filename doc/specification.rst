@@ -39,7 +39,8 @@ passes through these steps:
 
 A window lasts 512 ``cap_clk`` cycles, which is 1,177 core cycles at both
 rates (50 MHz against 115 MHz, and 33.3 MHz against 76.7 MHz). The replay of
-a window must end within 1,100 core cycles of its last capture beat, so one
+a window must end within 1,100 core cycles of its last capture beat, or, for
+a window that waits for a flush window, of the flush window's end, so one
 window is always replayed before the next is complete.
 
 Numbers and formats
@@ -49,7 +50,8 @@ All arithmetic below is exact integer arithmetic. ``>>`` is an arithmetic
 shift right (a floor division by a power of two), ``sat16`` clamps to a
 signed 16-bit range and ``sat24`` to a signed 24-bit range, and
 ``clamp(a, lo, hi)`` clamps to ``[lo, hi]``. Registers and ports hold
-two's-complement values.
+two's-complement values, except the thresholds ``SLICE_TH``, ``DROP_LO`` and
+``DROP_HI``, which are unsigned.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +84,10 @@ two's-complement values.
      - signed 12 bits, 10 fraction bits
      -
 
-Configuration values come from ring registers (see the interface
-specification) and have these reset values: ``SLICE_TH`` 24, ``DROP_LO`` 10,
-``DROP_HI`` 20, ``KP_SHIFT`` 0, ``KI_SHIFT`` 4, ``OFF_SHIFT`` 5.
+Configuration values come from ring registers, which the core copies
+between windows (see the interface specification), and have these reset
+values: ``SLICE_TH`` 24, ``DROP_LO`` 10, ``DROP_HI`` 20, ``KP_SHIFT`` 0,
+``KI_SHIFT`` 4, ``OFF_SHIFT`` 5.
 
 Passes and streams
 ------------------
@@ -416,11 +419,12 @@ in the test cases, 70 in ``config``).
      - 0x0520, or narrower tracking gains once the first window has been
        replayed
 
-Like every configuration register, both are written only while the core is
-idle with no window waiting, so the sender pauses after the first window if
-the host wants narrower gains (a larger ``KI_SHIFT``, or ``KP_SHIFT`` 1). A
-ring reset returns both registers to their reset values, so the host writes
-them again after a ring reset, before the next window.
+Like every configuration register, both are written while the core is idle
+with no window waiting, so the sender pauses after the first window if the
+host wants narrower gains (a larger ``KI_SHIFT``, or ``KP_SHIFT`` 1). A
+window runs at the values it started with, even across a ring reset. A ring
+reset returns both registers to their reset values, so the host writes them
+again before the next window.
 
 The threshold shapes the detector's mean error against the phase offset. At
 the reset value of 24 (0.27 L) the mean error has a second restoring zero at
@@ -475,9 +479,11 @@ The procedure has these limits:
   to half a sample, the speed offset within 1/256, the level from 60 to 120
   and the noise from 1 to 3 codes. Under the procedure 7 of its 6,144
   track-windows are off lock, all in window 0 while the loops acquire
-  (worst mean distance 0.328 sample), and windows 1 to 3 are all locked; at
-  the reset values 1,986 are off. A few tracks therefore still take most of
-  the first window to lock after a cold start.
+  (worst mean distance 0.328 sample), and at the reset values 1,986 are
+  off. Its later windows are all locked, but that does not hold for every
+  start. A track that starts close to half a symbol off, even at zero speed
+  offset, can stay off lock through the second window, and rarely into the
+  third.
 - ``KI_SHIFT`` 2 lets more noise into the velocity. Kept for tracking, it
   gives ``offset_plus`` 5 dropout flags more than 64 samples from any
   dropout (track 8 in window 1, next to a run of 13 samples near zero).
@@ -529,9 +535,10 @@ Window timing and stall
 
 The drain ticks take the last beats through the output interpolator and
 into the output FIFO, so with ``det_ready`` high the last beat of a window
-is offered within its own backward pass. The testbench's sustained workload
-measures the most core cycles from a window's last capture beat to its last
-detector beat as ``window_cycles``, and it must not exceed 1,100.
+is offered within its own backward pass. The testbench's sustained workload,
+which has no flush window, measures the most core cycles from a window's last
+capture beat to its last detector beat as ``window_cycles``, and it must not
+exceed 1,100.
 
 The replay pipeline advances on one enable, ``adv``. The sequencer drops it
 when the output FIFO could not take every beat already in flight. The enable
@@ -643,7 +650,8 @@ another domain; the other side sees the change through its synchronizers.
      - 60 ns (four ``clk_slow`` cycles)
      - sequencer, partitions' core logic, loops, saved state and tail,
        output FIFO, replay count, held bank, flop rows 512 to 514 of the
-       velocity banks
+       velocity banks, the configuration copy (to the reset values, and to
+       the ring's values again before a window can start)
      - a replay in progress stops and ``held`` falls, so capture frees the
        buffer once it has lowered ``full``. Full buffers are replayed whole
        after the reset, older first.
@@ -658,8 +666,15 @@ another domain; the other side sees the change through its synchronizers.
    * - ``ring_rst_n``
      - 160 ns (four ``ring_clk`` cycles)
      - ring node and registers (configuration to reset values, ``RATE`` to
-       fast, ``HOLD`` off)
-     - the clock switch moves to ``clk_fast``
+       fast, ``HOLD`` off), a flush request that has not started
+     - the clock switch moves to ``clk_fast``. A window in replay finishes
+       at the configuration it started with, and the core's copy takes the
+       reset values between windows, as it takes a write.
+
+No reset writes an SRAM macro. Each enable and write pin of a macro comes
+from a flop of its own that the reset of its domain clears (the velocity
+banks' enable is the OR of their own write and read flops), so the assertion
+of a reset can only turn a macro's enable and write off.
 
 Capture's two ``held`` synchronizers are released by the port reset itself,
 two cycles ahead of the rest of capture. They have followed the core by the
@@ -721,19 +736,24 @@ Clocks and modes
      - every scan flop in ``scan_shift``
 
 Hold uncertainty is 50 ps for every clock. ``clk_fast`` and ``clk_slow``
-join at a glitch-free switch of two clock gates whose enables are
-synchronized on the falling edge of their own clock. ``CTRL.RATE`` selects
-the clock. A test mux after the switch selects ``scan_clk`` when
-``scan_mode`` is high; ``cap_clk`` and ``ring_clk`` have their own test
-muxes. The switched core clock leaves the block on ``det_clk`` beside the
-detector bus, and the detector samples ``det_*`` on it, so every beat
-transfers once across a rate switch.
+join at a glitch-free switch of two clock gates, and ``CTRL.RATE`` selects
+the clock. Each gate's enable passes two stages on the falling edge of its
+own clock. Each side also keeps a busy flag, a flop on the same edge that is
+high while either of its two enable stages is high, and the other side's
+first stage and busy flag wait for that flag to be low. A select that
+reverses half way (a ring reset that clears ``RATE`` while the slow side's
+first stage is already high) therefore never opens both gates, and every
+``det_clk`` phase belongs to one clock. A test mux after the switch selects
+``scan_clk`` when ``scan_mode`` is high; ``cap_clk`` and ``ring_clk`` have
+their own test muxes. The switched core clock leaves the block on
+``det_clk`` beside the detector bus, and the detector samples ``det_*`` on
+it, so every beat transfers once across a rate switch.
 
 A rate switch must show no pulse at the switch output shorter than 4.348 ns
 (half a ``clk_fast`` period) over 20 switches under traffic, with each switch
-complete within 8 ``clk_slow`` cycles of the select change. On ``clk_slow``
-the core keeps up only while ``cap_clk`` is at most
-512 / (1,100 x 13.038 ns) = 35.7 MHz. The host must therefore slow
+complete within 8 ``clk_slow`` cycles of the select change, a reversed one
+included. On ``clk_slow`` the core keeps up only while ``cap_clk`` is at
+most 512 / (1,100 x 13.038 ns) = 35.7 MHz. The host must therefore slow
 ``cap_clk`` before it sets ``RATE`` to slow, and set ``RATE`` to fast before
 it speeds ``cap_clk`` up. A window caught in a mismatch is dropped by the
 overrun rule.
@@ -747,10 +767,11 @@ Scan
 
 Scan is full scan with chains of at most 500 flops. A chain stays inside one
 partition or the top, and inside one clock domain, so no lockup latch is
-needed. The partition has 8 chains and the top 12, declared in the RTL
-(``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``). The clock switch's
-enable flops run on the pad clocks ahead of the test mux and cannot shift,
-so they are the only flops left out of scan. The scan shift simulation holds
+needed. The partition has 11 chains (10 on the core clock and one on
+``cap_clk``) and the top 12, declared in the RTL (``scan_in``, ``scan_out``,
+``scan_en``, ``scan_mode``). The clock switch's enable stages and busy flags
+run on the pad clocks ahead of the test mux and cannot shift, so they are
+the only flops left out of scan. The scan shift simulation holds
 ``clk_fast`` and ``clk_slow`` low. In scan mode each reset synchronizer
 passes its port reset straight to its domain, so the tester controls the
 resets directly and the synchronizer flops shift like any other.

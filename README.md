@@ -49,7 +49,7 @@ and directed checks). The run record is `runs/clean_signoff.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Window replay, full speed and speed-matched | at most 1,100 core cycles | 1,078 and 1,078 (1,078 with gaps between windows) | testbench `workload`, `speed_matched`, `joins` |
+| Window replay, full speed and speed-matched | at most 1,100 core cycles from the last capture beat (from the flush window's end for a window that waits for one) | 1,078 and 1,078 (1,078 with gaps between windows) | testbench `workload`, `speed_matched`, `joins` |
 | Testbench on RTL | every run passes | 12 of 12 | sign-off `bench`, both levels |
 | Window joins | every tape position once and in order | 0 lost or repeated over 304 windows at +1/256, -1/256 and 0, counts 510 to 515 | `tests/check_window_join.py` |
 | Tracking, no track half a symbol off | none on any case | 0 of 2,240 track-windows under the start-up procedure (221 at the reset values) | `tests/check_tracking.py` |
@@ -122,6 +122,9 @@ ends at +0.279 ns.
   96 fresh data sets at random phases, offsets within 1/256 and levels from
   60 to 120) finds 7 of 6,144 track-windows off lock, all in the first
   window while the loops acquire; it is a listed miss in `signoff/pending`.
+  The later windows of those starts are locked, but a track that starts
+  close to half a symbol off, even at zero speed offset, can stay off lock
+  through the second window, and rarely into the third.
   The testbench runs every case at its own
   configuration, so no RTL run applies the procedure. Kept for tracking,
   `KI_SHIFT` 2 gives `offset_plus` 5 dropout flags far from any dropout.
