@@ -739,6 +739,9 @@ module garua_tre_tb;
   realtime det_longest_low = 0.0;
   realtime min_pulse = 0.0;
   bit switch_armed = 1'b0;
+  bit switch_report = 1'b1;
+  bit det_rose_fast = 1'b0;
+  bit det_rose_slow = 1'b0;
   bit switch_to_slow = 1'b0;
   realtime switch_select = -1.0;
   realtime switch_latency_max = 0.0;
@@ -750,6 +753,8 @@ module garua_tre_tb;
     if (switch_armed && switch_select >= 0.0 && det_fall >= 0.0 && $realtime - det_fall > det_longest_low)
       det_longest_low = $realtime - det_fall;
     det_rise = $realtime;
+    det_rose_fast = clk_fast && ($realtime - fast_rise) <= clock_tolerance_ns;
+    det_rose_slow = clk_slow && ($realtime - slow_rise) <= clock_tolerance_ns;
     if (switch_armed && switch_select >= 0.0 && $realtime > switch_select) begin
       bit from_fast;
       bit from_slow;
@@ -761,8 +766,9 @@ module garua_tre_tb;
         switch_armed = 1'b0;
         switches_done++;
         if (latency > switch_latency_max) switch_latency_max = latency;
-        $display("switch %0d to clk_%s: first new edge %0.3f ns after the select change, det_clk low for %0.3f ns",
-                 switches_done, switch_to_slow ? "slow" : "fast", latency, det_longest_low);
+        if (switch_report || verbose)
+          $display("switch %0d to clk_%s: first new edge %0.3f ns after the select change, det_clk low for %0.3f ns",
+                   switches_done, switch_to_slow ? "slow" : "fast", latency, det_longest_low);
         if (latency > switch_cycles * 2.0 * slow_half)
           fail($sformatf("switch %0d took %0.3f ns, over %0d clk_slow cycles", switches_done, latency, switch_cycles));
       end
@@ -776,15 +782,30 @@ module garua_tre_tb;
   end
 
   // A switch may lengthen det_clk's low time, but every high pulse must be a
-  // whole high phase of one source clock; a clipped pulse can stay above the
-  // minimum width and still break the detector's timing.
+  // whole high phase of one source clock, rising and falling with it. A
+  // clipped or joined pulse can stay above the minimum width and still break
+  // the detector's timing.
+  function automatic string clock_name(bit fast, bit slow);
+    if (fast && slow) return "clk_fast and clk_slow";
+    if (fast) return "clk_fast";
+    if (slow) return "clk_slow";
+    return "no clock";
+  endfunction
+
   always @(negedge det_clk) begin
     if (clocks_settled && min_pulse > 0.0 && det_rise >= 0.0) begin
       realtime width;
+      bit fell_fast;
+      bit fell_slow;
       width = $realtime - det_rise;
+      fell_fast = !clk_fast && ($realtime - fast_edge) <= clock_tolerance_ns;
+      fell_slow = !clk_slow && ($realtime - slow_edge) <= clock_tolerance_ns;
       if (!((width > fast_half - clock_tolerance_ns && width < fast_half + clock_tolerance_ns) ||
             (width > slow_half - clock_tolerance_ns && width < slow_half + clock_tolerance_ns)))
         fail($sformatf("det_clk high pulse of %0.3f ns is no whole clk_fast or clk_slow pulse", width));
+      if (!((det_rose_fast && fell_fast) || (det_rose_slow && fell_slow)))
+        fail($sformatf("det_clk high phase of %0.3f ns rises with %s and falls with %s", width,
+                       clock_name(det_rose_fast, det_rose_slow), clock_name(fell_fast, fell_slow)));
     end
   end
 
@@ -969,6 +990,30 @@ module garua_tre_tb;
     reset_pulse_at($realtime + 0.1, core, cap, ring);
   endtask
 
+  // First time from which a reset of the given length both starts and ends away from every clock edge
+  function automatic realtime quiet_start(realtime earliest, realtime length);
+    for (int step = 0; step < 8000; step++) begin
+      realtime at;
+      at = earliest + 0.05 * step;
+      if (quiet(at) && quiet(at + length)) return at;
+    end
+    fail("no quiet time found for a reset");
+    return earliest;
+  endfunction
+
+  // Ring reset alone from a quiet time, held for the given length, with frames sent across its release
+  task automatic ring_reset_for(input realtime earliest, input realtime length);
+    realtime start;
+    start = quiet_start(earliest > $realtime ? earliest : $realtime + 0.1, length);
+    #(start - $realtime);
+    ring_rst_n = 1'b0;
+    fork
+      ring_frame_over_release(start + length);
+    join_none
+    #(start + length - $realtime);
+    ring_rst_n = 1'b1;
+  endtask
+
   // The resets fall only after every clock has run for a few cycles. Held from time 0, they would leave the
   // synchronised resets inside at their two-state start value of 0 with no falling edge, and flops behind a
   // stopped clock gate would never be reset.
@@ -1104,6 +1149,10 @@ module garua_tre_tb;
     check_register(AddrCtrl, 16'h0000, "CTRL after ring reset");
     check_register(AddrStatus, 16'h0000, "STATUS after ring reset");
     check_register(AddrWindows, 16'(s.det_windows), "WINDOWS after ring reset");
+
+    // RATE writes reversed by ring resets, from a fresh core
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    ring_reset_switch_windows();
   endtask
 
   function automatic void plan_stall(input int window, input int beat, input int length);
@@ -1256,6 +1305,10 @@ module garua_tre_tb;
     slice_windows("slice_high");
     slice_windows("slice_mid");
     slice_windows("slice_off");
+
+    // Ring resets during replays, from a fresh core
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    ring_reset_config_windows();
   endtask
 
   task automatic slice_windows(input string name);
@@ -1889,6 +1942,148 @@ module garua_tre_tb;
     check_register(AddrOverruns, 16'h0001, "OVERRUNS after the wrong switch order");
   endtask
 
+  // Write CTRL.RATE to switch to clk_slow and reverse the switch with a ring reset that falls offset ns after
+  // the ring edge that takes the data word. The reset falls at the given time even on a clock edge, since the
+  // sweep must reach every phase of both switch synchronizers, and it is released at a quiet time. The edge
+  // is taken from the clock, because Verilator returns from ring_send only after its delayed drives.
+  task automatic reverse_switch(input int offset);
+    longint header_at;
+    longint data_at;
+    realtime taken;
+    realtime fall;
+    realtime release_time;
+    ring_lock.get();
+    ring_rx.delete();
+    ring_send({1'b1, 3'd0, 2'b00, AddrCtrl}, header_at);
+    ring_send(CtrlRate, data_at);
+    taken = ring_rise + 2.0 * ring_half;
+    fork
+      ring_quiet();
+    join_none
+    #(taken + offset - $realtime);
+    fall = $realtime;
+    ring_rst_n = 1'b0;
+    switch_to_slow = 1'b0;
+    det_longest_low = 0.0;
+    switch_select = fall;
+    switch_armed = 1'b1;
+    release_time = quiet_start(fall + RingResetNs, 0.0);
+    #(release_time - $realtime);
+    ring_rst_n = 1'b1;
+
+    // A response that left before the reset is dropped, and frames wait for the two cycles after the release
+    repeat (3) @(posedge ring_clk);
+    ring_rx.delete();
+    ring_lock.put();
+    if (switch_armed) begin
+      fail($sformatf("no det_clk edge of clk_fast after a ring reset %0d ns after the RATE write", offset));
+      switch_armed = 1'b0;
+    end
+  endtask
+
+  // Speed-matched traffic on clk_fast while every RATE write to clk_slow is reversed by a ring reset, one
+  // offset a ns from 0 to 150 ns after the write's data word. det_clk is judged by the pulse monitors and
+  // every beat against the model. The host writes the configuration back after each ring reset. The core
+  // must be idle and fresh, with cap_clk already at the speed-matched rate.
+  task automatic ring_reset_switch_windows();
+    scenario_t s;
+    int offsets;
+    int missed;
+    int base;
+    int switches_before;
+    string missed_offsets;
+    logic [15:0] status;
+    if (!$value$plusargs("offsets=%d", offsets)) offsets = 151;
+    s = load_scenario("ring_reset_switch");
+    apply_config(s, 1'b1);
+    measure_cycles = 1'b0;
+    switch_report = 1'b0;
+    base = windows_closed;
+    switches_before = switches_done;
+    for (int w = 0; w < s.cap_windows; w++) void'(queue_window(s.cap_base + w));
+    expect_scenario(s, 0, s.det_windows);
+    missed = 0;
+    missed_offsets = "";
+    for (int offset = 0; offset < offsets; offset++) begin
+      int errors_before;
+      #(1.0 * plan_random(1, 1500));
+      if (windows_closed >= base + s.det_windows) fail($sformatf("traffic ended before the ring reset at %0d ns", offset));
+      errors_before = errors;
+      reverse_switch(offset);
+      check_register(AddrCtrl, 16'h0000, "CTRL after the ring reset");
+      ring_read(AddrStatus, status);
+      if (status[0] !== 1'b0) fail($sformatf("STATUS bit 0 is %0b after the ring reset at %0d ns", status[0], offset));
+      apply_config(s, 1'b1);
+      if (errors != errors_before) begin
+        missed++;
+        missed_offsets = {missed_offsets, $sformatf(" %0d", offset)};
+      end
+    end
+    wait_windows(base + s.det_windows);
+    check_register(AddrOverruns, 16'h0000, "OVERRUNS after the ring resets");
+    if (switches_done - switches_before != offsets)
+      fail($sformatf("%0d switches back to clk_fast completed of %0d", switches_done - switches_before, offsets));
+    $display("ring resets after a RATE write: %0d, longest switch back %0.3f ns, %0d windows in traffic", offsets,
+             switch_latency_max, windows_closed - base);
+    if (missed != 0) $display("ring resets with errors at offsets (ns):%s", missed_offsets);
+    switch_report = 1'b1;
+  endtask
+
+  task automatic test_ring_reset_switch();
+    cap_half = 15.015;
+    power_on();
+    ring_reset_switch_windows();
+  endtask
+
+  // Until STATUS shows no replay
+  task automatic wait_idle();
+    logic [15:0] status;
+    for (int i = 0; i < 200; i++) begin
+      ring_read(AddrStatus, status);
+      if (!status[2]) break;
+    end
+    if (status[2]) fail("STATUS still shows a replay after 200 reads");
+  endtask
+
+  // Each round the host writes the configuration while the core is idle and sends one window, and the ring is
+  // reset at a random point of its replay, 0.3 to 8.8 us after its last capture beat, for 160 to 360 ns. Every
+  // window must equal the model at the configuration written before it.
+  task automatic ring_reset_config_windows();
+    scenario_t s;
+    int base;
+    s = load_scenario("ring_reset_config");
+    if (s.det_windows != s.cap_windows) fail("the ring_reset_config case drops or adds windows");
+    if (s.slice_th == 16'd24 || s.gains == 16'h0540) fail("the ring_reset_config case keeps a reset value");
+    base = windows_closed;
+    for (int w = 0; w < s.cap_windows; w++) begin
+      int tag;
+      realtime last_beat;
+      realtime start;
+      realtime length;
+      wait_idle();
+      apply_config(s, 1'b1);
+      tag = queue_window(s.cap_base + w);
+      expect_scenario(s, w, 1);
+      wait_taken(tag, Beats - 1);
+      last_beat = cap_rise + (Beats - 1 - cap_taken_beat) * 2.0 * cap_half;
+      start = last_beat + 0.001 * plan_random(300000, 8800000);
+      length = 0.001 * plan_random(160000, 360000);
+      ring_reset_for(start, length);
+      if (verbose) $display("window %0d: ring reset %0.3f us after its last capture beat for %0.3f ns", w,
+                            (start - last_beat) / 1000.0, length);
+      check_ring_reset_values();
+      wait_windows(base + w + 1);
+    end
+    wait_idle();
+    check_register(AddrWindows, 16'(s.det_windows), "WINDOWS after the ring reset rounds");
+    check_register(AddrOverruns, 16'h0000, "OVERRUNS after the ring reset rounds");
+  endtask
+
+  task automatic test_ring_reset_config();
+    power_on();
+    ring_reset_config_windows();
+  endtask
+
   // Main
   initial begin
     real period;
@@ -1922,6 +2117,8 @@ module garua_tre_tb;
       "rate_switch": test_rate_switch();
       "rate_wrong_order": test_rate_wrong_order();
       "joins": test_joins();
+      "ring_reset_switch": test_ring_reset_switch();
+      "ring_reset_config": test_ring_reset_config();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -242,7 +242,7 @@ module clock_cone_tb;
     if ($value$plusargs("expect_slow_ns=%f", expect_slow_ns)) ;
     $sdf_annotate(sdf_file, dut);
 
-    // The enable flops have no reset and settle within three cycles of a known RATE
+    // The enable and busy flops have no reset and settle within four cycles of a known RATE
     #400.0;
     measuring = 1'b1;
     measure_latency(1'b0, expect_fast_ns);
