@@ -51,6 +51,9 @@ proc final_report {label} {
 final_report before
 
 # Drivers of slew and load misses
+# A partition output buffered here keeps its old extraction in this session,
+# so its net is left to sign-off's.
+set ::buffered_outputs {}
 proc miss_drivers {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -66,7 +69,7 @@ proc miss_drivers {} {
     }
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] == 1} {
+    if {[llength $driver] == 1 && ![dict exists $::buffered_outputs [get_full_name $driver]]} {
       dict set drivers [get_full_name $driver] 1
     }
   }
@@ -104,7 +107,45 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# A partition output has no larger size, so a buffer goes beside its pin
+# and takes the net's loads, as in the ECO. On round one's views the link
+# from u_part1's nbr_lo_out[10] to its repeater reached 2.63 ns of slew
+# against 2.51.
+proc buffer_partition_output {pin_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {int(($::env(TOP_PARTITION_HALO) + 2) * $dbu)}]
+  lassign [split $pin_name /] inst_name term_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $term_name]
+  set net [$iterm getNet]
+  set box [$inst getBBox]
+  set index $::partition_output_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] partition_output_buffer_final_$index]
+  set outer [odb::dbNet_create $block partition_output_net_final_$index]
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      $load disconnect
+      $load connect $outer
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $outer
+  lassign [$iterm getAvgXY] found px py
+  set edges [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+  switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+    0 {set px [expr {[$box xMin] - $step}]}
+    1 {set px [expr {[$box xMax] + $step}]}
+    2 {set py [expr {[$box yMin] - $step}]}
+    3 {set py [expr {[$box yMax] + $step}]}
+  }
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  incr ::partition_output_buffers
+}
+
 set sized 0
+set ::partition_output_buffers 0
 foreach round {1 2 3} {
   set drivers [miss_drivers]
   if {![llength $drivers]} {
@@ -113,6 +154,13 @@ foreach round {1 2 3} {
   foreach driver $drivers {
     set cell [get_cells -of_objects [get_pins $driver]]
     set master [get_property $cell ref_name]
+    if {$master eq "tre_partition"} {
+      buffer_partition_output $driver
+      global_connect
+      dict set ::buffered_outputs $driver 1
+      puts "top final eco: $driver buffered beside the partition pin"
+      continue
+    }
     set larger [larger_cell $master]
     if {$larger eq ""} {
       puts "top final eco: $driver ($master) has no larger size"
