@@ -1305,6 +1305,7 @@ module garua_tre_tb;
     slice_windows("slice_high");
     slice_windows("slice_mid");
     slice_windows("slice_off");
+    slice_windows("gains_high");
 
     // Ring resets during replays, from a fresh core
     reset_pulse(1'b1, 1'b0, 1'b0);
