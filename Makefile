@@ -227,54 +227,26 @@ partition-views: $(PARTITION_VIEWS)
 # targets from the paths of the database it reads. The clock steps of
 # flow/tre_partition/eco_clock.tcl (launch lead, wire split, capture lag) run
 # only in a round that sets them.
-PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5 eco6 eco7 eco8
+PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4
 PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
   ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
 PARTITION_ECO_SETTINGS_eco =
 PARTITION_ECO_SETTINGS_eco2 = ECO_CLOCK_SPLIT_UM=500
-# The offset updates still missed by up to 0.45 ns after two rounds, launched
-# by the configured shift and the phases and captured by the offsets.
-PARTITION_ECO_SETTINGS_eco3 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=8 ECO_LAUNCH_MARGIN=0.3 \
-  ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
-# Round three left the offset updates within 0.08 ns at the scaled
-# extraction, about 0.3 ns short at sign-off's; round four repeats its steps
-# on what is left, leading only registers that launch 20 failing paths or
-# more (with 8, it also took the gated-clock register first, and the clock
-# step stopped on a pin that has no database object).
-PARTITION_ECO_SETTINGS_eco4 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=20 ECO_LAUNCH_MARGIN=0.3 \
-  ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
-# The sign-off run of round four missed setup by 0.105 ns on seven endpoints,
-# launched by the pass-start register first, and the slew limit on one
-# gate with no larger size; round five leads registers that launch four
-# failing paths or more and buffers that gate.
-PARTITION_ECO_SETTINGS_eco5 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=4 ECO_LAUNCH_MARGIN=0.3 \
-  ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4
-# Round five's sign-off run missed setup by 0.034 ns on two endpoints from
-# first, and the slew limit by 16 ps at a gate that its session read just
-# under the limit; round six leads every register that launches a failing
-# path and holds slews to 2.3 ns.
-PARTITION_ECO_SETTINGS_eco6 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
-  ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.4 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4 ECO_MAX_SLEW=2.3
-# Round six's layout meets setup and hold, but its leads and lags spread the
-# flops' clock arrivals over 0.766 ns at the slow corner (the clock-tree
-# check), against 0.6 ns in a partition, and the block over 0.840 against 0.8.
-# Round seven weakens launch buffers and strengthens or removes lag buffers
-# while the paths they shorten keep 0.05 ns, to a spread of 0.52 ns in its
-# session (the check adds the 5% late derate and reads the top's extraction).
-PARTITION_ECO_SETTINGS_eco7 = ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.05 ECO_MAX_SLEW=2.3
-# A clean rebuild's round seven left +0.152 ns in its session and -0.073 at
-# sign-off (9 endpoints from track_off_shift[15], launched 0.16 ns after their
-# capture), and one buffer of the scan-enable tree 0.9 fF over its load limit
-# in scan_shift: each round's rerouting and sign-off's extraction cost 0.1
-# to 0.2 ns of what the session reads, and the session holds scan_en at 0.
-# Round eight leads every register that launches a failing path by up to
-# 0.4 ns, bounds the flops' spread again with 0.15 ns kept on the paths it
-# shortens, repairs setup to 0.25 ns and checks loads with scan_en free.
-# Run on that rebuild's round seven, its whole sign-off run passed (setup
-# +0.039 ns, hold +0.074 ns). With a lead of 0.2 ns the spread was smaller,
-# but setup missed by 0.0006 ns and one net broke the antenna ratio.
-PARTITION_ECO_SETTINGS_eco8 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
+# The offset updates miss setup after two rounds, launched by the per-track
+# configuration and the phases. Round three leads every register that
+# launches a failing path by up to 0.4 ns, keeps the flops' clock arrivals
+# within 0.52 ns with 0.15 ns kept on the paths it shortens, holds slews to
+# 2.3 ns, repairs setup to 0.25 ns, since each rerouting and sign-off's
+# extraction cost 0.1 to 0.2 ns of what the session reads, and checks loads
+# with scan_en free.
+PARTITION_ECO_SETTINGS_eco3 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
   ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.15 ECO_MAX_SLEW=2.3 ECO_SETUP_MARGIN=0.25 ECO_SCAN_LOADS=1
+# Round three read -0.245 ns in its session and -0.528 ns on its routed
+# layout, on 105 offset-update endpoints all launched by one bit of track
+# 3's offset shift. Round four leads it in the same way and repairs setup to
+# 0.35 ns, since the rerouting cost 0.28 ns in each round so far.
+PARTITION_ECO_SETTINGS_eco4 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
+  ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.15 ECO_MAX_SLEW=2.3 ECO_SETUP_MARGIN=0.35 ECO_SCAN_LOADS=1
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)
