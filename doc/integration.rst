@@ -21,7 +21,11 @@ sign-off run after its eighth ECO round (``signoff run
 signoff/tre_partition.toml -D final=eco8 -j 8 --record``,
 SIGNOFF PASS with 28 checks). The release runs (``--release``) of both levels gave
 SIGNOFF PASS on the same databases, with 29 checks for the partition and
-31 checks for the top. The RTL is that of commit d05eb1e.
+31 checks for the top. The RTL is that of commit d05eb1e. These notes
+describe the RTL of commit 5103e6b, which repairs three faults of that RTL
+(the clock switch's busy flags, the core's configuration copy and a flop
+for every macro enable), but no layout of it is signed off yet, so its
+measured figures will differ from those given here.
 
 The project's own checks pass on the same layouts: clock tree, flat timing
 across both levels, velocity loop latency (8 stages), TopMetal2 spacing,

@@ -11,6 +11,13 @@ output ``det_last`` marks the last beat. The interpolators have 4 taps, the
 velocity integrator carries its remainder from step to step, and the
 detector bus is timed against ``det_clk`` at its own pin.
 
+Three faults of release 1.0 were found later with legal input: a ring
+reset that reverses a switch to ``clk_slow`` can open both clock gates, a
+ring reset during a replay changes the configuration of the window in
+replay, and a reset assertion can pulse the enable of an SRAM that must not
+be written. Commit 5103e6b repairs them, but its layouts are not yet signed
+off, so no release holds the repairs.
+
 Contents
 --------
 

@@ -301,9 +301,28 @@ One line per run that decided something. Times are at the slow corner in
      -
      - 0 markers (1,576 with the top's diodes deleted)
      - 22 min, 4.1 GB
+   * - repaired RTL, base flow and four ECO rounds
+     - partition, 5103e6b and 9ad3c29
+     - round four, GDS
+     - -0.380
+     - -11.1
+     - 0
+     -
+     -
+     - 77 failing endpoints (base -0.629, rounds -0.638, -0.697, -0.528)
+   * - repaired RTL, top prediction build on round one's views
+     - top, 3c638fd
+     - final ECO, routed
+     -
+     -
+     -
+     - 0
+     - 0 router violations
+     - final ECO buffers ``u_part1``'s ``nbr_lo_out[10]``
 
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst``,
 ``top_closure.rst``, ``partition_rebuild.rst``, ``skew_closure.rst``,
-``clean_rebuild.rst``, ``antenna_strict.rst`` and ``clean_signoff.rst``.
+``clean_rebuild.rst``, ``antenna_strict.rst``, ``clean_signoff.rst`` and
+``rtl_repairs.rst``.

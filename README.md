@@ -11,7 +11,23 @@ two more SRAMs at the top.
 
 ![Routed top level](runs/garua_tre_routed.png)
 
-**Release 1.0. Both levels are signed off from one clean `make -k
+**The RTL is repaired after release 1.0 and its layouts are not closed.**
+Three faults of release 1.0 were found with legal input: a ring reset that
+reverses a switch to `clk_slow` opened both clock gates, a ring reset
+during a replay changed the configuration of the window in replay, and a
+reset assertion could pulse the enable of an SRAM that must not be written.
+Commit `5103e6b` repairs all three (busy flags in the clock switch, a core
+copy of the configuration, a flop for every macro enable and write pin),
+and RTL freeze is declared again there. The repaired RTL passes the
+testbench with two new ring-reset runs, coverage, mutants, the four-state
+and rate-switch simulations and a new check of the macro pins, each of
+which fails on release 1.0 (`runs/rtl_repairs.rst`). Its partition layout
+reaches setup -0.380 ns after four ECO rounds, so neither level of the
+repaired RTL is signed off yet, and no project check has run on its
+layouts.
+
+**Release 1.0, the last signed-off design, is the RTL of commit `d05eb1e`.
+Both its levels are signed off from one clean `make -k
 signoff` of commit `2737bbe`**, which rebuilt every layout from committed
 files with an empty build folder (`runs/clean_signoff.rst`). The partition
 after its eighth ECO round and the top on that partition's views each end
@@ -40,7 +56,10 @@ set) under which the tracking and bridge checks pass; no RTL changed for it.
 
 ## Targets and results
 
-Figures come from the clean run of commit `2737bbe`: the whole sign-off
+The layout figures are release 1.0's and do not hold for the repaired RTL,
+whose layout is open (row "Repaired RTL, partition setup"). The testbench,
+macro pin and mutant rows are the repaired RTL's (commit `689078d`).
+Release 1.0's figures come from the clean run of commit `2737bbe`: the whole sign-off
 runs of both levels (`signoff run signoff/NAME.toml -D final=eco8 -j 8
 --record`, recorded in `runs/signoff.csv`) and the project scripts that
 `make -k signoff` ran on the final layouts, with the function figures from
@@ -50,7 +69,11 @@ and directed checks). The run record is `runs/clean_signoff.rst`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Window replay, full speed and speed-matched | at most 1,100 core cycles from the last capture beat (from the flush window's end for a window that waits for one) | 1,078 and 1,078 (1,078 with gaps between windows) | testbench `workload`, `speed_matched`, `joins` |
-| Testbench on RTL | every run passes | 12 of 12 | sign-off `bench`, both levels |
+| Testbench on RTL | every run passes | 12 of 12 on `5103e6b`, the ring-reset runs chained into `speed_matched` and `config` (19 of 19 bench items) | sign-off `bench`, `--only` run |
+| Ring reset reversing a switch to `clk_slow`, every offset from 0 to 150 ns | every `det_clk` phase from one clock, every beat once | 151 resets, longest switch back 45.6 ns; release 1.0 fails (phases joined from both clocks) | testbench `ring_reset_switch` |
+| Ring resets during replays at `SLICE_TH` 50, `GAINS` 0x0520 | every window equal to the model at its starting configuration | 16 of 16; release 1.0 fails from the first window computed after a reset | testbench `ring_reset_config` |
+| Macro enable and write pins | driven by flops that a reset clears to 0, through AND and OR only | 18 of 18 macros; release 1.0 fails 20 pin classes | `tests/macro_pins/check_macro_pins.py` in CI |
+| Repaired RTL, partition setup after four ECO rounds | slack 0 | -0.380 ns on 77 endpoints (open) | `report_timing.tcl` on round four's routed database |
 | Window joins | every tape position once and in order | 0 lost or repeated over 304 windows at +1/256, -1/256 and 0, counts 510 to 515 | `tests/check_window_join.py` |
 | Tracking, no track half a symbol off | none on any case | 0 of 2,240 track-windows under the start-up procedure (221 at the reset values) | `tests/check_tracking.py` |
 | Cold starts, no track off lock | none (the tracking check's criterion) | 7 of 6,144 track-windows off lock, all in window 0 of 96 random cold starts (1,986 at the reset values); open | `tests/check_cold_start.py` |
@@ -76,13 +99,21 @@ and directed checks). The run record is `runs/clean_signoff.rst`.
 | IR drop | 1.5% a level | 0.137% at the top, 0.065% in the partition | sign-off `ir` |
 | Slew, capacitance, fanout, DRC, LVS, antenna, routing, grid, crossings, equivalence, gate-level runs | clean or pass | all pass at both levels, 0 DRC markers, 24 of 24 gate-level runs | sign-off, both levels |
 | Antenna, stricter copy of the kit's deck on the top's merged GDS | no marker | one net over, 202.5 against 200, between two hold buffers of the top (open); 0 on the earlier layout of record, 1,576 there with the top's diodes deleted | `runs/antenna_strict.rst` |
-| Coverage and mutants | 90%; 85% of 30, 70% of 20 in control | pass at both levels (see Open items for survivors) | sign-off, both levels |
+| Coverage and mutants | 90%; 85% of 30, 70% of 20 in control | pass on `5103e6b` (top configuration), survivors 11, 24, 97 and 101; release 1.0 passed at both levels (see Open items) | sign-off `coverage`, `mutants` |
 | Power, workload at the typical corner | | 67.9 mW a partition, 306.3 mW in all | sign-off `power` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels (28 and 30 checks) | whole sign-off runs |
 
 ## How the layouts closed
 
-`make -k signoff` builds the partition from the RTL to GDS and takes it
+This section describes release 1.0's layouts, built by the eight ECO rounds
+of the Makefile at commit `daa6444`. For the repaired RTL the Makefile now
+lists four rounds: one and two as before, then two rounds of round eight's
+steps (lead, spread bound, setup repair to 0.25 and 0.35 ns). They took
+setup from -0.629 ns at the base layout to -0.380 ns, on paths from one bit
+of track 3's offset shift into its offsets, and each rerouting lost about
+0.28 ns of what its session read (`runs/rtl_repairs.rst`).
+
+For release 1.0, `make -k signoff` built the partition from the RTL to GDS and takes it
 through eight ECO rounds on its routed database (`runs/partition_rebuild.rst`,
 `runs/skew_closure.rst`, `runs/clean_rebuild.rst`). Rounds one and two size
 the drivers that the per-track register copies left weak and repair setup
@@ -109,6 +140,28 @@ ends at +0.279 ns.
 
 ## Open items
 
+- The repaired RTL (`5103e6b`) is not laid out to sign-off. Its partition
+  misses setup by 0.380 ns after four ECO rounds, and the clock arrivals of
+  its flops span 0.659 ns in round four's session, over the 0.6 ns limit,
+  because round three led the pass control's `first` register for the
+  phase buffers' new enable decode. The top has only a prediction build on
+  round one's views. No sign-off, project check or rate switch with delays
+  has run on the repaired RTL's layouts.
+- Weaknesses of the new tests. On release 1.0 the switch test fails on the
+  `det_clk` phase checks alone (2 to 6 of 151 resets a seed); no lost beat
+  was seen there. A reset that falls exactly on a clock edge is ordered by
+  the simulator. The configuration test keeps one configuration for all
+  rounds and writes only while the core is idle, so a write that lands
+  between the copy's two samples is not exercised. The macro pin check
+  reads the RTL, not the netlists, accepts a constant of either value, and
+  does not tie a flop's reset to the macro's domain.
+- The busy flags close the switch to a reversed select, but a select that
+  changes within a flop's resolution time of both sides' sampling edges
+  still rests on the synchronizers resolving, as any two-flop synchronizer
+  does.
+- No testbench run measures a window that waits for a flush window, which
+  ends 1,137 core cycles after its own last capture beat (the bound counts
+  from the flush window's end).
 - Rate switch with SDF delays on the final netlists: no pulse is cut by a
   switch and every beat is taken once, but an ideal 50% pad clock leaves
   steady phases under the literal 4.348 ns. The mux output's low phase is
@@ -128,7 +181,13 @@ ends at +0.279 ns.
   The testbench runs every case at its own
   configuration, so no RTL run applies the procedure. Kept for tracking,
   `KI_SHIFT` 2 gives `offset_plus` 5 dropout flags far from any dropout.
-- Mutant survivors. The partition's sign-off run leaves 0, 23
+- Mutant survivors on the repaired RTL (top configuration, `--only` run):
+  11 inverts a bit of the lower neighbour's phase in track 0 of `u_part0`,
+  whose lower neighbour the top ties absent, so no port can show it; 24
+  (`KP_SHIFT` bit 2 in the configuration copy) has the new `gains_high`
+  windows in the `config` run, which no mutant run has tried yet; 97 and
+  101 are release 1.0's 98 and 103 below.
+- Mutant survivors of release 1.0. The partition's sign-off run leaves 0, 23
   (`saved_decision` never reset), 96 (a phase bank read during its writes)
   and 102 (saves on every forward tick); 23, 96 and 102 change no port by
   the reasoning in `runs/skew_closure.rst`, and 0 (the phase saturation
@@ -166,13 +225,13 @@ KLayout and Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 The test command is `make ci`. It runs lock, design, testbench, coverage and
 mutants through `signoff`, the model's tests and directed checks, the
-four-state and rate-switch simulations, the partition through global
+macro pin check, the four-state and rate-switch simulations, the partition through global
 placement, the top through placement with the floorplan check, and the early
 sign-off of both levels.
 
 | Command | Result |
 |---|---|
-| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (about seven hours on 15 cores) |
+| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (about seven hours on 15 cores for release 1.0; on the repaired RTL the partition's sign-off fails setup at round four) |
 | `make handoff` | hand-off views of both levels from their sign-off runs, with a manifest (not committed) |
 | `make pin-table pin-order-check` | the top's pin table written from, and checked against, the final layout |
 | `make partition-eco partition-eco-views` | partition routed, its ECO rounds (`PARTITION_ECO_ROUNDS`), GDS and one timing view a corner |
