@@ -227,7 +227,7 @@ partition-views: $(PARTITION_VIEWS)
 # targets from the paths of the database it reads. The clock steps of
 # flow/tre_partition/eco_clock.tcl (launch lead, wire split, capture lag) run
 # only in a round that sets them.
-PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4
+PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5
 PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
   ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
 PARTITION_ECO_SETTINGS_eco =
@@ -247,6 +247,12 @@ PARTITION_ECO_SETTINGS_eco3 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_
 # 0.35 ns, since the rerouting cost 0.28 ns in each round so far.
 PARTITION_ECO_SETTINGS_eco4 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
   ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.15 ECO_MAX_SLEW=2.3 ECO_SETUP_MARGIN=0.35 ECO_SCAN_LOADS=1
+# Round four read -0.380 ns on its routed layout, 77 endpoints, now all
+# launched by track 3's offset-shift bit 0. Round five repeats its steps.
+# It led that bit a second time, to 0.82 ns before the latest flop in its
+# session against the 0.6 ns the clock tree allows, and its routed layout
+# reads -0.156 ns on 20 endpoints.
+PARTITION_ECO_SETTINGS_eco5 = $(PARTITION_ECO_SETTINGS_eco4)
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)

@@ -49,6 +49,7 @@
       "rtl/top/garua_tre.sv",
       "rtl/top/tre_capture.sv",
       "rtl/top/tre_clock_switch.sv",
+      "rtl/top/tre_config_copy.sv",
       "rtl/top/tre_register_core.sv",
       "rtl/top/tre_result.sv",
       "rtl/top/tre_ring_node.sv",

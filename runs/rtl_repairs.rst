@@ -55,7 +55,8 @@ RTL.
 Mutant 24 (the copy's second synchronizer stage, ``KP_SHIFT`` bit 2, stuck
 at 0) survived because every case ran ``KP_SHIFT`` 0 or 1. The ``config``
 run now also replays three windows at ``KP_SHIFT`` 6, ``KI_SHIFT`` 9 and
-``OFF_SHIFT`` 10 (commit 689078d). Mutant 11 inverts a bit of the lower
+``OFF_SHIFT`` 10 (commit 689078d), and the CI run of commit 9ad3c29 on a
+clean clone kills it (mutants PASS, survivors 11, 97 and 101). Mutant 11 inverts a bit of the lower
 neighbour's phase in track 0 of ``u_part0``, whose lower neighbour the top
 ties absent, so no port of the block can show it. Mutants 97 and 101 are
 release 1.0's 98 and 103.
@@ -103,6 +104,11 @@ extraction, slow corner, ``full_speed``:
      - -11.1
      - 77
      - 0
+   * - round five (as four)
+     - -0.156
+     - -2.1
+     - 20
+     - 0
 
 From round one on every failing path runs from one bit of track 3's offset
 shift (``track_off_shift[12]`` to ``[15]``) into the phase loop's offsets, as
@@ -112,8 +118,11 @@ routed layout gave (round three -0.245 ns in its session, round four
 failing paths through the phase buffers' enable decode into their enable
 flops (-0.040 ns after round two); with it the flops' clock arrivals span
 0.659 ns in round four's session against a goal of 0.52, and the skew step
-could not narrow them. The partition is not closed, and neither level of
-the repaired RTL has been signed off.
+could not narrow them. Round five led ``track_off_shift[12]`` a second
+time, to 1.53 ns, and its session read setup +0.116 ns with the arrivals
+spread over 0.82 ns, beyond the 0.6 ns that the clock tree allows in a
+partition. The partition is not closed, and neither level of the repaired
+RTL has been signed off.
 
 The top was built on round one's views as a prediction (synthesis to the
 final ECO in a separate folder). Its global route passed, and its final ECO
@@ -124,15 +133,41 @@ ECO and its routing ended with 0 DRC violations. An earlier top run on the
 base run's views stopped in global routing's incremental step on one
 overflowed gcell, so the top's flow stays on the final round's views.
 
+Sign-off of round five
+----------------------
+
+``signoff run signoff/tre_partition.toml -D final=eco5 -j 8`` (without
+``--record``) on round five's layout ended in SIGNOFF FAIL with 26 checks
+passed, among them equiv, rtl (the netlist against the repaired RTL),
+gatesim (24 of 24), bench (16 of 16), coverage, mutants, crossings, lvs,
+drc, antenna, routing, grid, ir and power (64.4 mW). It failed:
+
+::
+
+   FAIL  slack        setup/full_speed/slow_1p08V_125C: -0.33509 ns, g_track[0].u_track.u_phase_loop.phase[5]
+                      to upper_offset[10]; 93 of 9079 endpoints miss, by 10.11 ns in all
+   FAIL  clocks       port_skew/full_speed/slow_1p08V_125C/core_clk: 0.58535 ns (at most 0.5),
+                      track_off_shift[12]/CLK at 1.492, mean 2.077
+   FAIL  electrical   slew: 5 pins over; worst _140346_/A1 2.561 ns (at most 2.507)
+   FAIL  record       power_mw and setup_slack_ns against release 1.0's recorded figures
+
+Sign-off's extraction reads setup 0.18 ns worse than the flow's, and round
+five's second lead of ``track_off_shift[12]`` breaks the port skew limit, so
+that round went the wrong way. Hold is +0.068 ns at the fast corner. The
+partition's mutant run leaves 0, 22 (``phase_write_next`` stuck at 0 in the
+phase buffers' read enable, which then rises with a write), 24
+(``saved_decision`` never reset), 100 (saves on every forward tick) and 110
+(the flop rows 512 to 514 never written).
+
 What was not run
 ----------------
 
-No sign-off run, project check on a layout or rate switch with delays ran
+No top sign-off, project check on a layout or rate switch with delays ran
 on the repaired RTL. The layouts and figures of release 1.0 (RTL d05eb1e,
 the clean run of commit 2737bbe) are the ones signed off.
 
-.. figure:: tre_partition_repaired_round4.png
+.. figure:: tre_partition_repaired.png
 
-   The repaired RTL's partition after round four (``picture.tcl`` on
+   The repaired RTL's partition after round five (``picture.tcl`` on
    ``6_final.odb``): the same outline, SRAM rows and port gaps as release
    1.0's.

@@ -301,15 +301,15 @@ One line per run that decided something. Times are at the slow corner in
      -
      - 0 markers (1,576 with the top's diodes deleted)
      - 22 min, 4.1 GB
-   * - repaired RTL, base flow and four ECO rounds
-     - partition, 5103e6b and 9ad3c29
-     - round four, GDS
-     - -0.380
-     - -11.1
-     - 0
+   * - repaired RTL, base flow and five ECO rounds
+     - partition, 5103e6b and the round list of this record
+     - round five, GDS and whole sign-off run
+     - -0.156 (-0.335 at sign-off)
+     - -2.1
+     - +0.068 fast
      -
-     -
-     - 77 failing endpoints (base -0.629, rounds -0.638, -0.697, -0.528)
+     - 0 DRC markers
+     - 20 failing endpoints (base -0.629, rounds -0.638, -0.697, -0.528, -0.380); SIGNOFF FAIL: slack, clocks (port skew 0.585), electrical
    * - repaired RTL, top prediction build on round one's views
      - top, 3c638fd
      - final ECO, routed

@@ -22,9 +22,10 @@ and RTL freeze is declared again there. The repaired RTL passes the
 testbench with two new ring-reset runs, coverage, mutants, the four-state
 and rate-switch simulations and a new check of the macro pins, each of
 which fails on release 1.0 (`runs/rtl_repairs.rst`). Its partition layout
-reaches setup -0.380 ns after four ECO rounds, so neither level of the
-repaired RTL is signed off yet, and no project check has run on its
-layouts.
+reaches setup -0.156 ns after five ECO rounds, with its flops' clock
+arrivals spread 0.82 ns against the 0.6 ns allowed, so neither level of the
+repaired RTL is signed off yet (its partition's sign-off run fails slack,
+clocks and electrical), and no project check has run on its layouts.
 
 **Release 1.0, the last signed-off design, is the RTL of commit `d05eb1e`.
 Both its levels are signed off from one clean `make -k
@@ -35,10 +36,8 @@ their whole sign-off run with SIGNOFF PASS, and every project script passes
 on these layouts (clock tree, flat timing, velocity loop, TopMetal2, scan
 shift, floorplan, pin table) except the rate switch with delays: no switch
 cuts a pulse, but the steady clock's phases fall up to 0.13 ns under the
-literal half period of 4.348 ns (Open items). RTL freeze is declared again
-at commit `d05eb1e`, the RTL that both sign-off runs read; later commits
-change the flow, the tests, the model and the documents, not the RTL.
-The release runs (`signoff run --release`) pass at both levels (29 and 31
+literal half period of 4.348 ns (Open items). Both sign-off runs read the
+RTL of commit `d05eb1e`. The release runs (`signoff run --release`) pass at both levels (29 and 31
 checks) on a build that the clean run repeated file for file, and `make
 handoff` writes the views of both levels from the clean run's sign-off runs
 (`doc/release_notes.rst`).
@@ -58,7 +57,8 @@ set) under which the tracking and bridge checks pass; no RTL changed for it.
 
 The layout figures are release 1.0's and do not hold for the repaired RTL,
 whose layout is open (row "Repaired RTL, partition setup"). The testbench,
-macro pin and mutant rows are the repaired RTL's (commit `689078d`).
+macro pin, coverage and mutant rows are the repaired RTL's, from the CI run
+of commit `9ad3c29` on a clean clone.
 Release 1.0's figures come from the clean run of commit `2737bbe`: the whole sign-off
 runs of both levels (`signoff run signoff/NAME.toml -D final=eco8 -j 8
 --record`, recorded in `runs/signoff.csv`) and the project scripts that
@@ -69,11 +69,11 @@ and directed checks). The run record is `runs/clean_signoff.rst`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Window replay, full speed and speed-matched | at most 1,100 core cycles from the last capture beat (from the flush window's end for a window that waits for one) | 1,078 and 1,078 (1,078 with gaps between windows) | testbench `workload`, `speed_matched`, `joins` |
-| Testbench on RTL | every run passes | 12 of 12 on `5103e6b`, the ring-reset runs chained into `speed_matched` and `config` (19 of 19 bench items) | sign-off `bench`, `--only` run |
+| Testbench on RTL | every run passes | 12 of 12, the ring-reset runs chained into `speed_matched` and `config` (19 of 19 bench items) | sign-off `bench` in CI |
 | Ring reset reversing a switch to `clk_slow`, every offset from 0 to 150 ns | every `det_clk` phase from one clock, every beat once | 151 resets, longest switch back 45.6 ns; release 1.0 fails (phases joined from both clocks) | testbench `ring_reset_switch` |
 | Ring resets during replays at `SLICE_TH` 50, `GAINS` 0x0520 | every window equal to the model at its starting configuration | 16 of 16; release 1.0 fails from the first window computed after a reset | testbench `ring_reset_config` |
 | Macro enable and write pins | driven by flops that a reset clears to 0, through AND and OR only | 18 of 18 macros; release 1.0 fails 20 pin classes | `tests/macro_pins/check_macro_pins.py` in CI |
-| Repaired RTL, partition setup after four ECO rounds | slack 0 | -0.380 ns on 77 endpoints (open) | `report_timing.tcl` on round four's routed database |
+| Repaired RTL, partition setup after five ECO rounds | slack 0 | -0.156 ns on 20 endpoints on the flow's extraction, -0.335 ns on 93 at sign-off; clock port skew 0.585 ns against 0.5 (open) | `report_timing.tcl` on round five's routed database; partition sign-off run, `-D final=eco5` |
 | Window joins | every tape position once and in order | 0 lost or repeated over 304 windows at +1/256, -1/256 and 0, counts 510 to 515 | `tests/check_window_join.py` |
 | Tracking, no track half a symbol off | none on any case | 0 of 2,240 track-windows under the start-up procedure (221 at the reset values) | `tests/check_tracking.py` |
 | Cold starts, no track off lock | none (the tracking check's criterion) | 7 of 6,144 track-windows off lock, all in window 0 of 96 random cold starts (1,986 at the reset values); open | `tests/check_cold_start.py` |
@@ -99,7 +99,7 @@ and directed checks). The run record is `runs/clean_signoff.rst`.
 | IR drop | 1.5% a level | 0.137% at the top, 0.065% in the partition | sign-off `ir` |
 | Slew, capacitance, fanout, DRC, LVS, antenna, routing, grid, crossings, equivalence, gate-level runs | clean or pass | all pass at both levels, 0 DRC markers, 24 of 24 gate-level runs | sign-off, both levels |
 | Antenna, stricter copy of the kit's deck on the top's merged GDS | no marker | one net over, 202.5 against 200, between two hold buffers of the top (open); 0 on the earlier layout of record, 1,576 there with the top's diodes deleted | `runs/antenna_strict.rst` |
-| Coverage and mutants | 90%; 85% of 30, 70% of 20 in control | pass on `5103e6b` (top configuration), survivors 11, 24, 97 and 101; release 1.0 passed at both levels (see Open items) | sign-off `coverage`, `mutants` |
+| Coverage and mutants | 90%; 85% of 30, 70% of 20 in control | pass on the repaired RTL (top configuration), survivors 11, 97 and 101; release 1.0 passed at both levels (see Open items) | sign-off `coverage`, `mutants` in CI |
 | Power, workload at the typical corner | | 67.9 mW a partition, 306.3 mW in all | sign-off `power` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels (28 and 30 checks) | whole sign-off runs |
 
@@ -107,11 +107,13 @@ and directed checks). The run record is `runs/clean_signoff.rst`.
 
 This section describes release 1.0's layouts, built by the eight ECO rounds
 of the Makefile at commit `daa6444`. For the repaired RTL the Makefile now
-lists four rounds: one and two as before, then two rounds of round eight's
+lists five rounds: one and two as before, then three rounds of round eight's
 steps (lead, spread bound, setup repair to 0.25 and 0.35 ns). They took
-setup from -0.629 ns at the base layout to -0.380 ns, on paths from one bit
+setup from -0.629 ns at the base layout to -0.156 ns, on paths from the bits
 of track 3's offset shift into its offsets, and each rerouting lost about
-0.28 ns of what its session read (`runs/rtl_repairs.rst`).
+0.28 ns of what its session read. Round five led one of those bits a
+second time, which spread the flops' clock arrivals to 0.82 ns, over the
+0.6 ns allowed (`runs/rtl_repairs.rst`).
 
 For release 1.0, `make -k signoff` built the partition from the RTL to GDS and takes it
 through eight ECO rounds on its routed database (`runs/partition_rebuild.rst`,
@@ -141,12 +143,16 @@ ends at +0.279 ns.
 ## Open items
 
 - The repaired RTL (`5103e6b`) is not laid out to sign-off. Its partition
-  misses setup by 0.380 ns after four ECO rounds, and the clock arrivals of
-  its flops span 0.659 ns in round four's session, over the 0.6 ns limit,
-  because round three led the pass control's `first` register for the
-  phase buffers' new enable decode. The top has only a prediction build on
-  round one's views. No sign-off, project check or rate switch with delays
-  has run on the repaired RTL's layouts.
+  misses setup by 0.156 ns after five ECO rounds, and the clock arrivals of
+  its flops span 0.82 ns in round five's session, over the 0.6 ns limit:
+  round three led the pass control's `first` register for the phase
+  buffers' new enable decode, and round five led track 3's offset shift a
+  second time. Its sign-off run on round five fails slack (-0.335 ns on
+  93 endpoints), clocks (port skew 0.585 ns against 0.5), electrical (5
+  slews up to 2.561 ns against 2.507) and record, and passes 26 checks,
+  equiv, rtl, gatesim, lvs and drc among them. The top has only a
+  prediction build on round one's views. No top sign-off, project check
+  or rate switch with delays has run on the repaired RTL's layouts.
 - Weaknesses of the new tests. On release 1.0 the switch test fails on the
   `det_clk` phase checks alone (2 to 6 of 151 resets a seed); no lost beat
   was seen there. A reset that falls exactly on a clock edge is ordered by
@@ -181,12 +187,18 @@ ends at +0.279 ns.
   The testbench runs every case at its own
   configuration, so no RTL run applies the procedure. Kept for tracking,
   `KI_SHIFT` 2 gives `offset_plus` 5 dropout flags far from any dropout.
-- Mutant survivors on the repaired RTL (top configuration, `--only` run):
-  11 inverts a bit of the lower neighbour's phase in track 0 of `u_part0`,
-  whose lower neighbour the top ties absent, so no port can show it; 24
-  (`KP_SHIFT` bit 2 in the configuration copy) has the new `gains_high`
-  windows in the `config` run, which no mutant run has tried yet; 97 and
-  101 are release 1.0's 98 and 103 below.
+- Mutant survivors on the repaired RTL (top configuration, CI run of
+  `9ad3c29`): 11 inverts a bit of the lower neighbour's phase in track 0 of
+  `u_part0`, whose lower neighbour the top ties absent, so no port can show
+  it, by reasoning; 97 and 101 are release 1.0's 98 and 103 below. The
+  partition's run on round five leaves 0, 24 and 100 (release 1.0's 0, 23
+  and 102 below), 22 (the phase buffers' read enable rising with a write,
+  which the testbench cannot see at the ports and no test yet covers) and
+  110 (the flop rows 512 to 514 never written, which no partition bench
+  run reaches). Survivor
+  24 of the first run on `5103e6b` (`KP_SHIFT` bit 2 stuck at 0 in the
+  configuration copy) is caught by the `config` run's new `gains_high`
+  windows. The prover of the survivors was stopped when memory ran out.
 - Mutant survivors of release 1.0. The partition's sign-off run leaves 0, 23
   (`saved_decision` never reset), 96 (a phase bank read during its writes)
   and 102 (saves on every forward tick); 23, 96 and 102 change no port by
@@ -231,7 +243,7 @@ sign-off of both levels.
 
 | Command | Result |
 |---|---|
-| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (about seven hours on 15 cores for release 1.0; on the repaired RTL the partition's sign-off fails setup at round four) |
+| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (about seven hours on 15 cores for release 1.0; on the repaired RTL the partition's sign-off fails at round five) |
 | `make handoff` | hand-off views of both levels from their sign-off runs, with a manifest (not committed) |
 | `make pin-table pin-order-check` | the top's pin table written from, and checked against, the final layout |
 | `make partition-eco partition-eco-views` | partition routed, its ECO rounds (`PARTITION_ECO_ROUNDS`), GDS and one timing view a corner |
