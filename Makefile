@@ -251,7 +251,10 @@ PARTITION_ECO_SETTINGS_eco4 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_
 # launched by track 3's offset-shift bit 0. Round five repeats its steps.
 # It led that bit a second time, to 0.82 ns before the latest flop in its
 # session against the 0.6 ns the clock tree allows, and its routed layout
-# reads -0.156 ns on 20 endpoints.
+# reads -0.156 ns on 20 endpoints. Its sign-off run fails setup by 0.335 ns,
+# the port skew limit and five slews, so this list does not yet close the
+# partition. The eight rounds that closed release 1.0's layout are in the
+# Makefile at commit daa6444.
 PARTITION_ECO_SETTINGS_eco5 = $(PARTITION_ECO_SETTINGS_eco4)
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
