@@ -1746,6 +1746,35 @@ module garua_tre_tb;
     check_register(AddrBeats, 16'(Rows), "BEATS when idle after HOLD is cleared");
   endtask
 
+  // The 515-beat window of long_window_even is replay 4 after a core reset, so it uses phase bank 0, while
+  // that of long_window uses bank 1. Its backward pass starts from row 514 of bank 0, and rows 510 to 514
+  // of every path are read while it is held.
+  task automatic hold_even_long_window();
+    scenario_t s;
+    int held;
+    int base;
+    s = load_scenario("long_window_even");
+    held = window_with_beats(s, Rows);
+    if (held < 0 || held % 2 != 0 || held + 1 >= s.det_windows) begin
+      fail("the long_window_even case has no even window of 515 beats with a window after it");
+      held = s.det_windows - 2;
+    end
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    base = windows_opened;
+
+    for (int w = 0; w < s.cap_windows; w++) void'(queue_window(s.cap_base + w));
+    expect_scenario(s, 0, s.det_windows);
+
+    wait (windows_opened == base + held + 2 && det_beat >= 20);
+    ring_write(AddrCtrl, CtrlHold);
+    check_register(AddrHeldWindow, 16'(held), "HELD_WINDOW of the even 515-beat window");
+    check_register(AddrBeats, 16'(Rows), "BEATS of the even 515-beat window");
+    for (int select = 0; select < 18; select++) read_path(s, held, select, Beats - 2, Rows - Beats + 2);
+    wait_windows(base + s.det_windows);
+    ring_write(AddrCtrl, 16'h0000);
+    check_register(AddrBeats, 16'(Rows), "BEATS when idle after HOLD is cleared");
+  endtask
+
   task automatic test_ring();
     scenario_t s;
     logic [15:0] value;
@@ -1791,6 +1820,7 @@ module garua_tre_tb;
     wait_windows(s.det_windows + 10);
 
     hold_long_window();
+    hold_even_long_window();
     $display("ring: %0d accesses, longest response %0d cycles after the data word", ring_accesses, ring_latency_max);
   endtask
 
