@@ -53,7 +53,7 @@ endef
 
 # Synthesis
 $(PARTITION_STAMPS)/synth: FORCE
-	$(call content_stamp,$(PARTITION_RTL) $(PARTITION_SDC) $(PARTITION_SETTINGS),$(PARTITION_RTL))
+	$(call content_stamp,$(PARTITION_RTL) $(PARTITION_SDC) $(PARTITION_SETTINGS) flow/tre_partition/keep_copies.tcl,$(PARTITION_RTL))
 
 $(PARTITION_RESULTS)/1_synth.odb: $(PARTITION_STAMPS)/synth
 	$(call partition_stage,partition-stage-synth)
@@ -65,7 +65,7 @@ partition-stage-synth:
 # Floorplan: size, ORFS floorplan with the scan swap, SRAM rows and pins, grid
 PARTITION_FLOORPLAN_INPUTS = $(PARTITION_RESULTS)/1_synth.odb $(PARTITION_RESULTS)/1_synth.sdc \
   flow/tre_partition/floorplan.py flow/tre_partition/pdn.tcl flow/common/scan_swap.tcl \
-  flow/common/make_tracks.tcl flow/common/fastroute.tcl $(PARTITION_SETTINGS)
+  flow/common/make_tracks.tcl flow/common/fastroute.tcl signoff/tre_partition.limits.toml $(PARTITION_SETTINGS)
 
 $(PARTITION_STAMPS)/floorplan: $(PARTITION_RESULTS)/1_synth.odb FORCE
 	$(call content_stamp,$(PARTITION_FLOORPLAN_INPUTS))
@@ -217,45 +217,47 @@ partition-final: $(PARTITION_RESULTS)/6_final.gds
 
 partition-views: $(PARTITION_VIEWS)
 
-# ECO: rounds on the routed block (flow/tre_partition/eco.tcl), each
-# repairing against the extracted parasitics at the corners' capacitance,
-# with new guides for the nets it touched and detailed routing from the
-# start. The first round reads base, each later one the round before it, and
-# the last round's GDS and views are the partition's final ones. Every round
-# buffers the SRAM outputs whose load is above 90% of their limit, since each
-# new routing can leave one a few tenths of a fF over it. A round finds its
-# targets from the paths of the database it reads. The clock steps of
-# flow/tre_partition/eco_clock.tcl (launch lead, wire split, capture lag) run
-# only in a round that sets them.
-PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4 eco5
-PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.08 \
-  ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064
+# ECO: rounds on the routed block (flow/tre_partition/eco.tcl). Each round
+# reads sign-off's extraction of the layout before it (partition_spef below),
+# so that its session starts at sign-off's slack, repairs setup by sizing
+# alone, and keeps the wires of every net that it does not touch, so that the
+# routed layout keeps what the session reads. The first round reads base,
+# each later one the round before it, and the last round's GDS and views are
+# the partition's final ones. Every round buffers the SRAM outputs whose load
+# is above 90% of their limit, and finds its targets from the paths of the
+# database it reads.
+#
+# The clock steps of flow/tre_partition/eco_clock.tcl and eco_skew.tcl: the
+# SRAM clock pins move to 0.3 ns ahead of the mean flop arrival, a clock pin
+# further than 500 um from its driver gets a buffer halfway, each register
+# that launches a failing path and keeps 0.4 ns at its own D pin is clocked
+# 0.3 ns earlier, each failing endpoint whose own paths keep 0.3 ns is
+# clocked one buffer later, and flops that end up more than 0.54 ns before
+# the latest flop move back onto a leaf of their own tree (the partition's
+# skew limit is 0.6 ns). Slews are held to 2.3 ns, loads are checked with
+# scan_en free, and setup is repaired to 0.1 ns.
+PARTITION_ECO_ROUNDS = eco eco2 eco3 eco4
+PARTITION_ECO_SETTINGS = ECO_SRAM_LEAD=0.3 ECO_HOLD_MARGIN=0.08 ECO_SRAM_CAP_MARGIN=0.9 ECO_SRAM_CAP_LIMIT=0.064 \
+  ECO_KEEP_WIRES=1 ECO_SKIP_PIN_SWAP=1 ECO_CLOCK_SPLIT_UM=500 \
+  ECO_LAUNCH_LEAD=0.3 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.1 \
+  ECO_CAPTURE_LAG_BELOW=0.05 ECO_CAPTURE_OUT_SLACK=0.3 ECO_CAPTURE_LAG_CELL=sg13g2_buf_4 \
+  ECO_SKEW_GOAL=0.54 ECO_SKEW_REHOME_UM=150 ECO_SKEW_SLACK=0.05 \
+  ECO_MAX_SLEW=2.3 ECO_SCAN_LOADS=1 ECO_SETUP_MARGIN=0.1
 PARTITION_ECO_SETTINGS_eco =
-PARTITION_ECO_SETTINGS_eco2 = ECO_CLOCK_SPLIT_UM=500
-# The offset updates miss setup after two rounds, launched by the per-track
-# configuration and the phases. Round three leads every register that
-# launches a failing path by up to 0.4 ns, keeps the flops' clock arrivals
-# within 0.52 ns with 0.15 ns kept on the paths it shortens, holds slews to
-# 2.3 ns, repairs setup to 0.25 ns, since each rerouting and sign-off's
-# extraction cost 0.1 to 0.2 ns of what the session reads, and checks loads
-# with scan_en free.
-PARTITION_ECO_SETTINGS_eco3 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
-  ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.15 ECO_MAX_SLEW=2.3 ECO_SETUP_MARGIN=0.25 ECO_SCAN_LOADS=1
-# Round three read -0.245 ns in its session and -0.528 ns on its routed
-# layout, on 105 offset-update endpoints all launched by one bit of track
-# 3's offset shift. Round four leads it in the same way and repairs setup to
-# 0.35 ns, since the rerouting cost 0.28 ns in each round so far.
-PARTITION_ECO_SETTINGS_eco4 = ECO_LAUNCH_LEAD=0.4 ECO_LAUNCH_PATHS=1 ECO_LAUNCH_MARGIN=0.3 \
-  ECO_SKEW_GOAL=0.52 ECO_SKEW_SLACK=0.15 ECO_MAX_SLEW=2.3 ECO_SETUP_MARGIN=0.35 ECO_SCAN_LOADS=1
-# Round four read -0.380 ns on its routed layout, 77 endpoints, now all
-# launched by track 3's offset-shift bit 0. Round five repeats its steps.
-# It led that bit a second time, to 0.82 ns before the latest flop in its
-# session against the 0.6 ns the clock tree allows, and its routed layout
-# reads -0.156 ns on 20 endpoints. Its sign-off run fails setup by 0.335 ns,
-# the port skew limit and five slews, so this list does not yet close the
-# partition. The eight rounds that closed release 1.0's layout are in the
-# Makefile at commit daa6444.
-PARTITION_ECO_SETTINGS_eco5 = $(PARTITION_ECO_SETTINGS_eco4)
+PARTITION_ECO_SETTINGS_eco2 =
+# Round two's layout read one SRAM data input 5 ps over its slew limit at
+# sign-off's extraction; round three also sizes up the driver of every SRAM
+# input slower than 0.54 ns.
+PARTITION_ECO_SETTINGS_eco3 = ECO_SRAM_SLEW=0.54
+# Round three sized up a driver of another SRAM data input, and the hold
+# repair then put a delay cell on that pin's 300 um wire (0.75 ns of slew at
+# sign-off's extraction, since the session had no wire for it); round four
+# buffers that cell's output in the same way.
+PARTITION_ECO_SETTINGS_eco4 = ECO_SRAM_SLEW=0.54
+PARTITION_ECO_SIGNOFF_SPEF_eco = 1
+PARTITION_ECO_SIGNOFF_SPEF_eco2 = 1
+PARTITION_ECO_SIGNOFF_SPEF_eco3 = 1
+PARTITION_ECO_SIGNOFF_SPEF_eco4 = 1
 PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)
@@ -277,10 +279,11 @@ PARTITION_ECO_VIEWS = $(PARTITION_ECO_RESULTS)/tre_partition.lef \
 # One round: $(1) target variant, $(2) source variant, $(3) settings of
 # this round alone
 define partition_eco_round
-$(PARTITION_WORK)/stamps/$(1)/eco: $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.gds FORCE
+$(PARTITION_WORK)/stamps/$(1)/eco: $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.gds FORCE \
+    $(if $(PARTITION_ECO_SIGNOFF_SPEF_$(1)),$(PARTITION_WORK)/spef/$(2)/parasitics/slow_1p08V_125C.spef)
 	$$(call content_stamp,$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.odb \
 	  $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2)/6_final.spef \
-	  flow/tre_partition/eco.tcl flow/tre_partition/eco_clock.tcl flow/tre_partition/eco_skew.tcl flow/common/fastroute.tcl $$(PARTITION_ROUTE_SETTINGS),$(PARTITION_ECO_SETTINGS)$(if $(3), $(3)))
+	  flow/tre_partition/eco.tcl flow/tre_partition/eco_clock.tcl flow/tre_partition/eco_skew.tcl flow/common/fastroute.tcl $$(PARTITION_ROUTE_SETTINGS),$(PARTITION_ECO_SETTINGS)$(if $(3), $(3))$(if $(PARTITION_ECO_SIGNOFF_SPEF_$(1)), signoff-spef))
 
 $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/6_final.gds: $(PARTITION_WORK)/stamps/$(1)/eco
 	flock $(PARTITION_WORK)/$(1).lock sh -c '[ $$@ -nt $$< ] || $$(MAKE) --no-print-directory partition-stage-$(1)'
@@ -289,7 +292,7 @@ partition-stage-$(1):
 	mkdir -p $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1) $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(1)
 	rm -f $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/[4-5]_* \
 	  $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/6_1_* $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(1)/eco_*.spef
-	$$(call partition_eco_make,$(1),$(2),$(3)) run RUN_SCRIPT=$(PARTITION_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_1_eco > /dev/null 2>&1; \
+	$$(call partition_eco_make,$(1),$(2),$(3) $(if $(PARTITION_ECO_SIGNOFF_SPEF_$(1)),ECO_SPEF_DIR=$(PARTITION_WORK)/spef/$(2)/parasitics)) run RUN_SCRIPT=$(PARTITION_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_1_eco > /dev/null 2>&1; \
 	  grep -h "^partition eco" $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(1)/5_1_eco.log; \
 	  grep -q "^partition eco: done" $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(1)/5_1_eco.log
 	$$(call partition_eco_make,$(1),$(2),$(3)) NUM_CORES=8 do-5_2_route
@@ -299,6 +302,15 @@ partition-stage-$(1):
 .PHONY: partition-stage-$(1)
 endef
 PARTITION_ECO_INDEX = $(shell seq $(words $(PARTITION_ECO_ROUNDS)))
+
+# Sign-off's extraction of a round (its parasitics check alone, in a folder
+# of its own), which the next round reads where it sets
+# PARTITION_ECO_SIGNOFF_SPEF_<round>. The extraction is the same for every
+# corner.
+$(PARTITION_WORK)/spef/%/parasitics/slow_1p08V_125C.spef: $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/%/6_final.gds
+	signoff run signoff/tre_partition.toml -D final=$* --only parasitics -j 4 --out $(PARTITION_WORK)/spef/$* \
+	  > $(PARTITION_WORK)/spef/$*.log 2>&1; tail -1 $(PARTITION_WORK)/spef/$*.log
+	test -s $@ && test -s $(PARTITION_WORK)/spef/$*/parasitics/fast_1p32V_m40C.spef
 $(foreach i,$(PARTITION_ECO_INDEX),$(eval $(call partition_eco_round,$(word $(i),$(PARTITION_ECO_ROUNDS)),$(word $(i),base $(PARTITION_ECO_ROUNDS)),$(PARTITION_ECO_SETTINGS_$(word $(i),$(PARTITION_ECO_ROUNDS))))))
 
 $(PARTITION_ECO_VIEWS) &: $(PARTITION_ECO_RESULTS)/6_final.gds flow/tre_partition/views.tcl

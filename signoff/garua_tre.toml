@@ -5,7 +5,7 @@ patience = 6
 # The partition's last ECO round (PARTITION_ECO_ROUNDS in the Makefile, which
 # passes it to every run it starts)
 [vars]
-final = "eco5"
+final = "eco4"
 
 [files]
 synth = "build/garua_tre/results/ihp-sg13g2/garua_tre/base/1_2_yosys.v"

@@ -5,7 +5,7 @@ patience = 3
 # The partition's last ECO round (PARTITION_ECO_ROUNDS in the Makefile, which
 # passes it to every run it starts)
 [vars]
-final = "eco5"
+final = "eco4"
 
 [files]
 # Synthesis from the base flow; the layout after its last ECO round

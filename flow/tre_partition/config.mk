@@ -14,6 +14,7 @@ export VERILOG_FILES = $(PARTITION_SOURCES)
 export SDC_FILE = $(GARUA_ROOT)/constraints/tre_partition/full_speed.sdc
 export FLOW_SDC = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 8696
+export SYNTH_CANONICALIZE_TCL = $(PARTITION_FLOW)/keep_copies.tcl
 
 # Floorplan
 # floorplan.py sizes the die from the first synthesis and writes the areas.

@@ -1,18 +1,17 @@
 # Timing and electrical ECO on the routed tre_partition
 #
-# Reads the routed base database with its extracted parasitics, moves the
-# SRAM clock pins ahead of the flops, sizes drivers for slew, load and setup,
-# adds hold delay cells and legalizes only what changed. Only the touched
-# nets are routed globally again; detailed routing then starts afresh.
+# Reads a routed database with its extracted parasitics, moves the SRAM clock
+# pins ahead of the flops, runs the clock steps that the round sets, sizes
+# drivers for slew, load and setup, adds hold delay cells and legalizes only
+# what changed. Only the touched nets get new guides. With ECO_KEEP_WIRES
+# set, every other net keeps its wire; otherwise detailed routing starts
+# afresh.
 #
-# Parasitics: the routed block's extraction (6_final.spef, the kit's OpenRCX
-# rules) at the typical interconnect, with wire capacitance scaled by 1.12
-# for the slow corner and 0.88 for the fast one. The flow's own report on the
-# unscaled extraction read setup 0.35 ns better than the sign-off run of the
-# same database, which is the 12% of wire capacitance at the slow corner.
-# Sizing keeps every net, so the extraction stays valid; buffers that the
-# repair would add have no wire here, so only hold delay cells, SRAM pin
-# buffers and resized drivers go in.
+# Parasitics: sign-off's extraction of the database (ECO_SPEF_DIR), or else
+# the flow's own (6_final.spef) with wire capacitance scaled by 1.12 for the
+# slow corner and 0.88 for the fast one. Sizing keeps every net, so the
+# extraction stays valid; buffers that the repair would add have no wire
+# here, so only hold delay cells, SRAM pin buffers and resized drivers go in.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -49,9 +48,44 @@ proc scaled_spef {source target scale} {
   close $out
   if {!$done} { error "partition eco: no C_UNIT line in $source" }
 }
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  scaled_spef $base/6_final.spef $::env(RESULTS_DIR)/eco_$corner.spef $scale
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+# With ECO_SPEF_DIR set, the session reads the extraction of the sign-off
+# run instead (its parasitics folder: one extraction, written once for each
+# corner), so that it starts from the slack that sign-off reads; the flow's
+# own extraction read 0.18 ns better than sign-off on the same database.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    set path $spef_dir/$file
+    if {![file exists $path]} { error "partition eco: no sign-off extraction $path" }
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
+    if {$divider eq ""} { error "partition eco: no DIVIDER line in $path" }
+    sta::set_path_divider $divider
+    read_spef -corner $corner $path
+    sta::set_path_divider /
+    puts "partition eco: $corner parasitics from $path"
+  }
+} else {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    scaled_spef $base/6_final.spef $::env(RESULTS_DIR)/eco_$corner.spef $scale
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+  }
+}
+
+# Connections of every signal net before the edits, so that a net whose pins
+# change is routed again even where no cell on it moved (a clock pin moved to
+# another net, a buffer taken out).
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set net_pins_before [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+  dict set net_pins_before [$net getName] [eco_net_pins $net]
 }
 
 proc eco_report {label} {
@@ -219,6 +253,22 @@ proc electrical_drivers {} {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] == 1} { dict set drivers [get_full_name $driver] [get_full_name $net] }
   }
+  # With ECO_SRAM_SLEW set, an SRAM input slower than that (ns) counts as a
+  # miss too: a routed layout read an A_DIN pin 5 ps over the view's 0.6 ns
+  # that its session had read just under it.
+  if {[info exists ::env(ECO_SRAM_SLEW)] && $::env(ECO_SRAM_SLEW) ne ""} {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~RM_*"] -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $::env(ECO_SRAM_SLEW)} { continue }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} { continue }
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] == 1} {
+        puts "partition eco electrical: [get_full_name $pin] slew [format %.3f $slew] ns, over $::env(ECO_SRAM_SLEW)"
+        dict set drivers [get_full_name $driver] [get_full_name $net]
+      }
+    }
+  }
   return $drivers
 }
 
@@ -303,14 +353,20 @@ puts "partition eco electrical: $sized drivers sized up, $pin_buffers pin buffer
 # Setup by sizing and pin swaps, hold with delay cells (scan_en freed as at
 # the clock tree, so that shift paths get hold repair too), then setup again
 # for what the hold cells cost
+# A pin swap moves a net to a pin that its extracted network does not hold,
+# and the timer then reads the swapped arc with no wire: a session on
+# sign-off's extraction gained 0.35 ns by swaps that its routed layout did not
+# keep. With ECO_SKIP_PIN_SWAP set, setup is repaired by sizing alone.
+set setup_skips {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+if {[info exists ::env(ECO_SKIP_PIN_SWAP)] && $::env(ECO_SKIP_PIN_SWAP) eq "1"} {
+  lappend setup_skips -skip_pin_swap
+}
 proc eco_repair_timing {} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$::setup_skips -verbose
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$::setup_skips -verbose
 }
 eco_repair_timing
 
@@ -366,17 +422,28 @@ puts "partition eco: $added cells added, $changed resized or moved"
 global_route -end_incremental
 puts "partition eco: [dict size $touched] nets with new guides"
 
-# Every signal wire goes, and detailed routing starts again from the guides.
+# With ECO_KEEP_WIRES set, only the wires of nets whose pins changed or
+# whose cells moved or were resized go, and every other net keeps the wire
+# that the extraction read. Otherwise every signal wire goes, and detailed
+# routing starts again from the guides: each such round lost 0.1 to 0.3 ns
+# of the setup slack that its session read.
+set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES) eq "1"}]
 set cleared 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+  if {$wire eq "NULL"} { continue }
+  set name [$net getName]
+  if {$keep_wires && ![dict exists $touched $name] && [dict exists $net_pins_before $name]
+      && [dict get $net_pins_before $name] eq [eco_net_pins $net]} {
+    incr kept
+    continue
   }
+  odb::dbWire_destroy $wire
+  incr cleared
 }
-puts "partition eco: $cleared signal wires removed"
+puts "partition eco: $cleared signal wires removed, $kept kept"
 
 source $::env(GARUA_ROOT)/flow/tre_partition/rename_scan.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

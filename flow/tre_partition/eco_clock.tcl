@@ -1,5 +1,4 @@
-# Useful skew and clock wire splits for the third and fourth ECO rounds on
-# tre_partition
+# Useful skew and clock wire splits for the ECO rounds on tre_partition
 #
 # Sourced by eco.tcl when ECO_LAUNCH_LEAD or ECO_CAPTURE_LAG_BELOW is set,
 # after the SRAM clock lead and before the repair. Each step runs only with
@@ -8,9 +7,7 @@
 #
 # Launch lead. The registers that launch ECO_LAUNCH_PATHS or more of the
 # failing setup paths, and that keep ECO_LAUNCH_LEAD plus ECO_LAUNCH_MARGIN
-# of setup slack at their own D pins, are clocked earlier. In the first
-# layout these were two partition-wide registers of the phase loop's offset
-# update. Each group of at most 8 of their flops gets a clock buffer of its
+# of setup slack at their own D pins, are clocked earlier. Each group of at most 8 of their flops gets a clock buffer of its
 # own, placed at the group's centroid and driven from the net up its tree
 # whose arrival is ECO_LAUNCH_LEAD ahead of the flops less one buffer. The
 # fanout limit of 8 holds on every net touched. Earlier launch worsens hold
@@ -21,9 +18,7 @@
 # driver gets a buffer halfway along, so that neither half of the wire sees
 # the slew of the whole.
 #
-# Capture lag. After the third round 16 offset-update endpoints of one track
-# still missed by up to 0.06 ns, their flops clocked 0.09 ns before the
-# latest flop of the partition. Each flop whose D pin has less than
+# Capture lag. Each flop whose D pin has less than
 # ECO_CAPTURE_LAG_BELOW of setup slack, and whose own paths have at least
 # ECO_CAPTURE_OUT_SLACK, moves behind one ECO_CAPTURE_LAG_CELL buffer hung on
 # its clock net (one buffer for the flops of a net). Its hold is repaired

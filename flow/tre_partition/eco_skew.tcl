@@ -1,8 +1,8 @@
 # Skew bound on tre_partition, sourced by eco.tcl when ECO_SKEW_GOAL is set
 #
-# The leads and lags of rounds three to six left the flops' clock arrivals
-# 0.76 ns apart at the slow corner, against 0.6 ns in a partition. The
-# earliest flops' launch buffers are made weaker and the latest flops' lag
+# Leads and lags spread the flops' clock arrivals, and a partition allows
+# 0.6 ns at the slow corner. After the rehome step below, the earliest
+# flops' launch buffers are made weaker and the latest flops' lag
 # buffers stronger, or taken out, one step at a time, until the spread is
 # within ECO_SKEW_GOAL. A step is kept only while the paths that it shortens
 # keep ECO_SKEW_SLACK of setup slack: launched paths for a later launch,
@@ -53,6 +53,109 @@ proc eco_capture_slack {flops} {
     }
   }
   return $worst
+}
+
+# Rehome, once a round, with ECO_SKEW_REHOME_UM set. A flop clocked more
+# than the goal before the latest flop moves to a leaf net of its own clock
+# tree (the nets below the same clock gate or port) whose driver lies within
+# ECO_SKEW_REHOME_UM and arrives nearest 0.05 ns after the bound, where a
+# leaf has room under the fanout limit of 8. A launch buffer left without a
+# load goes. This undoes a lead that weakening cannot undo, since a launch
+# buffer hangs from a net above the flop's own leaf; the paths that the flop
+# launches lose what the lead gave them, and the setup repair that follows
+# takes them up.
+proc eco_clock_root {net} {
+  set chain [eco_clock_chain_nets $net]
+  return [get_full_name [lindex $chain end]]
+}
+proc eco_clock_chain_nets {net} {
+  set chain [list $net]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} { break }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { break }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { break }
+    set net [get_nets [[$input getNet] getName]]
+    lappend chain $net
+  }
+  return $chain
+}
+set rehome_um [eco_setting ECO_SKEW_REHOME_UM]
+if {$rehome_um ne "" && ![info exists ::eco_rehomed]} {
+  set ::eco_rehomed 1
+  set rows [eco_flop_arrivals]
+  set latest [lindex $rows end 1]
+  set bound [expr {$latest - $skew_goal}]
+  set target [expr {$bound + 0.05}]
+  set early {}
+  foreach row $rows {
+    if {[lindex $row 1] >= $bound} { break }
+    lappend early [lindex $row 0]
+  }
+  # Leaf nets: those that clock a core_clk flop, each with its driver's
+  # arrival, location, load count and tree root.
+  set leaves [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[dict exists $leaves $name]} { continue }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} { continue }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+    dict set leaves $name [list [eco_clock_arrival $driver] [eco_pin_location $driver] \
+      [llength [get_pins -of_objects $net -filter "direction==input"]] [eco_clock_root $net]]
+  }
+  set rehomed 0
+  foreach pin_name $early {
+    set pin [get_pins $pin_name]
+    set old_net [get_nets -of_objects $pin]
+    set root [eco_clock_root $old_net]
+    lassign [eco_pin_location $pin] px py
+    set best ""
+    set best_error 1e9
+    dict for {name entry} $leaves {
+      lassign $entry arrival location loads leaf_root
+      if {$leaf_root ne $root || $loads >= 8 || $arrival < $bound + 0.02 || $arrival > $latest} { continue }
+      lassign $location dx dy
+      if {abs($px - $dx) + abs($py - $dy) > $rehome_um} { continue }
+      if {abs($arrival - $target) < $best_error} {
+        set best_error [expr {abs($arrival - $target)}]
+        set best $name
+      }
+    }
+    set before_arrival [eco_clock_arrival $pin]
+    if {$best eq ""} {
+      puts "partition eco rehome: $pin_name at [format %.3f $before_arrival] ns has no leaf within $rehome_um um, left"
+      continue
+    }
+    set old_db [sta::sta_to_db_net $old_net]
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net [get_nets $best]]
+    lappend clock_nets [sta::sta_to_db_net [get_nets $best]]
+    dict set leaves $best [lreplace [dict get $leaves $best] 2 2 [expr {[lindex [dict get $leaves $best] 2] + 1}]]
+    # A launch buffer left with no load goes, and its input net is routed
+    # again.
+    set gone ""
+    if {[llength [$old_db getITerms]] == 1} {
+      set driver_iterm [lindex [$old_db getITerms] 0]
+      set driver_inst [$driver_iterm getInst]
+      if {[string match eco_launch_clkbuf_* [$driver_inst getName]]} {
+        set gone [$driver_inst getName]
+        set input_net [[$driver_inst findITerm A] getNet]
+        odb::dbInst_destroy $driver_inst
+        odb::dbNet_destroy $old_db
+        lappend clock_nets $input_net
+      }
+    }
+    if {$gone eq ""} { lappend clock_nets $old_db }
+    puts "partition eco rehome: $pin_name from [format %.3f $before_arrival] ns to $best ([format %.3f [eco_clock_arrival [get_pins $pin_name]]] ns)[expr {$gone ne "" ? ", $gone removed" : ""}]"
+    incr rehomed
+  }
+  puts "partition eco rehome: $rehomed of [llength $early] flops before [format %.3f $bound] ns moved"
 }
 
 set settled {}
