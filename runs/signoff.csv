@@ -18,15 +18,15 @@ garua_tre,wire_length_um,2.93931e+06
 tre_partition,bench_window_cycles,1078
 tre_partition,bench_window_cycles_gaps,1078
 tre_partition,bench_window_cycles_slow,1078
-tre_partition,cell_area_um2,852989
+tre_partition,cell_area_um2,872017
 tre_partition,core_area_um2,2.08933e+06
 tre_partition,die_area_um2,2.15267e+06
 tre_partition,excepted_endpoints,0
 tre_partition,exceptions,5
-tre_partition,hold_slack_ns,0.073503
+tre_partition,hold_slack_ns,0.076469
 tre_partition,period_ns,8.696
-tre_partition,power_mw,67.9361
-tre_partition,setup_slack_ns,0.038588
-tre_partition,synth_cells,101905
-tre_partition,timed_endpoints,35404
-tre_partition,wire_length_um,2.77735e+06
+tre_partition,power_mw,66.9765
+tre_partition,setup_slack_ns,0.065455
+tre_partition,synth_cells,103320
+tre_partition,timed_endpoints,36464
+tre_partition,wire_length_um,2.76275e+06
