@@ -42,6 +42,7 @@ source $::env(GARUA_ROOT)/constraints/garua_tre/full_speed.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 
+
 proc final_report {label} {
   puts "top final eco $label:"
   report_worst_slack -max -digits 3
@@ -98,6 +99,29 @@ proc larger_cell {master} {
   return $best
 }
 
+# Load margin
+# This routing moves loads by a few fF: on the repaired RTL's views a buf_8
+# net came out at 602 fF against 600. With ECO_FINAL_CAP_LIMIT set, the
+# output of every cell that has a larger size is held to that load (pF)
+# while drivers are sized, where it is below Liberty's limit, and a cell
+# sized to the largest drive goes back to Liberty's. The misses left at the
+# end are judged at Liberty's limits alone.
+set margin_pins {}
+if {[info exists ::env(ECO_FINAL_CAP_LIMIT)] && $::env(ECO_FINAL_CAP_LIMIT) ne ""} {
+  set sizable {}
+  foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {![dict exists $sizable $master]} {
+      dict set sizable $master [expr {[string match sg13g2_* $master] && [larger_cell $master] ne ""}]
+    }
+    if {[dict get $sizable $master]} {
+      lappend margin_pins {*}[get_pins -of_objects $cell -filter "direction==output"]
+    }
+  }
+  set_max_capacitance $::env(ECO_FINAL_CAP_LIMIT) $margin_pins
+  puts "top final eco: [llength $margin_pins] sizable outputs held to $::env(ECO_FINAL_CAP_LIMIT) pF"
+}
+
 remove_fillers
 source $::env(GARUA_ROOT)/flow/common/fastroute.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
@@ -106,6 +130,22 @@ global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set net_pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    dict set net_pins_before [$net getName] [net_pins $net]
+  }
 }
 # A partition output has no larger size, so a buffer goes beside its pin
 # and takes the net's loads, as in the ECO. On round one's views the link
@@ -272,6 +312,9 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5
 puts [format "top final eco: %d stages sized for setup, worst register setup at the slow corner %.3f ns" $setup_sized $worst_setup]
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 
+if {[llength $margin_pins]} {
+  set_max_capacitance 1000 $margin_pins
+}
 if {[llength [miss_drivers]]} {
   error "top final eco: slew or load misses left after sizing"
 }
@@ -304,19 +347,44 @@ foreach inst [$block getInsts] {
 puts "top final eco: $sized drivers sized for slew and load, $setup_sized for setup, $touched cells resized or moved"
 global_route -end_incremental
 
-# Every signal wire goes, and detailed routing starts again from the guides.
+# With ECO_FINAL_KEEP_WIRES set, only the nets whose pins changed or whose
+# cells moved or were resized lose their wires, so every other net keeps the
+# load that this session read (a full routing again left a buf_8 net at
+# 602 fF against 600). Otherwise every signal wire goes, and detailed routing
+# starts again from the guides.
+set keep_wires [expr {[info exists ::env(ECO_FINAL_KEEP_WIRES)] && $::env(ECO_FINAL_KEEP_WIRES) eq "1"}]
+set moved_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set moved_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
 set cleared 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr cleared
+  if {$wire eq "NULL"} {
+    continue
   }
+  set name [$net getName]
+  if {$keep_wires && ![dict exists $moved_nets $name] && [dict exists $net_pins_before $name]
+      && [dict get $net_pins_before $name] eq [net_pins $net]} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy $wire
+  incr cleared
 }
-puts "top final eco: $cleared signal wires removed"
+puts "top final eco: $cleared signal wires removed, $kept kept"
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
