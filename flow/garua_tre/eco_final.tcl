@@ -375,9 +375,12 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
+  # The router does not take back a kept wire of a non-default rule whole
+  # (three nets of the clock trunk came out open at sign-off), so the
+  # trunk is always routed again.
   set name [$net getName]
   if {$keep_wires && ![dict exists $moved_nets $name] && [dict exists $net_pins_before $name]
-      && [dict get $net_pins_before $name] eq [net_pins $net]} {
+      && [dict get $net_pins_before $name] eq [net_pins $net] && [$net getNonDefaultRule] eq "NULL"} {
     incr kept
     continue
   }
