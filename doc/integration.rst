@@ -24,8 +24,10 @@ SIGNOFF PASS on the same databases, with 29 checks for the partition and
 31 checks for the top. The RTL is that of commit d05eb1e. These notes
 describe the RTL of commit 5103e6b, which repairs three faults of that RTL
 (the clock switch's busy flags, the core's configuration copy and a flop
-for every macro enable), but no layout of it is signed off yet, so its
-measured figures will differ from those given here.
+for every macro enable). Its layouts are signed off at both levels, with
+the same outlines, pins and keep-outs, and the README's targets table gives
+their figures. The measured timing, clock and power figures below are
+still release 1.0's and have not been taken again from the new layouts.
 
 The project's own checks pass on the same layouts: clock tree, flat timing
 across both levels, velocity loop latency (8 stages), TopMetal2 spacing,

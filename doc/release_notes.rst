@@ -15,8 +15,9 @@ Three faults of release 1.0 were found later with legal input: a ring
 reset that reverses a switch to ``clk_slow`` can open both clock gates, a
 ring reset during a replay changes the configuration of the window in
 replay, and a reset assertion can pulse the enable of an SRAM that must not
-be written. Commit 5103e6b repairs them, but its layouts are not yet signed
-off, so no release holds the repairs.
+be written. Commit 5103e6b repairs them, and its layouts are signed off at
+both levels, but no release has been cut from them, so no release holds the
+repairs.
 
 Contents
 --------

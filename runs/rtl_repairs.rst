@@ -162,9 +162,10 @@ phase buffers' read enable, which then rises with a write), 24
 What was not run
 ----------------
 
-No top sign-off, project check on a layout or rate switch with delays ran
-on the repaired RTL. The layouts and figures of release 1.0 (RTL d05eb1e,
-the clean run of commit 2737bbe) are the ones signed off.
+None of these runs led to a signed-off layout. The layout that closes, with
+its sign-off runs and project checks, is recorded in
+``runs/repaired_layout.rst``; the round list of this record is in the
+Makefile at commit 9f76908.
 
 .. figure:: tre_partition_repaired.png
 

@@ -319,10 +319,37 @@ One line per run that decided something. Times are at the slow corner in
      - 0
      - 0 router violations
      - final ECO buffers ``u_part1``'s ``nbr_lo_out[10]``
+   * - repaired RTL, second base flow (per-track copies kept)
+     - partition, d335609
+     - GDS
+     - -0.920 at sign-off's extraction (-0.611 on the flow's)
+     - -55.2
+     - -0.211 slow
+     -
+     - 0 router violations
+     - 49,921 logic cells, 53.1% starting utilization, 46 min
+   * - repaired RTL, ECO rounds one to four on sign-off's extraction, kept wires
+     - partition, 8fb9f3e
+     - round four, GDS and whole sign-off run
+     - +0.065
+     - 0
+     - +0.076 fast
+     -
+     - 0 DRC markers
+     - rounds -0.024, +0.051, +0.050, +0.065; SIGNOFF PASS, 29 checks
+   * - repaired RTL, top on round four's views, final ECO with kept wires
+     - top, e36ec1c
+     - GDS and whole sign-off run
+     - +0.432
+     - 0
+     - +0.040 fast
+     -
+     - 0 DRC markers
+     - SIGNOFF PASS, 30 checks; block-wide clock skew 0.897 ns against 0.8 (clock-tree check fails)
 
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst``,
 ``top_closure.rst``, ``partition_rebuild.rst``, ``skew_closure.rst``,
-``clean_rebuild.rst``, ``antenna_strict.rst``, ``clean_signoff.rst`` and
-``rtl_repairs.rst``.
+``clean_rebuild.rst``, ``antenna_strict.rst``, ``clean_signoff.rst``,
+``rtl_repairs.rst`` and ``repaired_layout.rst``.
