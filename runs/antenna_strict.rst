@@ -51,3 +51,26 @@ kit's deck, which counts the driver's diffusion as protection, passes it
 (sign-off's ``antenna`` check passes at both levels). It is listed as open:
 an ECO would put a diode beside ``hold12323`` or split the Metal3 run. The
 partition's own GDS was checked only as part of the merged top.
+
+Repaired RTL's top
+------------------
+
+The same copy of the deck on the top GDS of the repaired RTL's layouts
+(``6_final.gds`` of the top signed off with the partition's round four,
+8 threads, 30.7 minutes) flags 6 gates, two on each of three nets, with no
+diode on the net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate at, um
+     - Cumulative ratio (limit 200)
+   * - (769.58, 1493.69) and (769.58, 1495.66)
+     - 202.0 (Metal3 181.7)
+   * - (910.70, 1467.45) and (910.70, 1469.41)
+     - 201.9 (Metal3 125.4, Metal4 70.6)
+   * - (211.06, 1045.73) and (211.95, 1044.00)
+     - 201.3 (Metal4 196.7)
+
+Sign-off's antenna check passes the same GDS. The nets were not identified
+and no diode was added; the item stays open.

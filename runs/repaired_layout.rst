@@ -191,7 +191,9 @@ The clock-tree check's block-wide skew is 0.897 ns against 0.8 (slow, in
 every mode): the velocity SRAMs' clock pins arrive at 3.463 and 3.525 ns
 and the top's latest registers at 4.361 ns, while each partition's skew is
 0.529 ns. The rate switch with delays cuts no pulse, and its steady phases
-stay a few ps under 4.348 ns as in release 1.0 (a listed miss).
+stay a few ps under 4.348 ns as in release 1.0 (a listed miss). The
+stricter antenna deck flags 6 gates on three nets of the top at ratios of
+201.3 to 202.0 against 200 (``runs/antenna_strict.rst``).
 
 What was not run
 ----------------
@@ -200,6 +202,5 @@ No sweep of the rounds' settings was made; the lead, lag and spread
 settings are release 1.0's, with the spread goal at 0.54 ns. Round two's
 whole sign-off run (``-D final=eco2 -j 6``, not recorded) passed every
 check except electrical (the SRAM input above) and record (new figures).
-No clean ``make -k signoff`` of this flow has run, the stricter antenna
-deck has not run on these layouts, and no release run (``--release``) or
+No clean ``make -k signoff`` of this flow has run, and no release run (``--release``) or
 hand-off was made from them. The top's skew was not repaired.

@@ -95,7 +95,7 @@ layouts and sign-off folders. The model rows are from the CI run of commit
 | Floorplan, TopMetal2 spacing, pin table | held on the final layouts | 33 floorplan checks pass (utilization reported, 62.6% after routing), TopMetal2 pass, 495 pins as in `doc/garua_tre_pins.csv` | `tests/check_floorplan.py --final`, `make top-topmetal2 pin-order-check` |
 | IR drop | 1.5% a level | 0.172% at the top, 0.094% in the partition | sign-off `ir` |
 | Slew, capacitance, fanout, DRC, LVS, antenna, routing, grid, crossings, equivalence, gate-level runs | clean or pass | all pass at both levels, 0 DRC markers, 24 of 24 gate-level runs at each | sign-off, both levels |
-| Antenna, stricter copy of the kit's deck on the top's merged GDS | no marker | not run on the repaired RTL's layouts (open); one net over, 202.5 against 200, on release 1.0's top | `runs/antenna_strict.rst` |
+| Antenna, stricter copy of the kit's deck on the top's merged GDS | no marker | 6 gates on 3 nets at cumulative ratios of 201.3 to 202.0 against 200, with no diode (open); sign-off's check and the kit's deck pass them | `runs/antenna_strict.rst`, run on the final top |
 | Coverage and mutants | 90%; 85% of 30, 70% of 20 in control | pass at both levels: partition 90% and 95% in control (survivors 0, 22, 24 and 100), top 100% and 90% in control (survivors 97 and 101) | sign-off `coverage`, `mutants` |
 | Power, workload at the typical corner | | 67.0 mW a partition, 305.0 mW in all | sign-off `power` |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels (29 and 30 checks) | whole sign-off runs |
@@ -218,10 +218,13 @@ and +0.040 ns of hold at the fast corner (a capture input).
   slow corner and hold +0.076 ns at the fast one, the partition's flops
   0.530 ns apart in its last session against 0.6 ns, and the top's hold
   on the capture inputs +0.040 ns at the fast corner.
-- The stricter antenna deck (`runs/antenna_strict.rst`) has not run on the
-  repaired RTL's layouts. On release 1.0's final top it flagged one net
-  between two hold cells (ratio 202.5 against 200), which sign-off's
-  antenna check and the kit's deck pass.
+- The stricter antenna deck (`runs/antenna_strict.rst`), which counts a
+  diode only on the layers it joins, flags 6 gates of the final top at
+  (769.6, 1493.7), (910.7, 1467.4) and (211.1, 1045.7) um, two gates a net,
+  with cumulative ratios of 201.3 to 202.0 against 200 and no diode (30.7
+  minutes, 8 threads). Sign-off's antenna check and the kit's deck pass
+  them, since they count the driver's diffusion. The nets were not
+  identified.
 - The top's ECO sessions load the slow and fast corners together, which
   mixes the latency of the generated clock `det_clk`. They leave the
   detector outputs to sign-off, which judges them one corner at a time, and
