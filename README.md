@@ -136,11 +136,11 @@ and +0.040 ns of hold at the fast corner (a capture input).
   record were built stage by stage in one build folder; after comment
   edits and new ECO options that are off in the earlier rounds, the
   stamps of rounds already built were refreshed by hand rather than those
-  rounds rebuilt. A clean rebuild takes about four hours (46 minutes of base
-  flow, four rounds of 8 to 13 minutes with their extractions, the top's
-  flow, both sign-off runs and the project scripts); the ECO rounds are
-  expected to repeat at the Makefile's thread counts, which has not been
-  shown for this round list.
+  rounds rebuilt. By this build's stage times a clean rebuild should take
+  about four hours (46 minutes of base flow, four rounds of 8 to 13 minutes
+  with their extractions, the top's flow, both sign-off runs and the
+  project scripts). The ECO rounds are expected to repeat at the
+  Makefile's thread counts, which has not been shown for this round list.
 - Partition starting utilization is 53.1% against the 52% target. The die
   is held to its outline at RTL freeze (the `die_area_um2` goal of the
   limits), while synthesis now keeps the per-track configuration copies
