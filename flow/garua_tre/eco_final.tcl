@@ -147,6 +147,115 @@ foreach net [$block getNets] {
     dict set net_pins_before [$net getName] [net_pins $net]
   }
 }
+
+# Register root advance
+# The tree step put buffers ahead of the top's register root until the top
+# registers' mean arrival met the partitions' mean at placement. On the
+# routed layout the top's registers came out 0.17 ns after the partitions'
+# mean (3.976 against 3.803 ns, slow corner with late derate, flat across
+# both levels), and the top's latest register 0.897 ns after the partitions'
+# earliest, against the block-wide skew limit of 0.8 ns. With
+# ECO_FINAL_REGISTER_STAGES set, that many of those buffers are taken out,
+# nearest the root first, which moves every top register and SRAM clock pin
+# earlier by one buffer's delay and leaves the partitions as they are. One
+# stage (about 0.1 ns) keeps the core-to-ring and core-to-capture paths of
+# scan shift, whose trees do not move, above 0.1 ns of hold at the fast
+# corner. The SRAM clock pins are then brought back to TOP_SRAM_CLOCK_LEAD
+# ahead of the registers' new mean, as the tree step placed them, with
+# strong buffers for a large gap and weak ones for the rest.
+proc top_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_fast]] {
+    set name [get_full_name $pin]
+    if {![string match u_clock_switch.* $name] && ![string match u_part* $name]
+        && ![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival in {"" INF -INF}} {
+      error "top final eco: no clock arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+if {[info exists ::env(ECO_FINAL_REGISTER_STAGES)] && $::env(ECO_FINAL_REGISTER_STAGES) > 0} {
+  set register_pins [top_register_pins]
+  set sram_pins {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {[string match *_CLK $pin_name] && ![string match *BIST* $pin_name] && [$iterm getNet] ne "NULL"} {
+        set pin [get_pins [$inst getName]/$pin_name]
+        if {[lsearch [lmap clock [get_property $pin clocks] {get_property $clock name}] clk_fast] >= 0} {
+          lappend sram_pins $pin
+        }
+      }
+    }
+  }
+  set before_mean [mean_arrival $register_pins]
+  set before_latest [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+  foreach pin $sram_pins {
+    puts [format "top final eco clock: %s at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  set root [$block findInst clock_register_root]
+  if {$root eq "NULL"} {
+    error "top final eco: no clock_register_root"
+  }
+  for {set stage 0} {$stage < $::env(ECO_FINAL_REGISTER_STAGES)} {incr stage} {
+    set net [[$root findITerm A] getNet]
+    set delay ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set delay [$iterm getInst]
+      }
+    }
+    if {$delay eq "" || ![string match clock_register_delay_* [$delay getName]]} {
+      error "top final eco: no register delay buffer ahead of clock_register_root"
+    }
+    set upstream [[$delay findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $delay} {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+    }
+    set name [$delay getName]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    puts "top final eco clock: $name taken out ahead of the register root"
+  }
+  set register_pins [top_register_pins]
+  set mean [mean_arrival $register_pins]
+  puts [format "top final eco clock: top registers' mean %.3f to %.3f ns, latest %.3f to %.3f ns" \
+    $before_mean $mean $before_latest [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]]]
+  set goal [expr {$mean - $::env(TOP_SRAM_CLOCK_LEAD)}]
+  set added 0
+  foreach pin $sram_pins {
+    set start [get_property $pin arrival_max_rise]
+    foreach cell [list $::env(TOP_CLOCK_BALANCE_BUFFER) sg13g2_buf_2] minimum {0.3 0.06} {
+      set step 0.0
+      while {$goal - [get_property $pin arrival_max_rise] > max($step / 2, $minimum)} {
+        set was [get_property $pin arrival_max_rise]
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name clock_sram_final_$added \
+          -net_name clock_sram_final_net_$added
+        incr added
+        set step [expr {[get_property $pin arrival_max_rise] - $was}]
+      }
+    }
+    puts [format "top final eco clock: %s from %.3f to %.3f ns against %.3f" [get_full_name $pin] $start \
+      [get_property $pin arrival_max_rise] $goal]
+  }
+}
 # A partition output has no larger size, so a buffer goes beside its pin
 # and takes the net's loads, as in the ECO. On round one's views the link
 # from u_part1's nbr_lo_out[10] to its repeater reached 2.63 ns of slew
