@@ -308,8 +308,10 @@ PARTITION_ECO_INDEX = $(shell seq $(words $(PARTITION_ECO_ROUNDS)))
 # PARTITION_ECO_SIGNOFF_SPEF_<round>. The extraction is the same for every
 # corner.
 $(PARTITION_WORK)/spef/%/parasitics/slow_1p08V_125C.spef: $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/%/6_final.gds
+	mkdir -p $(PARTITION_WORK)/spef
 	signoff run signoff/tre_partition.toml -D final=$* --only parasitics -j 4 --out $(PARTITION_WORK)/spef/$* \
-	  > $(PARTITION_WORK)/spef/$*.log 2>&1; tail -1 $(PARTITION_WORK)/spef/$*.log
+	  > $(PARTITION_WORK)/spef/$*.log 2>&1 || { tail -5 $(PARTITION_WORK)/spef/$*.log; exit 1; }
+	tail -1 $(PARTITION_WORK)/spef/$*.log
 	test -s $@ && test -s $(PARTITION_WORK)/spef/$*/parasitics/fast_1p32V_m40C.spef
 $(foreach i,$(PARTITION_ECO_INDEX),$(eval $(call partition_eco_round,$(word $(i),$(PARTITION_ECO_ROUNDS)),$(word $(i),base $(PARTITION_ECO_ROUNDS)),$(PARTITION_ECO_SETTINGS_$(word $(i),$(PARTITION_ECO_ROUNDS))))))
 
