@@ -38,7 +38,7 @@ signoff-checks: top-signoff scan-shift rate-switch-netlist pin-order-check
 # Project checks on the final netlists and layouts
 .PHONY: scan-shift rate-switch-netlist
 pin-order-check: top-signoff
-scan-shift:
+scan-shift: partition-build top-build
 	tests/scan_shift/run.sh $(PARTITION_ECO_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 
 # The switch with SDF delays on the core clock's cone, and the beats of
