@@ -232,32 +232,51 @@ def check_layers(prefix, level, settings, limits):
           f"{limits['routing']['top_supply_layer']}" + (f"; found {' '.join(sorted(high))}" if high else ""))
 
 
-def scan_chains(level):
-    """Length of each chain from a scan_in port, through buffers, to a scan_out port."""
-    block = level.block
-    chains = {}
-    for bterm in block.getBTerms():
-        if not bterm.getName().startswith("scan_in"):
-            continue
-        length, net, seen = 0, bterm.getNet(), set()
-        while net is not None and net.getName() not in seen:
-            seen.add(net.getName())
-            step = None
-            for iterm in net.getITerms():
+def next_scan_input(net):
+    """The nearest SCD pin behind a net, through buffers and delay cells.
+
+    Hold repair puts buffers on the scan path, and a flop's output also
+    feeds its logic, so the search goes breadth first and follows every
+    cell with one input and one output."""
+    frontier, seen = [net], {net.getName()}
+    while frontier:
+        found, following = None, []
+        for current in frontier:
+            for iterm in current.getITerms():
                 if not iterm.isInputSignal():
                     continue
                 inst, pin = iterm.getInst(), iterm.getMTerm().getName()
-                outputs = [out for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
                 if pin == "SCD":
-                    length += 1
-                    step = next((out.getNet() for out in outputs if out.getMTerm().getName() in SCAN_OUTPUTS), None)
-                    break
+                    found = found or iterm
+                    continue
                 if inst.getMaster().isBlock():
-                    break
+                    continue
                 inputs = [term for term in inst.getITerms() if term.isInputSignal() and term.getNet()]
-                if len(inputs) == 1 and len(outputs) == 1:
-                    step = outputs[0].getNet()
-            net = step
+                outputs = [out for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+                if len(inputs) == 1 and len(outputs) == 1 and outputs[0].getNet().getName() not in seen:
+                    seen.add(outputs[0].getNet().getName())
+                    following.append(outputs[0].getNet())
+        if found:
+            return found
+        frontier = following
+    return None
+
+
+def scan_chains(level):
+    """Length of each chain from a scan_in port to its last scan flop."""
+    chains = {}
+    for bterm in level.block.getBTerms():
+        if not bterm.getName().startswith("scan_in"):
+            continue
+        length, net, flops = 0, bterm.getNet(), set()
+        while net is not None:
+            scan_input = next_scan_input(net)
+            if scan_input is None or scan_input.getInst().getName() in flops:
+                break
+            flops.add(scan_input.getInst().getName())
+            length += 1
+            net = next((out.getNet() for out in scan_input.getInst().getITerms()
+                        if out.isOutputSignal() and out.getNet() and out.getMTerm().getName() in SCAN_OUTPUTS), None)
         chains[bterm.getName()] = length
     return chains
 
