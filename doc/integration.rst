@@ -12,22 +12,24 @@ the behaviour behind them is given in the Garua-TRE specification. These
 notes cover what the chip has to supply around the block and the rules it
 has to keep.
 
-Figures come from one clean ``make -k signoff`` of commit 2737bbe, which
-rebuilt both levels from the RTL with an empty build folder. The top is
-routed on the partition's round-eight views and taken through its ECO and
-its final ECO (``signoff run signoff/garua_tre.toml -D final=eco8 -j 8
---record``, SIGNOFF PASS with 30 checks). The partition figures come from its whole
-sign-off run after its eighth ECO round (``signoff run
-signoff/tre_partition.toml -D final=eco8 -j 8 --record``,
-SIGNOFF PASS with 28 checks). The release runs (``--release``) of both levels gave
-SIGNOFF PASS on the same databases, with 29 checks for the partition and
-31 checks for the top. The RTL is that of commit d05eb1e. These notes
-describe the RTL of commit 5103e6b, which repairs three faults of that RTL
-(the clock switch's busy flags, the core's configuration copy and a flop
-for every macro enable). Its layouts are signed off at both levels, with
-the same outlines, pins and keep-outs, and the README's targets table gives
-their figures. The measured timing, clock and power figures below are
-still release 1.0's and have not been taken again from the new layouts.
+These notes describe the RTL of commit 5103e6b, which repairs three faults
+of release 1.0's RTL of commit d05eb1e (the clock switch's busy flags, the
+core's configuration copy and a flop for every macro enable). Its layouts
+are signed off at both levels, with release 1.0's outlines, pins and
+keep-outs, and every figure below that is measured on a layout comes from
+them. The partition figures come from its whole sign-off run after its
+fourth ECO round (``signoff run signoff/tre_partition.toml -D final=eco4 -j
+8 --record``, flow of commit e36ec1c, SIGNOFF PASS with 29 checks). The top
+is routed on that partition's views and taken through its ECO and its final
+ECO, and its figures come from its whole sign-off run (``signoff run
+signoff/garua_tre.toml -D final=eco4 -j 8 --out build/signoff/garua_tre_r17
+--record``, flow of commit d9615bd, SIGNOFF PASS with 30 checks). The clock
+tree, flat timing, scan and rate-switch figures come from the project's
+checks on the same layouts (``make top-clock-tree``, ``make
+top-flat-timing``, ``make scan-shift`` and ``make rate-switch-sdf``). The
+layouts were built stage by stage in one build folder. No clean ``make -k
+signoff`` of this flow and no release run (``--release``) has been made on
+them.
 
 The project's own checks pass on the same layouts: clock tree, flat timing
 across both levels, velocity loop latency (8 stages), TopMetal2 spacing,
@@ -137,15 +139,15 @@ straps must be budgeted at chip level on top of it.
      - Partition (limit 1.5%)
      - Top (limit 1.5%)
    * - ``VDD``
-     - 0.064% (0.77 mV)
-     - 0.162% (1.94 mV)
+     - 0.094% (1.13 mV)
+     - 0.149% (1.79 mV)
    * - ``VSS``
-     - 0.064% (0.76 mV)
-     - 0.131% (1.57 mV)
+     - 0.088% (1.06 mV)
+     - 0.172% (2.06 mV)
 
 Both drops are static, at 1.20 V with the activity of the sustained
-workload, on which the block draws 306.8 mW at the typical corner (68.0 mW
-in each partition). Together the two levels use about 0.23% of the 3%.
+workload, on which the block draws 305.0 mW at the typical corner (67.0 mW
+in each partition). Together the two levels use about 0.27% of the 3%.
 
 Clocks
 ------
@@ -214,7 +216,7 @@ because each side of the switch is turned off and on by a synchronizer on
 its own clock. The Liberty models time every port from the block's clock
 pins, so the core clock's insertion is inside their arcs. The project's
 clock-tree check measures the tree on the final layout at the slow corner
-with the late derate:
+with the late derate in every mode, and the table gives the worst mode:
 
 .. list-table::
    :header-rows: 1
@@ -224,16 +226,16 @@ with the late derate:
      - Final layout
    * - Insertion from a partition's clock port
      - 2.7 ns
-     - 2.370 ns
+     - 2.456 ns
    * - Insertion from the block's clock pins
      - 5.1 ns
-     - 4.093 ns
+     - 4.253 ns
    * - Skew inside a partition
      - 0.6 ns
-     - 0.589 ns
+     - 0.529 ns
    * - Skew across the block
      - 0.8 ns
-     - 0.754 ns
+     - 0.736 ns
 
 Source-synchronous interfaces
 -----------------------------
@@ -248,15 +250,15 @@ within 40% of the period after a rising edge of ``det_clk`` at its pin, and
 hold its value until that edge. The chip should route ``det_clk`` and the
 bus as a group, matched in length, so that the same relation holds at the
 detector. Note that ``det_clk`` leaves the block well after the pad clock.
-At the slow corner it rises 2.327 ns after ``clk_fast`` and 2.331 ns after
-``clk_slow``, and at the fast corner 1.008 ns and 1.009 ns after them (SDF
+At the slow corner it rises 2.378 ns after ``clk_fast`` and 2.380 ns after
+``clk_slow``, and at the fast corner 1.018 ns and 1.017 ns after them (SDF
 delays of the final netlists, ``make rate-switch-sdf``).
 
 The capture bus is timed against ``cap_clk`` at its pin, because the sender
 forwards the clock with the data. ``cap_data`` and ``cap_valid`` may arrive
 up to 45% of the ``cap_clk`` period after the rising edge at the pin (9.0 ns
 at 50 MHz, 13.5 ns at 33.3 MHz) and must be held until that edge. The
-block's hold margin on these inputs is only 80 ps at the fast corner, so the
+block's hold margin on these inputs is only 40 ps at the fast corner, so the
 chip must not add delay to ``cap_clk`` relative to the data.
 
 The block's margins against these budgets, from the endpoints of the top's
@@ -269,18 +271,18 @@ whole sign-off run, are:
      - Setup, slow corner
      - Hold, fast corner
    * - ``det_data``, ``det_dropout``, ``det_valid``, ``det_last``
-     - +0.883 ns
-     - +0.799 ns
+     - +1.430 ns
+     - +0.898 ns
    * - ``det_ready``
-     - +0.429 ns
-     - +0.441 ns
+     - +0.381 ns
+     - +0.709 ns
    * - ``cap_data``, ``cap_valid``
-     - +6.623 ns
-     - +0.080 ns
+     - +6.852 ns
+     - +0.040 ns
 
 In ``speed_matched`` every setup margin is larger and the hold margins are
-the same. The worst setup path of the block runs from the output FIFO's
-read pointer into the ``det_data`` register (+0.279 ns).
+the same. The worst setup path of the top's sign-off run is the
+``det_ready`` path above, into the output FIFO's storage (+0.381 ns).
 
 The ring ports have 20 ns each way, counted from the block's mean
 ``ring_clk`` arrival at its ring registers. The reset ports need no timing
@@ -351,7 +353,7 @@ from the sign-off parasitics at the slow and fast corners on the core
 clock's cone (rate switch, test mux and tree down to ``det_clk``), and
 without delays on the whole design for every detector beat. With delays no
 pulse is cut by a switch, and the longest switch takes 47.2 ns at the switch
-output and 49.1 ns at ``det_clk`` at the slow corner (47.0 ns and 47.8 ns
+output and 49.2 ns at ``det_clk`` at the slow corner (47.0 ns and 47.8 ns
 fast), well inside 104.3 ns. Without delays every beat is taken once.
 
 The steady clock itself does not meet the literal 4.348 ns. On an ideal 50%
@@ -365,20 +367,20 @@ stage, so some phases come out shorter than half a ``clk_fast`` period:
      - Slow corner
      - Fast corner
    * - switch output, low
-     - 4.337 ns
-     - 4.341 ns
-   * - switch output, high
-     - 4.359 ns
-     - 4.355 ns
-   * - ``det_clk`` pin, high
-     - 4.297 ns
      - 4.336 ns
-   * - ``det_clk`` pin, low
-     - 4.399 ns
+     - 4.342 ns
+   * - switch output, high
      - 4.360 ns
+     - 4.354 ns
+   * - ``det_clk`` pin, high
+     - 4.294 ns
+     - 4.335 ns
+   * - ``det_clk`` pin, low
+     - 4.402 ns
+     - 4.361 ns
    * - shortest phase at any clock pin
-     - 4.218 ns (a velocity register's clock pin)
-     - 4.302 ns
+     - 4.193 ns (a velocity SRAM's clock pin)
+     - 4.292 ns
 
 This is an open item of the design (below). Any duty-cycle error of the pad
 clocks adds to these phases directly, so the chip should deliver them as
@@ -452,8 +454,8 @@ has 11 chains and the top 12. Every chain stays inside one level and one
 functional clock domain. The lengths below are from the scan-stitch reports
 of the partition's base flow and of the top's placement, and the project's
 scan-shift check finds the same lengths when it shifts through all 56
-chains of the final netlists. The longest chain sets a full load at 436
-``scan_clk`` cycles (17.4 us at 25 MHz).
+chains of the final netlists. The longest chain sets a full load at 446
+``scan_clk`` cycles (17.8 us at 25 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +467,7 @@ chains of the final netlists. The longest chain sets a full load at 436
    * - ``11p`` to ``11p+9``
      - ``u_part<p>``, 10 chains
      - core
-     - 435 (six chains) or 436 (four)
+     - 446
    * - ``11p+10``
      - ``u_part<p>``, 1 chain
      - ``cap_clk``
@@ -473,7 +475,7 @@ chains of the final netlists. The longest chain sets a full load at 436
    * - 44 to 53
      - top, 10 chains
      - core
-     - 226 (seven chains) or 227 (three)
+     - 240 (three chains) or 241 (seven)
    * - 54
      - top, 1 chain
      - ``cap_clk``
@@ -483,7 +485,7 @@ chains of the final netlists. The longest chain sets a full load at 436
      - ``ring_clk``
      - 141
 
-That makes 4,397 scan flops in each partition and 2,703 in the top. The
+That makes 4,503 scan flops in each partition and 2,847 in the top. The
 enable and busy flops of the clock switch run on the pad clocks ahead of the
 test mux, so they are the only flops outside the chains, and the tester must
 hold ``clk_fast`` and ``clk_slow`` low in scan shift so that they stay
@@ -500,10 +502,12 @@ Hand-off views
 sign-off run judged into one folder per level, with a manifest that gives
 every file's SHA-256, its level, the repository commit and the sign-off run
 with its verdict. It fails if the GDS is not the one that the sign-off run
-judged. It has written the views of the final layouts of both levels from
-their whole sign-off runs (32 files and the manifest). Its manifest names
-commit 523b1e6 with uncommitted changes, so the views are written again
-from the release commit.
+judged. It passed at commit 5b94218 on the two whole sign-off runs named
+above, and wrote the views of both levels (32 files and the manifest) in
+1.8 minutes, with both GDS files the ones that the runs judged. The work
+tree held uncommitted changes, none of them to the flow or the
+constraints, so the manifest names the commit as dirty and the views are
+written again from the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +564,7 @@ Open items
 ----------
 
 - The rate switch with delays meets the switch time and cuts no pulse, but
-  the steady phases of the clock fall up to 0.13 ns under the literal
+  the steady phases of the clock fall up to 0.16 ns under the literal
   4.348 ns (section Rate switch). It stays listed as a miss of the
   specification's rate-switch target.
 - The acquisition procedure rests on the host. Under it the tracking check
@@ -576,18 +580,18 @@ Open items
   speed offset, can stay off lock through the second window, and rarely
   into the third. No RTL run applies the procedure, because the testbench
   runs every case at its own configuration.
-- Some mutants survive the sign-off runs. At the top, 8 (the sample
-  buffer's read enabled on tail reads), 98 (a neighbor-present input that
-  the top ties to 1, stuck at 1) and 103 (the overrun synchronizer's first
-  stage inverted) are argued to change no port in the run record Top
-  sign-off and clock skew (section Surviving mutants), which is not a
-  proof. The sign-off tool's equivalence proof of these survivors was
-  stopped when memory ran out. The partition leaves 0 (the phase
-  saturation bound, which no test reaches), 23, 96 and 102, which need
-  better tests.
+- Some mutants survive the sign-off runs. At the top, 97 (a
+  neighbor-present input that the top ties to 1, stuck at 1) and 101 (the
+  overrun synchronizer's first stage inverted) are release 1.0's 98 and
+  103, which are argued to change no port in the run record Top sign-off
+  and clock skew (section Surviving mutants), which is not a proof. The
+  sign-off tool's equivalence proof of these survivors was killed (Yosys
+  exit status -9), so they were not tried. The partition leaves 0 (the
+  phase saturation bound, which no test reaches), 22, 24 and 100, which
+  need better tests.
 - The top's sign-off times the partitions by their Liberty models. Paths
   inside a partition are left to the partition's own run, and paths across
   the partition edge to the project's flat timing check, which passes.
-- The partition's setup margin is +0.039 ns at the slow corner and its
-  flops lie 0.589 ns apart against 0.6 ns. The top's hold margin on the
-  capture inputs is +0.080 ns at the fast corner.
+- The partition's setup margin is +0.065 ns at the slow corner and its
+  flops lie 0.529 ns apart against 0.6 ns. The top's hold margin on the
+  capture inputs is +0.040 ns at the fast corner.

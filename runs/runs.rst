@@ -346,10 +346,19 @@ One line per run that decided something. Times are at the slow corner in
      -
      - 0 DRC markers
      - SIGNOFF PASS, 30 checks; block-wide clock skew 0.897 ns against 0.8 (clock-tree check fails)
+   * - repaired RTL, top final ECO with one register root buffer taken out
+     - top, d9615bd
+     - GDS and whole sign-off run
+     - +0.381
+     - 0
+     - +0.040 fast
+     -
+     - 0 DRC markers
+     - SIGNOFF PASS, 30 checks; block-wide clock skew 0.736 ns (clock-tree check passes)
 
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst``,
 ``top_closure.rst``, ``partition_rebuild.rst``, ``skew_closure.rst``,
 ``clean_rebuild.rst``, ``antenna_strict.rst``, ``clean_signoff.rst``,
-``rtl_repairs.rst`` and ``repaired_layout.rst``.
+``rtl_repairs.rst``, ``repaired_layout.rst`` and ``block_skew.rst``.

@@ -26,13 +26,14 @@ synthesis, which now keeps the per-track configuration copies that it used
 to merge, and closed in four ECO rounds that read sign-off's extraction and
 keep the wires of every net they do not touch (`runs/repaired_layout.rst`).
 The top is routed on that partition's views and taken through its ECO and
-final ECO. The whole sign-off runs of both levels end in SIGNOFF PASS
-(29 and 30 checks). The project scripts pass on these layouts except
-two: the clock-tree check finds block-wide skew of 0.897 ns against 0.8,
-and the rate switch with delays leaves steady clock phases a few ps under
-half a `clk_fast` period (Open items). The layouts were built by the
-committed flow stage by stage in one build folder; no clean `make -k
-signoff` of this flow has run.
+final ECO, which also takes one buffer out ahead of the top's register
+root to bring block-wide clock skew from 0.897 ns to 0.736 ns against 0.8
+(`runs/block_skew.rst`). The whole sign-off runs of both levels end in
+SIGNOFF PASS (29 and 30 checks). The project scripts pass on these layouts
+except the rate switch with delays, which leaves steady clock phases a few
+ps under half a `clk_fast` period (Open items). The layouts were built by
+the committed flow stage by stage in one build folder; a clean `make -k
+signoff` of this flow was started and had not finished (Open items).
 
 **Release 1.0 is the RTL of commit `d05eb1e`**, signed off from one clean
 `make -k signoff` of commit `2737bbe` (`runs/clean_signoff.rst`), with
@@ -55,12 +56,12 @@ set) under which the tracking and bridge checks pass; no RTL changed for it.
 ## Targets and results
 
 Layout figures come from the whole sign-off runs of the repaired RTL's
-layouts, built by the flow of commit `e36ec1c` (`signoff run
+layouts, built by the flow of commit `d9615bd` (`signoff run
 signoff/NAME.toml -D final=eco4 -j 8 --record`, recorded in
 `runs/signoff.csv`): the partition after its fourth ECO round and the top
-on that partition's views. The testbench, coverage and mutant rows come
-from the same runs, and the project-script rows from runs on the same
-layouts and sign-off folders. The model rows are from the CI run of commit
+on that partition's views, after the final ECO's register root advance.
+The testbench, coverage and mutant rows come from the same runs, and the
+project-script rows from runs on the same layouts and sign-off folders. The model rows are from the CI run of commit
 `b999904`.
 
 | Target | Limit | Measured | Run |
@@ -84,13 +85,13 @@ layouts and sign-off folders. The model rows are from the CI run of commit
 | Partition setup, full speed (recovery and outputs included) | slack 0 at every corner | +0.065 ns slow, +1.343 typical, +2.041 fast | partition sign-off |
 | Partition setup, speed-matched and scan shift, slow | slack 0 | +1.709 and +5.686 ns | partition sign-off |
 | Partition hold, every mode | slack 0 | +0.212 slow, +0.147 typical, +0.076 fast | partition sign-off |
-| Top setup, full speed (recovery and outputs included) | slack 0 at every corner | +0.432 ns slow, +2.226 typical, +3.202 fast | top sign-off |
-| Top setup, speed-matched and scan shift, slow | slack 0 | +2.887 and +3.547 ns | top sign-off |
-| Top hold, every mode | slack 0 | +0.235 slow, +0.120 typical, +0.040 fast | top sign-off |
-| Clock insertion | 2.7 ns from a partition port, 5.1 ns from the block port | 2.456 and 4.361 ns (slow, late derate) | `make top-clock-tree` |
-| Clock skew | 0.6 ns in a partition, 0.8 ns block-wide | 0.529 ns in each partition; 0.897 ns block-wide (slow, late derate), over the limit (open) | `make top-clock-tree` |
+| Top setup, full speed (recovery and outputs included) | slack 0 at every corner | +0.381 ns slow, +2.240 typical, +3.157 fast | top sign-off |
+| Top setup, speed-matched and scan shift, slow | slack 0 | +2.836 and +3.547 ns | top sign-off |
+| Top hold, every mode | slack 0 | +0.131 slow, +0.077 typical, +0.040 fast | top sign-off |
+| Clock insertion | 2.7 ns from a partition port, 5.1 ns from the block port | 2.456 and 4.253 ns (slow, late derate) | `make top-clock-tree` |
+| Clock skew | 0.6 ns in a partition, 0.8 ns block-wide | 0.529 ns in each partition, 0.736 ns block-wide (slow, late derate) | `make top-clock-tree` |
 | Velocity loop | at most 8 register stages | 8 | `make velocity-loop` on the final netlists |
-| Flat timing across both levels | slack 0 | pass, every mode and corner (worst hold +0.136 ns fast, `u_part2/perr_sum[5]` into the velocity loop) | `make top-flat-timing` |
+| Flat timing across both levels | slack 0 | pass, every mode and corner (worst setup +0.807 ns slow into a scan output, worst hold +0.142 ns fast, `u_capture.smp_data[3]` into `u_part0`) | `make top-flat-timing` |
 | Scan shift | every chain shifts | 11 chains a partition, 56 at the top, all pass | `tests/scan_shift/run.sh` on the final netlists |
 | Floorplan, TopMetal2 spacing, pin table | held on the final layouts | 33 floorplan checks pass (utilization reported, 62.6% after routing), TopMetal2 pass, 495 pins as in `doc/garua_tre_pins.csv` | `tests/check_floorplan.py --final`, `make top-topmetal2 pin-order-check` |
 | IR drop | 1.5% a level | 0.172% at the top, 0.094% in the partition | sign-off `ir` |
@@ -126,9 +127,15 @@ routed database. The final ECO sizes up any driver over its load or slew
 limit (holding sizable drivers to 570 fF while it sizes) and the slowest
 stage of every path under 0.25 ns of setup, buffers a partition output
 that drives a slew miss, and routes again only the nets that it touched.
-On round four's views the final ECO sized four stages for setup and
-buffered `u_part3`'s `perr_sum[2]`, and the top ends at +0.432 ns of setup
-and +0.040 ns of hold at the fast corner (a capture input).
+On routing, the top's registers came out 0.17 ns after the partitions'
+mean arrival, and its latest register 0.897 ns after the partitions'
+earliest flop. The final ECO therefore first takes one buffer out of the
+delay chain ahead of the register root, which moves every top register
+0.1 ns earlier, and brings the two velocity SRAMs' clock pins back to
+0.3 ns ahead of the registers' mean (`runs/block_skew.rst`). On round
+four's views it then sized six stages for setup and buffered `u_part3`'s
+`perr_sum[2]`, and the top ends at +0.381 ns of setup and +0.040 ns of
+hold at the fast corner (a capture input).
 
 ## Open items
 
@@ -166,15 +173,8 @@ and +0.040 ns of hold at the fast corner (a capture input).
   steady phases under the literal 4.348 ns. The mux output's low phase is
   4.336 ns at the slow corner and 4.342 ns at the fast one, `det_clk`'s
   high phase 4.294 and 4.335 ns, and the shortest phase at a clock pin
-  4.188 ns (a velocity SRAM's clock pin, slow). The rise and fall delays of
+  4.193 ns (a velocity SRAM's clock pin, slow). The rise and fall delays of
   the clock cells differ by a few ps a stage.
-- Block-wide clock skew is 0.897 ns against 0.8 at the slow corner, in every
-  mode (`make top-clock-tree`). The velocity SRAMs' clock pins arrive at
-  3.463 and 3.525 ns, the partitions' earliest sinks at 3.517 ns and the
-  top's latest registers (`u_result.store`, behind the result clock gate)
-  at 4.361 ns. The top ECO's skew step moves late leaves one level up the
-  tree, and 455 of its moves stopped at the fanout limit of 8. Each
-  partition's skew (0.529 ns) and both insertions pass.
 - Start-up procedure: the threshold must follow the signal level (the
   tracking check passes from 0.50 to 0.62 of the level), and the block does
   not measure the level. The cold-start check (`tests/check_cold_start.py`,
@@ -216,8 +216,10 @@ and +0.040 ns of hold at the fast corner (a capture input).
   its survivors was stopped when memory ran out.
 - Thin margins on the final layouts: partition setup +0.065 ns at the
   slow corner and hold +0.076 ns at the fast one, the partition's flops
-  0.530 ns apart in its last session against 0.6 ns, and the top's hold
-  on the capture inputs +0.040 ns at the fast corner.
+  0.530 ns apart in its last session against 0.6 ns, the top's hold on the
+  capture inputs +0.040 ns at the fast corner, and its hold into the
+  velocity SRAMs' inputs +0.045 ns there (+0.132 ns before the register
+  root advance, which took the SRAMs' clock lead from 0.45 to 0.25 ns).
 - The stricter antenna deck (`runs/antenna_strict.rst`), which counts a
   diode only on the layers it joins, flags 6 gates of the final top at
   (769.6, 1493.7), (910.7, 1467.4) and (211.1, 1045.7) um, two gates a net,
@@ -248,7 +250,7 @@ sign-off of both levels.
 
 | Command | Result |
 |---|---|
-| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (seven hours on 15 cores for release 1.0; the current flow has not run clean, and its clock-tree check fails block-wide, see Open items) |
+| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (seven hours on 15 cores for release 1.0; the current flow has not run clean to the end, see Open items) |
 | `make handoff` | hand-off views of both levels from their sign-off runs, with a manifest (not committed) |
 | `make pin-table pin-order-check` | the top's pin table written from, and checked against, the final layout |
 | `make partition-eco partition-eco-views` | partition routed, its ECO rounds (`PARTITION_ECO_ROUNDS`), GDS and one timing view a corner |
