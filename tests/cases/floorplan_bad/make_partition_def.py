@@ -1,7 +1,8 @@
 """Writes partition.def: a placed partition that misses every floorplan target.
 
-One scan chain of 501 flops, a south-row SRAM at R0 without a halo and a
-buffer on top of it, nbr_lo_in[0] on the north edge, scan_out[0] on
+One scan chain of 501 flops, whose middle hop runs through a hold delay
+cell while the flop's output also feeds an inverter, a south-row SRAM at
+R0 without a halo and a buffer on top of it, nbr_lo_in[0] on the north edge, scan_out[0] on
 TopMetal1, and cells for about a tenth of the free core.
 """
 
@@ -16,6 +17,9 @@ rows = [f"ROW ROW_{index} CoreSite 10080 {11340 + index * ROW} N DO 1600 BY 1 ST
 components = ["- u_sram RM_IHPSG13_2P_512x32_c2_bm_bist + PLACED ( 20160 11340 ) N ;",
               "- u_stray sg13g2_buf_1 + PLACED ( 100320 102060 ) N ;"]
 per_row = 120
+components += ["- hold_250 sg13g2_dlygate4sd3_1 + PLACED ( 200160 {} ) N ;".format(11340 + 60 * ROW),
+               "- logic_250 sg13g2_inv_1 + PLACED ( 220320 {} ) N ;".format(11340 + 60 * ROW),
+               "- logic_251 sg13g2_inv_1 + PLACED ( 240480 {} ) N ;".format(11340 + 60 * ROW)]
 for flop in range(FLOPS):
     row = 70 + flop // per_row
     x = 10080 + (flop % per_row) * FLOP_WIDTH
@@ -34,6 +38,11 @@ pins = [
 
 nets = ["- scan_in[0] ( PIN scan_in[0] ) ( flop_0 SCD ) ;"]
 for flop in range(1, FLOPS):
+    if flop == 250:
+        nets.append("- chain_250 ( flop_249 Q ) ( hold_250 A ) ( logic_250 A ) ;")
+        nets.append("- chain_250_held ( hold_250 X ) ( flop_250 SCD ) ;")
+        nets.append("- logic_250_out ( logic_250 Y ) ( logic_251 A ) ;")
+        continue
     nets.append(f"- chain_{flop} ( flop_{flop - 1} Q ) ( flop_{flop} SCD ) ;")
 nets.append(f"- scan_out[0] ( flop_{FLOPS - 1} Q ) ( PIN scan_out[0] ) ;")
 nets.append("- nbr_lo_in[0] ( PIN nbr_lo_in[0] ) ( u_stray A ) ;")
