@@ -74,3 +74,32 @@ diode on the net:
 
 Sign-off's antenna check passes the same GDS. The nets were not identified
 and no diode was added; the item stays open.
+
+After the register root advance
+-------------------------------
+
+The same copy of the deck on the top GDS after the final ECO's register
+root advance (``runs/block_skew.rst``, 4 threads, 40 minutes on a loaded
+machine) flags the same 6 gates at the same cumulative ratios. They are the
+two input gates of each of three cells, found by their coordinates in the
+routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Net
+     - Cumulative ratio (limit 200)
+   * - ``hold12544`` (``sg13g2_dlygate4sd3_1``), input ``A``
+     - ``net11596``
+     - 202.0
+   * - ``hold12380`` (``sg13g2_dlygate4sd3_1``), input ``A``
+     - ``net11559``
+     - 201.9
+   * - ``_12810_`` (``sg13g2_mux2_1``), one of ``A0``, ``A1`` and ``S``
+     - ``net2197``, ``net9084`` or ``net8953``
+     - 201.3
+
+Two are hold delay cells of the top's ECO with long Metal3 or Metal4 runs
+into them. No diode was added, and the item stays open: a diode beside each
+of the three cells, placed and routed by the final ECO, would clear them.

@@ -224,9 +224,11 @@ hold at the fast corner (a capture input).
   diode only on the layers it joins, flags 6 gates of the final top at
   (769.6, 1493.7), (910.7, 1467.4) and (211.1, 1045.7) um, two gates a net,
   with cumulative ratios of 201.3 to 202.0 against 200 and no diode (30.7
-  minutes, 8 threads). Sign-off's antenna check and the kit's deck pass
-  them, since they count the driver's diffusion. The nets were not
-  identified.
+  minutes, 8 threads), and again on the layout after the register root
+  advance. Sign-off's antenna check and the kit's deck pass them, since
+  they count the driver's diffusion. They are the inputs of two hold delay
+  cells (`hold12544`, `hold12380`) and of one mux (`_12810_`); no diode
+  was added.
 - The top's ECO sessions load the slow and fast corners together, which
   mixes the latency of the generated clock `det_clk`. They leave the
   detector outputs to sign-off, which judges them one corner at a time, and
