@@ -29,7 +29,9 @@ PARTITION_FLOW = $(CURDIR)/flow/tre_partition
 PARTITION_RTL = $(or $(PARTITION_SOURCES),$(wildcard rtl/common/*.sv rtl/partition/*.sv))
 PARTITION_SDC = $(wildcard constraints/tre_partition/*.sdc)
 PARTITION_SETTINGS = flow/tre_partition/config.mk flow/common/ihp.mk
-PARTITION_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs the do- targets of one call in the order given only without
+# parallel jobs, so every call takes -j1 even under make -j.
+PARTITION_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PARTITION_FLOW)/config.mk WORK_HOME=$(PARTITION_WORK) \
   FLOW_VARIANT=$(PARTITION_VARIANT) NUM_CORES=4 \
   $(if $(PARTITION_SOURCES),PARTITION_SOURCES="$(abspath $(PARTITION_SOURCES))")
@@ -262,7 +264,7 @@ PARTITION_FINAL = $(lastword $(PARTITION_ECO_ROUNDS))
 PARTITION_BASE_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/base
 PARTITION_ECO_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)
 PARTITION_ECO_LOGS = $(PARTITION_WORK)/logs/ihp-sg13g2/tre_partition/$(PARTITION_FINAL)
-partition_eco_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+partition_eco_make = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PARTITION_FLOW)/route.mk WORK_HOME=$(PARTITION_WORK) FLOW_VARIANT=$(1) NUM_CORES=4 \
   ECO_BASE_RESULTS=$(PARTITION_WORK)/results/ihp-sg13g2/tre_partition/$(2) $(PARTITION_ECO_SETTINGS) $(3)
 PARTITION_ECO = $(call partition_eco_make,$(PARTITION_FINAL),,$(PARTITION_ECO_SETTINGS_$(PARTITION_FINAL)))

@@ -22,7 +22,7 @@ TOP_PARTITION_VIEWS ?= $(if $(wildcard $(TOP_PARTITION_RESULTS)/tre_partition.le
 
 TOP_SOURCES ?= $(wildcard $(TOP_ROOT)/rtl/common/*.sv) $(wildcard $(TOP_ROOT)/rtl/top/*.sv)
 TOP_SETTINGS = $(TOP_FLOW)/config.mk $(TOP_ROOT)/flow/common/ihp.mk
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_BUILD) NUM_CORES=4 TOP_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
   TOP_SOURCES="$(TOP_SOURCES)"
 
