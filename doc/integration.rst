@@ -275,13 +275,17 @@ whole sign-off run, are:
      - +0.898 ns
    * - ``det_ready``
      - +0.381 ns
-     - +0.709 ns
+     - +0.310 ns
    * - ``cap_data``, ``cap_valid``
      - +6.852 ns
      - +0.040 ns
 
-In ``speed_matched`` every setup margin is larger and the hold margins are
-the same. The worst setup path of the top's sign-off run is the
+The sign-off run reports each endpoint's worst path, and ``det_ready``'s
+worst hold path ends at a ``det_data`` register whose own worst path starts
+elsewhere, so its hold margin comes from OpenSTA on the same netlists and
+fast-corner extraction (``report_checks -from det_ready -path_delay min``
+with the ``full_speed`` SDC). In ``speed_matched`` every setup margin is
+larger and the hold margins are the same. The worst setup path of the top's sign-off run is the
 ``det_ready`` path above, into the output FIFO's storage (+0.381 ns).
 
 The ring ports have 20 ns each way, counted from the block's mean
