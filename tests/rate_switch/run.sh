@@ -185,8 +185,10 @@ for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_
 done
 mkdir -p $work
 
-# The kit's clock gate and mux models are event-driven, so the switch is simulated as built
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module garua_tre_tb \
+# The kit's clock gate and mux models are event-driven, so the switch is simulated as built.
+# The testbench's main process is one large function, built without optimization as above.
+verilator --binary --timing -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --top-module garua_tre_tb \
   -Mdir $work/obj -o sim $models $design tb/garua_tre_tb.sv > $work/build.log 2>&1 || { tail -20 $work/build.log; exit 1; }
 
 status=0
