@@ -45,7 +45,9 @@ top-abstract: $(TOP_PARTITION_VIEWS)/tre_partition.lef
 # Each stage has a stamp of the content of its inputs, rewritten only when
 # that content changes, so a stage reruns on new content and not on a new
 # date. The partition's abstract enters at synthesis and its timing views at
-# the ECO: a partition ECO that keeps the abstract reruns the top from its ECO.
+# placement, since placement, the tree and the repairs time paths through
+# them: a partition ECO that keeps the abstract reruns the top from its
+# placement.
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_PARTITION_LIBS = $(foreach corner,slow typ fast,$(wildcard $(TOP_PARTITION_VIEWS)/tre_partition_$(corner).lib))
 
@@ -105,7 +107,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 # Pins are placed by floorplan.py, so the pin placer's step is a copy.
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	$(call top_content_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-	  $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/free_scan_ports.tcl $(TOP_SETTINGS))
+	  $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/free_scan_ports.tcl $(TOP_PARTITION_LIBS) $(TOP_SETTINGS))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 	$(call top_stage,top-stage-place)
@@ -127,7 +129,7 @@ top-place: $(TOP_REPORTS)/place_timing.txt
 # Clock tree
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call top_content_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW)/clock_trunk.tcl \
-	  $(TOP_FLOW)/post_cts.tcl $(TOP_SETTINGS))
+	  $(TOP_FLOW)/post_cts.tcl $(TOP_PARTITION_LIBS) $(TOP_SETTINGS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(call top_stage,top-stage-cts)
@@ -139,7 +141,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Global route
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call top_content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW)/pre_global_route.tcl $(TOP_SETTINGS))
+	$(call top_content_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW)/pre_global_route.tcl \
+	  $(TOP_PARTITION_LIBS) $(TOP_SETTINGS))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(call top_stage,top-stage-grt)
@@ -156,7 +159,7 @@ TOP_SRAM_EMPTY = RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 TOP_GDS_EMPTY = $(if $(wildcard $(TOP_PARTITION_VIEWS)/6_final.gds),,GDS_ALLOW_EMPTY='tre_partition|$(TOP_SRAM_EMPTY)')
 
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call top_content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SETTINGS))
+	$(call top_content_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_PARTITION_LIBS) $(TOP_SETTINGS))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/route
 	$(call top_stage,top-stage-route)
