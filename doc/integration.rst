@@ -20,8 +20,9 @@ keep-outs, and every figure below that is measured on a layout comes from
 them. The partition figures come from its whole sign-off run after its
 fourth ECO round (``signoff run signoff/tre_partition.toml -D final=eco4 -j
 8 --record``, flow of commit e36ec1c, SIGNOFF PASS with 29 checks). The top
-is routed on that partition's views and taken through its ECO and its final
-ECO, and its figures come from its whole sign-off run (``signoff run
+is placed and routed on the partition's round-three views, which share
+round four's abstract, and taken through its ECO and its final ECO on
+round four's, and its figures come from its whole sign-off run (``signoff run
 signoff/garua_tre.toml -D final=eco4 -j 8 --out build/signoff/garua_tre_r17
 --record``, flow of commit d9615bd, SIGNOFF PASS with 30 checks). The clock
 tree, flat timing, scan and rate-switch figures come from the project's

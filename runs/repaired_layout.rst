@@ -122,9 +122,11 @@ Top
 ---
 
 The top's flow ran on round three's abstract, whose LEF is byte for byte
-round four's, so its synthesis, placement, tree and first routing (28
-minutes) stand for round four; its ECO and final ECO then ran on round
-four's timing views (20 minutes). Its first whole sign-off run failed one
+round four's, and its ECO and final ECO then ran on round four's timing
+views (20 minutes). Its placement, tree and first routing (28 minutes) had
+read round three's timing views, though, so they do not stand for round
+four: the clean rebuild, which has only round four's views, places a
+different top (``runs/repaired_rebuild.rst``). Its first whole sign-off run failed one
 check:
 
 ::

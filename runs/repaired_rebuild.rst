@@ -1,0 +1,86 @@
+Clean rebuild of the repaired RTL's layouts
+===========================================
+
+The layouts of record (``runs/repaired_layout.rst``, ``runs/block_skew.rst``)
+were built stage by stage in one build folder, with some stamps refreshed by
+hand after comment edits. To show that the committed flow rebuilds them, we
+cloned the repository into an empty folder and ran ``make -k signoff`` with
+the environment of ``.ci/run`` (commit ee9433b at the start, the later
+commits pulled before the stages they change).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Commit
+     - Reached
+     - Outcome
+   * - 1
+     - ee9433b
+     - synthesis to the base layout's GDS (1 h 25 min)
+     - stopped at sign-off's extraction of the base layout: the rule wrote
+       its log into ``build/tre_partition/spef``, which only the build of
+       record had. Fixed in e4ab887 and 5b94218, which also print the
+       extraction's verdict (the base layout's check fails on 22 partially
+       routed nets, which round one routes again, as it did in the build
+       of record)
+   * - 2
+     - e4ab887
+     - the base layout's extraction
+     - stopped on that failed verdict, which the first form of the fix
+       treated as fatal
+   * - 3
+     - 5b94218, ``make -k -j2 signoff``
+     - round one's detailed routing
+     - the ORFS sub-make inherited the job server and ran
+       ``do-5_3_fillcell`` beside ``do-5_route``, which failed on a missing
+       ``5_3_fillcell.odb``. Every ORFS call now takes ``-j1`` (91a68c7)
+   * - 4
+     - fb03282, serial
+     - rounds one to four, the views, and 8 minutes of the partition's
+       sign-off run
+     - the sign-off run was stopped to leave memory for a CI run (its
+       RTL read took 15.6 GB beside the CI's mutant run)
+   * - 5
+     - 9a1f5f0, ``make -k top-build``
+     - the top from the partition's views through its final ECO
+     - see below
+
+Each attempt kept what the one before had built, since every stage is
+stamped by the content of its inputs and none of the fixes changed them.
+
+Comparison
+----------
+
+SHA-1 of each database against the build of record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Clean rebuild
+     - Build of record
+   * - base ``1_synth.odb`` to ``5_1_grt.odb`` (five stages)
+     - equal
+     - 
+   * - base ``5_route.odb``, ``6_final.odb``
+     - ``1534d06f6ba6``, ``d03e4cdabcde``
+     - equal
+   * - ``eco`` ``5_1_grt.odb``, ``6_final.odb``
+     - ``aa486fedb7fd``, ``baddc4fe201c``
+     - equal
+   * - ``eco2``, ``eco3``, ``eco4`` ``6_final.odb``
+     - ``eacc55ae3b0a``, ``68b25b9e5723``, ``665aa43cf360``
+     - equal
+   * - ``eco4`` netlist, LEF and the three Liberty views
+     - ``45c11cf8b02a`` and four more
+     - equal
+
+The base GDS files differ only in the time stamps of their library and
+structure headers (the ``BGNLIB`` record and 349 ``BGNSTR`` records, by a
+record-by-record comparison), and the databases they are written from are
+equal. The partition is therefore rebuilt bit for bit
+from the RTL, through its four ECO rounds, at the Makefile's thread counts.

@@ -25,15 +25,18 @@ release 1.0 (`runs/rtl_repairs.rst`). Its partition was laid out again from
 synthesis, which now keeps the per-track configuration copies that it used
 to merge, and closed in four ECO rounds that read sign-off's extraction and
 keep the wires of every net they do not touch (`runs/repaired_layout.rst`).
-The top is routed on that partition's views and taken through its ECO and
-final ECO, which also takes one buffer out ahead of the top's register
+The top is routed on the partition's round-three views, which share round
+four's abstract, and taken through its ECO and final ECO on round four's.
+The final ECO also takes one buffer out ahead of the top's register
 root to bring block-wide clock skew from 0.897 ns to 0.736 ns against 0.8
 (`runs/block_skew.rst`). The whole sign-off runs of both levels end in
 SIGNOFF PASS (29 and 30 checks). The project scripts pass on these layouts
 except the rate switch with delays, which leaves steady clock phases a few
 ps under half a `clk_fast` period (Open items). The layouts were built by
-the committed flow stage by stage in one build folder; a clean `make -k
-signoff` of this flow was started and had not finished (Open items).
+the committed flow stage by stage in one build folder. A clean rebuild
+reproduces the partition bit for bit, but the top of record was placed on
+an earlier round's timing views, so the current flow builds a different
+top, which has not been signed off (Open items).
 
 **Release 1.0 is the RTL of commit `d05eb1e`**, signed off from one clean
 `make -k signoff` of commit `2737bbe` (`runs/clean_signoff.rst`), with
@@ -58,11 +61,12 @@ set) under which the tracking and bridge checks pass; no RTL changed for it.
 Layout figures come from the whole sign-off runs of the repaired RTL's
 layouts, built by the flow of commit `d9615bd` (`signoff run
 signoff/NAME.toml -D final=eco4 -j 8 --record`, recorded in
-`runs/signoff.csv`): the partition after its fourth ECO round and the top
-on that partition's views, after the final ECO's register root advance.
-The testbench, coverage and mutant rows come from the same runs, and the
-project-script rows from runs on the same layouts and sign-off folders. The model rows are from the CI run of commit
-`b999904`.
+`runs/signoff.csv`): the partition after its fourth ECO round, and the
+top placed and routed on round three's views and taken through its ECO and
+final ECO (with the register root advance) on round four's. The
+testbench, coverage and mutant rows come from the same runs, and the
+project-script rows from runs on the same layouts and sign-off folders.
+The model rows are from the CI run of commit `b999904`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -139,15 +143,20 @@ hold at the fast corner (a capture input).
 
 ## Open items
 
-- No clean `make -k signoff` of the current flow has run. The layouts of
-  record were built stage by stage in one build folder; after comment
-  edits and new ECO options that are off in the earlier rounds, the
-  stamps of rounds already built were refreshed by hand rather than those
-  rounds rebuilt. By this build's stage times a clean rebuild should take
-  about four hours (46 minutes of base flow, four rounds of 8 to 13 minutes
-  with their extractions, the top's flow, both sign-off runs and the
-  project scripts). The ECO rounds are expected to repeat at the
-  Makefile's thread counts, which has not been shown for this round list.
+- The top of record is not what the current flow rebuilds. A clean
+  `make -k signoff` from an empty build folder (`runs/repaired_rebuild.rst`)
+  rebuilt the partition bit for bit through its four ECO rounds and its
+  views, but the top of record was placed, given its tree and routed on
+  round three's timing views (its abstract equals round four's), and only
+  its ECO and final ECO read round four's. The clean rebuild, which has
+  only round four's views, placed a different top. The stamps of those
+  stages now include the partition's views (commit `24ab27b`), so the flow
+  reruns the top from placement on a new view. The clean rebuild's top was
+  taken through its final ECO, but it was not signed off and no project
+  script ran on it, and the partition's sign-off run in that folder was
+  stopped after 8 minutes to leave memory for a CI run. Run `make -k
+  signoff` without `-j`; every ORFS call now takes `-j1`, which has not
+  been tried under `make -j`.
 - Partition starting utilization is 53.1% against the 52% target. The die
   is held to its outline at RTL freeze (the `die_area_um2` goal of the
   limits), while synthesis now keeps the per-track configuration copies
