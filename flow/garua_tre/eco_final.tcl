@@ -293,33 +293,36 @@ proc buffer_partition_output {pin_name} {
   incr ::partition_output_buffers
 }
 
-set sized 0
-set ::partition_output_buffers 0
-foreach round {1 2 3} {
-  set drivers [miss_drivers]
-  if {![llength $drivers]} {
-    break
-  }
-  foreach driver $drivers {
-    set cell [get_cells -of_objects [get_pins $driver]]
-    set master [get_property $cell ref_name]
-    if {$master eq "tre_partition"} {
-      buffer_partition_output $driver
-      global_connect
-      dict set ::buffered_outputs $driver 1
-      puts "top final eco: $driver buffered beside the partition pin"
-      continue
+proc size_miss_drivers {} {
+  foreach round {1 2 3} {
+    set drivers [miss_drivers]
+    if {![llength $drivers]} {
+      break
     }
-    set larger [larger_cell $master]
-    if {$larger eq ""} {
-      puts "top final eco: $driver ($master) has no larger size"
-      continue
+    foreach driver $drivers {
+      set cell [get_cells -of_objects [get_pins $driver]]
+      set master [get_property $cell ref_name]
+      if {$master eq "tre_partition"} {
+        buffer_partition_output $driver
+        global_connect
+        dict set ::buffered_outputs $driver 1
+        puts "top final eco: $driver buffered beside the partition pin"
+        continue
+      }
+      set larger [larger_cell $master]
+      if {$larger eq ""} {
+        puts "top final eco: $driver ($master) has no larger size"
+        continue
+      }
+      replace_cell $cell $larger
+      puts "top final eco: $driver $master to $larger"
+      incr ::sized
     }
-    replace_cell $cell $larger
-    puts "top final eco: $driver $master to $larger"
-    incr sized
   }
 }
+set ::sized 0
+set ::partition_output_buffers 0
+size_miss_drivers
 
 # Setup on the routed top
 # The ECO closes setup on its own extraction, where changed nets fall back
@@ -421,6 +424,10 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5
 puts [format "top final eco: %d stages sized for setup, worst register setup at the slow corner %.3f ns" $setup_sized $worst_setup]
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 
+# A stage sized up for setup loads its driver more. On round four's views
+# from a clean build, sizing the det_ready path left its drivers over their
+# limits, so the drivers of any new miss are sized once more.
+size_miss_drivers
 if {[llength $margin_pins]} {
   set_max_capacitance 1000 $margin_pins
 }
@@ -453,7 +460,7 @@ foreach inst [$block getInsts] {
   }
   incr touched
 }
-puts "top final eco: $sized drivers sized for slew and load, $setup_sized for setup, $touched cells resized or moved"
+puts "top final eco: $::sized drivers sized for slew and load, $setup_sized for setup, $touched cells resized or moved"
 global_route -end_incremental
 
 # With ECO_FINAL_KEEP_WIRES set, only the nets whose pins changed or whose
