@@ -332,7 +332,8 @@ size_miss_drivers
 # under ECO_FINAL_SETUP_MARGIN at the slow corner has its slowest stage sized
 # up, once a round. A sized cell whose paths would fall under
 # ECO_FINAL_HOLD_MARGIN of hold at the fast corner goes back to its old
-# size. Output ports are left to sign-off, since det_clk's latency is mixed
+# size and is not picked again, so a later round sizes the path's next
+# slowest stage. Output ports are left to sign-off, since det_clk's latency is mixed
 # in a session with both corners; the paths from det_ready, timed against
 # the slow corner alone, read as sign-off reads them.
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
@@ -349,7 +350,8 @@ proc stage_to_size {path} {
       set master [get_property $cell ref_name]
       set delay [expr {$arrival - $previous}]
       set sequential [expr {[string match *df* $master] || [string match *_dl* $master]}]
-      if {!$sequential && [larger_cell $master] ne "" && $delay > $best_delay} {
+      if {!$sequential && [larger_cell $master] ne "" && $delay > $best_delay
+          && ![dict exists $::kept_sizes [get_full_name $cell]]} {
         set best $cell
         set best_delay $delay
       }
@@ -377,6 +379,21 @@ proc worst_hold_through {cell} {
 
 set setup_margin $::env(ECO_FINAL_SETUP_MARGIN)
 set hold_margin $::env(ECO_FINAL_HOLD_MARGIN)
+# A larger stage loads its driver more, and a driver with no larger size
+# (an o21ai_1 ahead of a mux sized for setup on the clean rebuild's top)
+# cannot take it, so such a size goes back.
+proc unsizable_misses {} {
+  set drivers {}
+  foreach driver [miss_drivers] {
+    set master [get_property [get_cells -of_objects [get_pins $driver]] ref_name]
+    if {$master ne "tre_partition" && [larger_cell $master] eq ""} {
+      lappend drivers $driver
+    }
+  }
+  return [lsort $drivers]
+}
+set unsizable_before [unsizable_misses]
+set ::kept_sizes {}
 set setup_sized 0
 foreach round {1 2 3 4 5 6 7 8} {
   set picks {}
@@ -403,7 +420,17 @@ foreach round {1 2 3 4 5 6 7 8} {
     set hold [worst_hold_through $cell]
     if {$hold ne "INF" && $hold < $hold_margin} {
       replace_cell $cell $master
+      dict set ::kept_sizes $name 1
+      incr changed
       puts [format "top final eco: %s kept at %s (hold %.3f ns at %s)" $name $master $hold $larger]
+      continue
+    }
+    set unsizable [unsizable_misses]
+    if {$unsizable ne $unsizable_before} {
+      replace_cell $cell $master
+      dict set ::kept_sizes $name 1
+      incr changed
+      puts "top final eco: $name kept at $master ($larger would overload [join $unsizable {, }])"
       continue
     }
     puts [format "top final eco: %s %s to %s for setup" $name $master $larger]
