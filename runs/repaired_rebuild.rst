@@ -46,8 +46,18 @@ Runs
        RTL read took 15.6 GB beside the CI's mutant run)
    * - 5
      - 9a1f5f0, ``make -k top-build``
-     - the top from the partition's views through its final ECO
-     - see below
+     - the top from the partition's views to its final ECO
+     - the final ECO stopped with ``slew or load misses left after
+       sizing``: eight rounds of setup sizing on the ``det_ready`` path
+       took ``place9108`` to ``sg13g2_buf_16`` and overloaded its driver
+       ``_12363_``, an ``o21ai_1`` with no larger size
+   * - 6
+     - 74ec262, ``make -k top-build``
+     - the top's final ECO, routing and GDS (6 minutes)
+     - the final ECO sizes miss drivers again after setup sizing, keeps
+       a size that would overload a driver that cannot grow, and then
+       sizes the path's next stage; 9 stages sized, register setup
+       +0.210 ns at the slow corner in its session, 0 router violations
 
 Each attempt kept what the one before had built, since every stage is
 stamped by the content of its inputs and none of the fixes changed them.
@@ -84,3 +94,19 @@ structure headers (the ``BGNLIB`` record and 349 ``BGNSTR`` records, by a
 record-by-record comparison), and the databases they are written from are
 equal. The partition is therefore rebuilt bit for bit
 from the RTL, through its four ECO rounds, at the Makefile's thread counts.
+
+The top is not the layout of record. Its synthesis and floorplan equal the
+build of record's (``1_synth.odb`` ``99132189eab1``, ``2_floorplan.odb``
+``4fa912d30c06``), but its placement differs (``3_place.odb``
+``44ba06dc2bb5`` against ``2703f4f51352``), because the top of record was
+placed, given its tree and routed on round three's timing views and only
+its ECO stages read round four's. The placement, tree and routing stamps
+did not include the partition's views, so the build of record never
+placed the top again; they do now (24ab27b). The two final ECO changes
+(ee12b2d, 74ec262) give the same ``5_1_grt.odb`` as before on the layout
+of record's source (SHA-1 ``e403122b``), so the top of record is still
+what its final ECO stage makes from its ECO database.
+
+Not run in the clean folder: the partition's whole sign-off run (stopped
+after 8 minutes), the top's sign-off run and every project script on the
+clean top. The clean top has therefore no sign-off verdict.

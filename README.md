@@ -59,7 +59,8 @@ set) under which the tracking and bridge checks pass; no RTL changed for it.
 ## Targets and results
 
 Layout figures come from the whole sign-off runs of the repaired RTL's
-layouts, built by the flow of commit `d9615bd` (`signoff run
+layouts, built by the flow of commit `d9615bd`, whose final ECO gives the
+same database at the current commit (`signoff run
 signoff/NAME.toml -D final=eco4 -j 8 --record`, recorded in
 `runs/signoff.csv`): the partition after its fourth ECO round, and the
 top placed and routed on round three's views and taken through its ECO and
@@ -151,12 +152,15 @@ hold at the fast corner (a capture input).
   its ECO and final ECO read round four's. The clean rebuild, which has
   only round four's views, placed a different top. The stamps of those
   stages now include the partition's views (commit `24ab27b`), so the flow
-  reruns the top from placement on a new view. The clean rebuild's top was
-  taken through its final ECO, but it was not signed off and no project
-  script ran on it, and the partition's sign-off run in that folder was
-  stopped after 8 minutes to leave memory for a CI run. Run `make -k
-  signoff` without `-j`; every ORFS call now takes `-j1`, which has not
-  been tried under `make -j`.
+  reruns the top from placement on a new view. On that top the final ECO
+  first stopped on a driver that it had overloaded while sizing for setup
+  (fixed in `ee12b2d` and `74ec262`, which leave the layout of record's
+  final ECO output unchanged); it then reached GDS with +0.210 ns of
+  register setup in its session and 0 router violations, but it was not
+  signed off and no project script ran on it. The partition's sign-off
+  run in that folder was stopped after 8 minutes to leave memory for a CI
+  run. Run `make -k signoff` without `-j`; every ORFS call now takes
+  `-j1`, which has not been tried under `make -j`.
 - Partition starting utilization is 53.1% against the 52% target. The die
   is held to its outline at RTL freeze (the `die_area_um2` goal of the
   limits), while synthesis now keeps the per-track configuration copies
