@@ -361,4 +361,4 @@ Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst``,
 ``top_closure.rst``, ``partition_rebuild.rst``, ``skew_closure.rst``,
 ``clean_rebuild.rst``, ``antenna_strict.rst``, ``clean_signoff.rst``,
-``rtl_repairs.rst``, ``repaired_layout.rst`` and ``block_skew.rst``.
+``rtl_repairs.rst``, ``repaired_layout.rst``, ``block_skew.rst`` and ``repaired_rebuild.rst``.
