@@ -259,9 +259,10 @@ KLayout and Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
 The test command is `make ci`. It runs lock, design, testbench, coverage and
 mutants through `signoff`, the model's tests and directed checks, the
-macro pin check, the four-state and rate-switch simulations, the partition through global
-placement, the top through placement with the floorplan check, and the early
-sign-off of both levels.
+macro pin check, the four-state and rate-switch simulations, the partition
+through global placement, the top through placement with the floorplan
+check, and the early sign-off of both levels. It took 48 minutes for
+commit `9a1f5f0` on this machine (`.ci/run` in a clean clone).
 
 | Command | Result |
 |---|---|
