@@ -15,24 +15,28 @@ has to keep.
 These notes describe the RTL of commit 5103e6b, which repairs three faults
 of release 1.0's RTL of commit d05eb1e (the clock switch's busy flags, the
 core's configuration copy and a flop for every macro enable). Its layouts
-are signed off at both levels, with release 1.0's outlines, pins and
-keep-outs, and every figure below that is measured on a layout comes from
-them. The partition figures come from its whole sign-off run after its
+keep release 1.0's outlines, pins and keep-outs. The repaired RTL is not
+signed off: no ``make -k signoff`` from a clean checkout has reached its
+end on this flow. Every figure below that is measured on a layout comes
+from the layouts of record, which were built stage by stage in one build
+folder. The partition figures come from its whole sign-off run after its
 fourth ECO round (``signoff run signoff/tre_partition.toml -D final=eco4 -j
-8 --record``, flow of commit e36ec1c, SIGNOFF PASS with 29 checks). The top
-is placed and routed on the partition's round-three views, which share
-round four's abstract, and taken through its ECO and its final ECO on
-round four's, and its figures come from its whole sign-off run (``signoff run
-signoff/garua_tre.toml -D final=eco4 -j 8 --out build/signoff/garua_tre_r17
---record``, flow of commit d9615bd, SIGNOFF PASS with 30 checks). The clock
+8 --record``, flow of commit e36ec1c, SIGNOFF PASS with 29 checks); a
+rebuild from an empty build folder reproduces that layout bit for bit. The
+top of record is placed and routed on the partition's round-three views,
+which share round four's abstract, and taken through its ECO and its final
+ECO on round four's, and its figures come from its whole sign-off run
+(``signoff run signoff/garua_tre.toml -D final=eco4 -j 8 --out
+build/signoff/garua_tre_r17 --record``, flow of commit d9615bd, SIGNOFF
+PASS with 30 checks). The current flow does not rebuild that top: it
+places the top on round four's views, and the top it builds has no
+sign-off verdict yet, so the top's figures below may change. The clock
 tree, flat timing, scan and rate-switch figures come from the project's
-checks on the same layouts (``make top-clock-tree``, ``make
-top-flat-timing``, ``make scan-shift`` and ``make rate-switch-sdf``). The
-layouts were built stage by stage in one build folder. No clean ``make -k
-signoff`` of this flow and no release run (``--release``) has been made on
-them.
+checks on the layouts of record (``make top-clock-tree``, ``make
+top-flat-timing``, ``make scan-shift`` and ``make rate-switch-sdf``). No
+release run (``--release``) has been made on them.
 
-The project's own checks pass on the same layouts: clock tree, flat timing
+The project's own checks pass on the layouts of record: clock tree, flat timing
 across both levels, velocity loop latency (8 stages), TopMetal2 spacing,
 scan shift through every chain, floorplan and the pin table. The rate
 switch with delays is the exception (section Rate switch).

@@ -15,9 +15,10 @@ Three faults of release 1.0 were found later with legal input: a ring
 reset that reverses a switch to ``clk_slow`` can open both clock gates, a
 ring reset during a replay changes the configuration of the window in
 replay, and a reset assertion can pulse the enable of an SRAM that must not
-be written. Commit 5103e6b repairs them, and its layouts are signed off at
-both levels, but no release has been cut from them, so no release holds the
-repairs.
+be written. Commit 5103e6b repairs them. Its partition's whole sign-off run passes
+on a layout that the flow rebuilds, but the top that the flow now builds has no
+sign-off verdict and no clean ``make -k signoff`` has reached its end, so
+the repaired RTL is not signed off, and no release holds the repairs.
 
 Contents
 --------

@@ -11,7 +11,7 @@ two more SRAMs at the top.
 
 ![Routed top level](runs/garua_tre_routed.png)
 
-**Both levels of the repaired RTL are signed off.** Three faults of release
+**The repaired RTL is not signed off.** Three faults of release
 1.0 were found with legal input: a ring reset that reverses a switch to
 `clk_slow` opened both clock gates, a ring reset during a replay changed
 the configuration of the window in replay, and a reset assertion could
@@ -25,18 +25,16 @@ release 1.0 (`runs/rtl_repairs.rst`). Its partition was laid out again from
 synthesis, which now keeps the per-track configuration copies that it used
 to merge, and closed in four ECO rounds that read sign-off's extraction and
 keep the wires of every net they do not touch (`runs/repaired_layout.rst`).
-The top is routed on the partition's round-three views, which share round
-four's abstract, and taken through its ECO and final ECO on round four's.
-The final ECO also takes one buffer out ahead of the top's register
-root to bring block-wide clock skew from 0.897 ns to 0.736 ns against 0.8
-(`runs/block_skew.rst`). The whole sign-off runs of both levels end in
-SIGNOFF PASS (29 and 30 checks). The project scripts pass on these layouts
-except the rate switch with delays, which leaves steady clock phases a few
-ps under half a `clk_fast` period (Open items). The layouts were built by
-the committed flow stage by stage in one build folder. A clean rebuild
-reproduces the partition bit for bit, but the top of record was placed on
-an earlier round's timing views, so the current flow builds a different
-top, which has not been signed off (Open items).
+That partition has a whole sign-off run that ends in SIGNOFF PASS (29
+checks), and a rebuild from an empty build folder reproduces it bit for
+bit. The top does not: the top of record, whose whole sign-off run ends in
+SIGNOFF PASS (30 checks), was placed, given its clock tree and routed on
+the partition's round-three views, which the flow no longer writes, so the
+flow now places a different top on round four's views. That top reached
+GDS but has no sign-off verdict. The design counts as signed off only
+when one `make -k signoff` from a clean checkout of one commit gives
+SIGNOFF PASS at both levels and the project scripts pass on its layouts;
+no such run has reached its end on this flow (Open items).
 
 **Release 1.0 is the RTL of commit `d05eb1e`**, signed off from one clean
 `make -k signoff` of commit `2737bbe` (`runs/clean_signoff.rst`), with
@@ -59,12 +57,14 @@ set) under which the tracking and bridge checks pass; no RTL changed for it.
 ## Targets and results
 
 Layout figures come from the whole sign-off runs of the repaired RTL's
-layouts, built by the flow of commit `d9615bd`, whose final ECO gives the
-same database at the current commit (`signoff run
-signoff/NAME.toml -D final=eco4 -j 8 --record`, recorded in
-`runs/signoff.csv`): the partition after its fourth ECO round, and the
-top placed and routed on round three's views and taken through its ECO and
-final ECO (with the register root advance) on round four's. The
+layouts of record, built stage by stage in one build folder by the flow of
+commit `d9615bd` (`signoff run signoff/NAME.toml -D final=eco4 -j 8
+--record`, recorded in `runs/signoff.csv`): the partition after its fourth
+ECO round, which the current flow rebuilds bit for bit, and the top placed
+and routed on round three's views and taken through its ECO and final ECO
+(with the register root advance) on round four's, which the current flow
+does not rebuild. The top's rows and the project-script rows therefore
+describe a layout that the repository cannot make again (Open items). The
 testbench, coverage and mutant rows come from the same runs, and the
 project-script rows from runs on the same layouts and sign-off folders.
 The model rows are from the CI run of commit `b999904`.
@@ -104,7 +104,7 @@ The model rows are from the CI run of commit `b999904`.
 | Antenna, stricter copy of the kit's deck on the top's merged GDS | no marker | 6 gates on 3 nets at cumulative ratios of 201.3 to 202.0 against 200, with no diode (open); sign-off's check and the kit's deck pass them | `runs/antenna_strict.rst`, run on the final top |
 | Coverage and mutants | 90%; 85% of 30, 70% of 20 in control | pass at both levels: partition 90% and 95% in control (survivors 0, 22, 24 and 100), top 100% and 90% in control (survivors 97 and 101) | sign-off `coverage`, `mutants` |
 | Power, workload at the typical corner | | 67.0 mW a partition, 305.0 mW in all | sign-off `power` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** at both levels (29 and 30 checks) | whole sign-off runs |
+| Sign-off | SIGNOFF PASS from one clean `make -k signoff` | not signed off: no clean run has reached its end. Partition SIGNOFF PASS (29 checks) on the layout that the flow rebuilds bit for bit; the top that the flow builds has no verdict (the top of record's 30-check pass is on a layout that the flow no longer builds) | whole sign-off runs |
 
 ## How the layouts closed
 
@@ -144,23 +144,25 @@ hold at the fast corner (a capture input).
 
 ## Open items
 
-- The top of record is not what the current flow rebuilds. A clean
-  `make -k signoff` from an empty build folder (`runs/repaired_rebuild.rst`)
-  rebuilt the partition bit for bit through its four ECO rounds and its
-  views, but the top of record was placed, given its tree and routed on
-  round three's timing views (its abstract equals round four's), and only
-  its ECO and final ECO read round four's. The clean rebuild, which has
-  only round four's views, placed a different top. The stamps of those
-  stages now include the partition's views (commit `24ab27b`), so the flow
-  reruns the top from placement on a new view. On that top the final ECO
-  first stopped on a driver that it had overloaded while sizing for setup
-  (fixed in `ee12b2d` and `74ec262`, which leave the layout of record's
-  final ECO output unchanged); it then reached GDS with +0.210 ns of
-  register setup in its session and 0 router violations, but it was not
-  signed off and no project script ran on it. The partition's sign-off
-  run in that folder was stopped after 8 minutes to leave memory for a CI
-  run. Run `make -k signoff` without `-j`; every ORFS call now takes
-  `-j1`, which has not been tried under `make -j`.
+- The repaired RTL is not signed off. No `make -k signoff` from a clean
+  checkout has reached its end on this flow. A rebuild from an empty build
+  folder (`runs/repaired_rebuild.rst`) rebuilt the partition bit for bit
+  through its four ECO rounds and its views, but the top of record was
+  placed, given its tree and routed on round three's timing views (its
+  abstract equals round four's), and only its ECO and final ECO read round
+  four's. The clean rebuild, which has only round four's views, placed a
+  different top. The stamps of those stages now include the partition's
+  views (commit `24ab27b`), so the flow reruns the top from placement on a
+  new view. On that top the final ECO first stopped on a driver that it had
+  overloaded while sizing for setup (fixed in `ee12b2d` and `74ec262`,
+  which leave the layout of record's final ECO output unchanged); it then
+  reached GDS with +0.210 ns of register setup in its session and 0 router
+  violations, but it has no sign-off verdict, and no project script has run
+  on it. The effect of the final ECO's register root advance, sized on the
+  top of record, on block-wide skew of that top is not measured. The
+  layouts of record stay the ones described above until a clean run
+  passes. Under `make -j` every ORFS call takes `-j1`; a whole
+  `make -k -j2 signoff` has not yet run to its end.
 - Partition starting utilization is 53.1% against the 52% target. The die
   is held to its outline at RTL freeze (the `die_area_um2` goal of the
   limits), while synthesis now keeps the per-track configuration copies
