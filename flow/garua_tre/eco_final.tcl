@@ -157,10 +157,16 @@ foreach net [$block getNets] {
 # earliest, against the block-wide skew limit of 0.8 ns. With
 # ECO_FINAL_REGISTER_STAGES set, that many of those buffers are taken out,
 # nearest the root first, which moves every top register and SRAM clock pin
-# earlier by one buffer's delay and leaves the partitions as they are. One
-# stage (about 0.1 ns) keeps the core-to-ring and core-to-capture paths of
-# scan shift, whose trees do not move, above 0.1 ns of hold at the fast
-# corner. The SRAM clock pins are then brought back to TOP_SRAM_CLOCK_LEAD
+# earlier by one buffer's delay and leaves the partitions as they are. On
+# the layout placed on round three's views one stage (about 0.1 ns) was
+# taken out, since the core-to-ring and core-to-capture paths of scan shift,
+# whose trees do not move, kept 0.17 ns of hold at the fast corner. The top
+# that the flow places on round four's views came out with its latest
+# register 0.818 ns after the partitions' earliest flop with one stage out;
+# with two (0.24 ns in this session) sign-off's slack passes in every mode
+# and block-wide skew is 0.775 ns, the top's own spread from the velocity
+# SRAMs' clock pins to its latest FIFO register. The SRAM clock pins are
+# then brought back to TOP_SRAM_CLOCK_LEAD
 # ahead of the registers' new mean, as the tree step placed them, with
 # strong buffers for a large gap and weak ones for the rest.
 proc top_register_pins {} {
@@ -256,6 +262,70 @@ if {[info exists ::env(ECO_FINAL_REGISTER_STAGES)] && $::env(ECO_FINAL_REGISTER_
       [get_property $pin arrival_max_rise] $goal]
   }
 }
+# Slow clock ramps at top registers
+# The ECO raises a late leaf buffer one level up the tree and moves it
+# halfway towards its new driver. On the clean rebuild's top that left one
+# capture flop, u_capture.beat_data[27], alone at the end of 700 um of leaf
+# wire: 157 ps of clock ramp at the typical corner against sign-off's 150 ps
+# (212 ps at the slow corner, which this session reads), and a hold time
+# that grows with the ramp. With ECO_FINAL_CLOCK_SLEW set, each top register
+# clock pin whose ramp at the slow corner is above it gets a buffer of its
+# own beside the flop. The buffer delays that flop's clock by its own
+# delay; the hold repair below takes up what that costs the flop's inputs.
+# insert_buffer may add a number to the names that it is given, so a new
+# cell is found as the driver of the pin that it took over.
+proc inserted_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set ::clock_sink_buffers 0
+if {[info exists ::env(ECO_FINAL_CLOCK_SLEW)] && $::env(ECO_FINAL_CLOCK_SLEW) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set slow_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_part* $name]
+        || [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew in {"" INF -INF}} {
+      error "top final eco: no clock ramp at $name"
+    }
+    if {$slew > $::env(ECO_FINAL_CLOCK_SLEW)} {
+      lappend slow_pins [list $pin $slew]
+    }
+  }
+  foreach entry $slow_pins {
+    lassign $entry pin slew
+    set name [get_full_name $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    set db_pin [sta::sta_to_db_pin $pin]
+    lassign [$db_pin getAvgXY] found x y
+    set index $::clock_sink_buffers
+    insert_buffer -buffer_cell $::env(TOP_LEAF_BUFFER) -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_sink_final_$index -net_name clock_sink_final_net_$index
+    set buffer [inserted_driver $pin]
+    if {$buffer eq "" || ![string match clock_sink_final_$index* [$buffer getName]]} {
+      error "top final eco: no buffer clock_sink_final_$index for $name"
+    }
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    lassign [$buffer getLocation] bx by
+    puts [format "top final eco clock: %s placed at (%.1f, %.1f) um, pin at (%.1f, %.1f) um" [$buffer getName] \
+      [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr ::clock_sink_buffers
+    puts [format "top final eco clock: %s ramp %.3f ns, buffered beside it (%s); ramp %.3f ns, arrival %.3f to %.3f ns" \
+      $name $slew [$buffer getName] [get_property $pin slew_max] $arrival [get_property $pin arrival_max_rise]]
+  }
+  puts "top final eco clock: $::clock_sink_buffers register clock pins buffered for their ramp"
+}
+
 # A partition output has no larger size, so a buffer goes beside its pin
 # and takes the net's loads, as in the ECO. On round one's views the link
 # from u_part1's nbr_lo_out[10] to its repeater reached 2.63 ns of slew
@@ -450,6 +520,104 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5
 }
 puts [format "top final eco: %d stages sized for setup, worst register setup at the slow corner %.3f ns" $setup_sized $worst_setup]
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+
+# Hold on the routed top
+# The ECO repairs hold with a margin in its own session, and its second
+# routing takes some of it back: on the clean rebuild's top the capture
+# inputs cap_data[7] and cap_data[27] missed hold by 72 and 55 ps at the fast
+# corner at sign-off, and three more capture inputs kept under 45 ps. With
+# ECO_FINAL_HOLD_CELLS set, each register or macro input under
+# ECO_FINAL_HOLD_MARGIN of hold at the fast corner gets a delay cell at its
+# pin, the smallest of the list that brings it over the margin, or more
+# cells of the largest while it stays under; a cell that would take the
+# pin's setup at the slow corner under ECO_FINAL_SETUP_MARGIN goes back, and
+# the pin is listed. Outputs are left to sign-off, since this session mixes
+# det_clk's latency at its corners.
+proc pin_slack {pin kind corner} {
+  set worst INF
+  foreach path [find_timing_paths -path_delay $kind -corner $corner -to $pin -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "INF" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc take_out_buffer {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set in_net [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
+}
+set ::hold_cells 0
+set hold_left {}
+if {[info exists ::env(ECO_FINAL_HOLD_CELLS)] && $::env(ECO_FINAL_HOLD_CELLS) ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+  set hold_pins {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[$endpoint is_top_level_port]} {
+      continue
+    }
+    dict set hold_pins [get_full_name $endpoint] [get_property $path slack]
+  }
+  set cells [split $::env(ECO_FINAL_HOLD_CELLS) ,]
+  dict for {name start} $hold_pins {
+    set pin [get_pins $name]
+    set hold $start
+    set added {}
+    while {$hold < $hold_margin && [llength $added] < 4} {
+      set setup_before [pin_slack $pin max slow]
+      set placed ""
+      foreach cell $cells {
+        set db_pin [sta::sta_to_db_pin $pin]
+        lassign [$db_pin getAvgXY] found x y
+        insert_buffer -buffer_cell $cell -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name hold_final_$::hold_cells -net_name hold_final_net_$::hold_cells
+        set inserted [inserted_driver $pin]
+        if {$inserted eq "" || ![string match hold_final_$::hold_cells* [$inserted getName]]} {
+          error "top final eco: no delay cell hold_final_$::hold_cells for $name"
+        }
+        set cell_name [$inserted getName]
+        set new_hold [pin_slack $pin min fast]
+        set new_setup [pin_slack $pin max slow]
+        if {$new_setup ne "INF" && $new_setup < $setup_margin} {
+          take_out_buffer $cell_name
+          puts [format "top final eco hold: %s: %s would leave %.3f ns of setup" $name $cell $new_setup]
+          break
+        }
+        if {$new_hold >= $hold_margin || $cell eq [lindex $cells end]} {
+          set placed $cell_name
+          incr ::hold_cells
+          lappend added $cell
+          set hold $new_hold
+          break
+        }
+        take_out_buffer $cell_name
+      }
+      if {$placed eq ""} {
+        break
+      }
+    }
+    puts [format "top final eco hold: %s %.3f to %.3f ns with %s" $name $start $hold \
+      [expr {[llength $added] ? [join $added {, }] : "no cell"}]]
+    if {$hold < $hold_margin} {
+      lappend hold_left $name
+    }
+  }
+  unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+  puts "top final eco hold: $::hold_cells delay cells, [llength $hold_left] pins left under $hold_margin ns"
+}
 
 # A stage sized up for setup loads its driver more. On round four's views
 # from a clean build, sizing the det_ready path left its drivers over their

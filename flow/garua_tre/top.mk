@@ -226,12 +226,17 @@ top-stage-eco-route:
 # path short of setup, that the ECO's session did not see. eco_final.tcl
 # sizes up those drivers and stages on the routed database, keeps every
 # other net's guides and routes again, as variant eco_final. Its setup
-# margin covers the second routing and the sign-off's extraction.
+# margin covers the second routing and the sign-off's extraction. It also
+# buffers a top register's clock pin whose ramp is over 0.15 ns at the slow
+# corner (about 0.11 ns at the typical one, where sign-off allows 0.15),
+# and puts delay cells on register and macro inputs under 0.1 ns of hold at
+# the fast corner.
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/garua_tre/eco_final
 TOP_FINAL_LOGS = $(TOP_BUILD)/logs/ihp-sg13g2/garua_tre/eco_final
 TOP_FINAL = $(TOP_ORFS) FLOW_VARIANT=eco_final
 TOP_FINAL_SETTINGS = ECO_FINAL_SETUP_MARGIN=0.25 ECO_FINAL_HOLD_MARGIN=0.1 ECO_FINAL_CAP_LIMIT=0.57 ECO_FINAL_KEEP_WIRES=1 \
-  ECO_FINAL_REGISTER_STAGES=1
+  ECO_FINAL_REGISTER_STAGES=2 ECO_FINAL_CLOCK_SLEW=0.15 \
+  ECO_FINAL_HOLD_CELLS=sg13g2_dlygate4sd1_1,sg13g2_dlygate4sd2_1,sg13g2_dlygate4sd3_1
 
 $(TOP_STAMPS)/eco_final: $(TOP_ECO_RESULTS)/6_final.odb FORCE
 	$(call top_content_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef $(TOP_FLOW)/eco_final.tcl $(TOP_SETTINGS),$(TOP_FINAL_SETTINGS))
