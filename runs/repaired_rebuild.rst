@@ -110,3 +110,47 @@ what its final ECO stage makes from its ECO database.
 Not run in the clean folder: the partition's whole sign-off run (stopped
 after 8 minutes), the top's sign-off run and every project script on the
 clean top. The clean top has therefore no sign-off verdict.
+
+Clean run of commit 699bbd6
+---------------------------
+
+After the final ECO changes of commit 699bbd6 (``runs/rebuilt_top.rst``),
+``make -k -j2 signoff`` was started from a new clone of that commit with
+an empty build folder and the environment of ``.ci/run``, at 07:39. Trial
+runs of the top's sign-off and final ECO (``runs/rebuilt_top.rst``) shared
+the machine with it until about 10:05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Reached
+     - Outcome
+   * - partition, synthesis to the base layout's GDS
+     - 46 minutes
+     - every database equal to the build of record's (``5_1_grt.odb``
+       ``123baecbfba0``, ``6_final.odb`` ``d03e4cdabcde``)
+   * - partition, extractions, four ECO rounds and the views
+     - 08:25 to 09:20
+     - ``eco4`` ``6_final.odb`` ``665aa43cf360`` and the fast view equal
+       to the build of record's
+   * - partition's whole sign-off run, beside the top's build
+     - 09:20 to 09:47
+     - SIGNOFF FAIL with 28 checks passed: the ``rtl`` check's Yosys was
+       ended by the kernel (exit -9) while a trial sign-off run's DRC held
+       about 23 GB; setup +0.065 ns, hold +0.076 ns and 67.0 mW as in the
+       partition's run of record
+   * - top, placement to the final ECO's GDS
+     - 09:20 to 10:10
+     - ``3_place.odb`` and ``4_cts.odb`` equal to the first rebuild's; the
+       ECO's ``6_final.def``, netlist and extraction equal to it; the final
+       ECO's log, ``6_final.def`` and ``6_final.v`` equal to the trial with
+       the committed settings
+   * - top's whole sign-off run
+     - from 10:10
+     - not ended when this record was written
+
+``make -j2`` ran the partition's sign-off beside the top's build with no
+fault of the ORFS calls. The run cannot be the clean run that signs the
+design off: its partition sign-off failed for memory, not for the layout.
+The next clean run needs the machine to itself.

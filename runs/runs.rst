@@ -355,10 +355,37 @@ One line per run that decided something. Times are at the slow corner in
      -
      - 0 DRC markers
      - SIGNOFF PASS, 30 checks; block-wide clock skew 0.736 ns (clock-tree check passes)
+   * - rebuilt top (placed on round four's views), final ECO with one register root buffer out
+     - top, 1770f13
+     - GDS and sign-off up to ``drc`` (stopped there)
+     -
+     -
+     - -0.072 fast
+     -
+     - not run
+     - slack and clocks fail: two capture inputs short of hold, one clock ramp 157 ps against 150
+   * - rebuilt top, final ECO with clock ramp buffers and hold cells, one register root buffer out
+     - top, trial of 699bbd6's final ECO
+     - GDS and sign-off ``slack``, ``clocks``, ``electrical``
+     - +0.513
+     - 0
+     - +0.079 fast
+     -
+     - not run
+     - pass; block-wide clock skew 0.818 ns (clock-tree check fails)
+   * - rebuilt top, final ECO of 699bbd6 (two register root buffers out)
+     - top, trial of 699bbd6's final ECO
+     - GDS and whole sign-off run
+     - +0.441
+     - 0
+     - +0.079 fast
+     -
+     - not run to its end
+     - every check up to ``mutants`` passes, ``drc`` ended by the kernel (memory); block-wide clock skew 0.775 ns (clock-tree check passes)
 
 Records: ``loop_sign.rst`` (model), ``partition_taps.rst``,
 ``top_placement.rst``, ``capture_reset.rst`` (testbench) and
 ``partition_signoff.rst``, ``top_route.rst``, ``partition_eco.rst``, ``signoff_whole.rst``,
 ``top_closure.rst``, ``partition_rebuild.rst``, ``skew_closure.rst``,
 ``clean_rebuild.rst``, ``antenna_strict.rst``, ``clean_signoff.rst``,
-``rtl_repairs.rst``, ``repaired_layout.rst``, ``block_skew.rst`` and ``repaired_rebuild.rst``.
+``rtl_repairs.rst``, ``repaired_layout.rst``, ``block_skew.rst``, ``repaired_rebuild.rst`` and ``rebuilt_top.rst``.

@@ -30,11 +30,20 @@ checks), and a rebuild from an empty build folder reproduces it bit for
 bit. The top does not: the top of record, whose whole sign-off run ends in
 SIGNOFF PASS (30 checks), was placed, given its clock tree and routed on
 the partition's round-three views, which the flow no longer writes, so the
-flow now places a different top on round four's views. That top reached
-GDS but has no sign-off verdict. The design counts as signed off only
-when one `make -k signoff` from a clean checkout of one commit gives
-SIGNOFF PASS at both levels and the project scripts pass on its layouts;
-no such run has reached its end on this flow (Open items).
+flow now places a different top on round four's views. That top failed
+its first whole sign-off run (two capture inputs short of hold at the fast
+corner, one clock ramp over 150 ps) and then the block-wide clock skew
+check (0.818 ns against 0.8). The top's final ECO now buffers a slow clock
+pin, puts delay cells on inputs short of hold and takes a second buffer
+out ahead of the register root (commit `699bbd6`). On the rebuilt top with
+that final ECO, run in trial variants of the rebuild's folder, sign-off's
+slack, clocks and electrical checks pass (setup +0.441 ns, hold +0.079 ns),
+block-wide skew is 0.775 ns, and flat timing, velocity loop, TopMetal2,
+scan shift, floorplan and pin table pass, with the rate switch with delays
+a listed miss as before (`runs/rebuilt_top.rst`). Its DRC and LVS have no verdict yet. The design counts as signed off only when one
+`make -k signoff` from a clean checkout of one commit gives SIGNOFF PASS at
+both levels and the project scripts pass on its layouts; no such run has
+reached its end on this flow (Open items).
 
 **Release 1.0 is the RTL of commit `d05eb1e`**, signed off from one clean
 `make -k signoff` of commit `2737bbe` (`runs/clean_signoff.rst`), with
@@ -141,28 +150,34 @@ delay chain ahead of the register root, which moves every top register
 four's views it then sized six stages for setup and buffered `u_part3`'s
 `perr_sum[2]`, and the top ends at +0.381 ns of setup and +0.040 ns of
 hold at the fast corner (a capture input).
+That is the top of record, made with one buffer out. The top that the
+flow now places on round four's views needs more: the committed final ECO
+takes two buffers out, buffers a top register's clock pin whose ramp is
+over 0.15 ns at the slow corner, and puts delay cells on register and
+macro inputs under 0.1 ns of hold at the fast corner
+(`runs/rebuilt_top.rst`).
 
 ## Open items
 
 - The repaired RTL is not signed off. No `make -k signoff` from a clean
   checkout has reached its end on this flow. A rebuild from an empty build
-  folder (`runs/repaired_rebuild.rst`) rebuilt the partition bit for bit
-  through its four ECO rounds and its views, but the top of record was
-  placed, given its tree and routed on round three's timing views (its
-  abstract equals round four's), and only its ECO and final ECO read round
-  four's. The clean rebuild, which has only round four's views, placed a
-  different top. The stamps of those stages now include the partition's
-  views (commit `24ab27b`), so the flow reruns the top from placement on a
-  new view. On that top the final ECO first stopped on a driver that it had
-  overloaded while sizing for setup (fixed in `ee12b2d` and `74ec262`,
-  which leave the layout of record's final ECO output unchanged); it then
-  reached GDS with +0.210 ns of register setup in its session and 0 router
-  violations, but it has no sign-off verdict, and no project script has run
-  on it. The effect of the final ECO's register root advance, sized on the
-  top of record, on block-wide skew of that top is not measured. The
-  layouts of record stay the ones described above until a clean run
-  passes. Under `make -j` every ORFS call takes `-j1`; a whole
-  `make -k -j2 signoff` has not yet run to its end.
+  folder (`runs/repaired_rebuild.rst`) gives the partition of record bit
+  for bit, but places the top on round four's views, where the top of
+  record was placed, given its tree and routed on round three's. That
+  rebuilt top failed sign-off on hold at two capture inputs and one clock
+  ramp, and the clock-tree check on block-wide skew; the final ECO's
+  changes of commit `699bbd6` clear all three in trial runs on it
+  (`runs/rebuilt_top.rst`), which reuse the rebuild's folder and so do not
+  count as the clean run. A `make -k -j2 signoff` of `699bbd6` from an
+  empty build folder rebuilt the partition bit for bit and the same top,
+  but its partition sign-off run failed when the kernel ended the `rtl`
+  check's Yosys for memory, since a trial run shared the machine, so it
+  cannot stand as the clean run; the next one needs the machine to itself
+  (about four hours to the end of the top's build, then the top's sign-off
+  run and the project scripts). The layouts of record stay the
+  ones described above until a clean run passes. Block-wide skew on the
+  rebuilt top is 0.775 ns, the top's own spread from the velocity SRAMs'
+  clock pins to its latest FIFO registers, 25 ps under the limit.
 - Partition starting utilization is 53.1% against the 52% target. The die
   is held to its outline at RTL freeze (the `die_area_um2` goal of the
   limits), while synthesis now keeps the per-track configuration copies
@@ -268,7 +283,7 @@ commit `9a1f5f0` on this machine (`.ci/run` in a clean clone).
 
 | Command | Result |
 |---|---|
-| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (seven hours on 15 cores for release 1.0; the current flow has not run clean to the end, see Open items) |
+| `make -k signoff` | both levels rebuilt to GDS where their inputs changed, the whole sign-off of each with `--record`, then the project scripts on the final layouts, the rate switch with delays and the pin table (seven hours on 15 cores for release 1.0; under `make -k -j2 signoff` the current flow reached the top's sign-off run in 2 hours 31 minutes from an empty folder, with the partition's sign-off beside the top's build, but has not run clean to the end, see Open items) |
 | `make handoff` | hand-off views of both levels from their sign-off runs, with a manifest (not committed) |
 | `make pin-table pin-order-check` | the top's pin table written from, and checked against, the final layout |
 | `make partition-eco partition-eco-views` | partition routed, its ECO rounds (`PARTITION_ECO_ROUNDS`), GDS and one timing view a corner |
