@@ -29,8 +29,13 @@ ECO on round four's, and its figures come from its whole sign-off run
 (``signoff run signoff/garua_tre.toml -D final=eco4 -j 8 --out
 build/signoff/garua_tre_r17 --record``, flow of commit d9615bd, SIGNOFF
 PASS with 30 checks). The current flow does not rebuild that top: it
-places the top on round four's views, and the top it builds has no
-sign-off verdict yet, so the top's figures below may change. The clock
+places the top on round four's views with a final ECO that does more
+(two register-root buffers out, buffers on slow clock pins, delay cells on
+inputs short of hold). On that top the timing checks of sign-off and the
+project's checks pass but for the listed rate-switch miss
+(``runs/rebuilt_top.rst``), but it has no whole
+sign-off verdict from a clean run yet, so the top's figures below may
+change. The clock
 tree, flat timing, scan and rate-switch figures come from the project's
 checks on the layouts of record (``make top-clock-tree``, ``make
 top-flat-timing``, ``make scan-shift`` and ``make rate-switch-sdf``). No
