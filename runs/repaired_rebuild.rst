@@ -147,8 +147,11 @@ the machine with it until about 10:05.
        ECO's log, ``6_final.def`` and ``6_final.v`` equal to the trial with
        the committed settings
    * - top's whole sign-off run
-     - from 10:10
-     - not ended when this record was written
+     - 10:10 to 11:35
+     - SIGNOFF FAIL with 29 checks passed, DRC (0 markers) and LVS
+       among them; only ``levels`` fails, since the partition's own run
+       in this folder failed. Setup +0.441 ns, hold +0.079 ns, 305.3 mW.
+       The project scripts of the run did not run to their end
 
 ``make -j2`` ran the partition's sign-off beside the top's build with no
 fault of the ORFS calls. The run cannot be the clean run that signs the

@@ -40,7 +40,7 @@ that final ECO, run in trial variants of the rebuild's folder, sign-off's
 slack, clocks and electrical checks pass (setup +0.441 ns, hold +0.079 ns),
 block-wide skew is 0.775 ns, and flat timing, velocity loop, TopMetal2,
 scan shift, floorplan and pin table pass, with the rate switch with delays
-a listed miss as before (`runs/rebuilt_top.rst`). Its DRC and LVS have no verdict yet. The design counts as signed off only when one
+a listed miss as before (`runs/rebuilt_top.rst`). In the clean run of `699bbd6` the same top's whole sign-off run passes 29 checks, DRC and LVS among them, and fails only `levels`, because that run's partition sign-off failed for memory (Open items). The design counts as signed off only when one
 `make -k signoff` from a clean checkout of one commit gives SIGNOFF PASS at
 both levels and the project scripts pass on its layouts; no such run has
 reached its end on this flow (Open items).
